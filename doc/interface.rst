@@ -1,0 +1,713 @@
+Interface of kenilworth-vfpu
+============================
+
+This page gives everything that can be seen at the ports and registers of the
+unit (``vfpu``) and of its slice partition (``vfpu_slice``). The unit executes
+decoded IEEE 754 binary32 vector ops on 16 lanes. A vector register is 512 bits
+wide, and lane ``l`` is bits ``[32l+31:32l]`` of it. Slice ``k`` holds lanes
+``2k`` and ``2k+1``, which are bits ``[64k+63:64k]`` of a register, of
+``ld_data`` and of ``st_data``.
+
+All ports of ``vfpu`` except the ring and scan ports are synchronous to
+``clk_core`` and sampled on its rising edge. Every input is captured in a
+register before any logic and every output comes from a register, with one
+exception: ``st_ready`` drives the store buffer's advance directly.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - --
+     - north
+     - Core clock, 850 MHz.
+   * - ``clk_ring``
+     - in
+     - 1
+     - --
+     - north
+     - Register ring clock, 100 MHz, asynchronous to ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - Core reset, active low. Must be held low for at least three
+       ``clk_ring`` cycles.
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - north
+     - Ring reset, active low. Must be held low for at least three
+       ``clk_ring`` cycles.
+   * - ``op_valid``
+     - in
+     - 1
+     - clk_core
+     - north
+     - A decoded op is offered.
+   * - ``op_data``
+     - in
+     - 96
+     - clk_core
+     - north
+     - The decoded op (format below).
+   * - ``op_ready``
+     - out
+     - 1
+     - clk_core
+     - north
+     - The op queue takes the op in this cycle if ``op_valid`` is high.
+   * - ``cpl_valid``
+     - out
+     - 1
+     - clk_core
+     - north
+     - One op completes. There is no back-pressure.
+   * - ``cpl_tag``
+     - out
+     - 8
+     - clk_core
+     - north
+     - Tag of the completing op, copied from its ``op_data``.
+   * - ``cpl_flags``
+     - out
+     - 5
+     - clk_core
+     - north
+     - Exception flags raised by the op over all its enabled lanes
+       (bit 4 NV, 3 DZ, 2 OF, 1 UF, 0 NX).
+   * - ``cpl_trap``
+     - out
+     - 1
+     - clk_core
+     - north
+     - High when ``cpl_flags`` holds a flag that ``XMASK`` does not mask.
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - clk_ring
+     - north
+     - A ring byte is present on ``ring_in_data``.
+   * - ``ring_in_data``
+     - in
+     - 8
+     - clk_ring
+     - north
+     - Ring byte.
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - clk_ring
+     - north
+     - A ring byte is present on ``ring_out_data``.
+   * - ``ring_out_data``
+     - out
+     - 8
+     - clk_ring
+     - north
+     - Ring byte.
+   * - ``ld_valid``
+     - in
+     - 1
+     - clk_core
+     - south
+     - A 512-bit load transfer is offered.
+   * - ``ld_data``
+     - in
+     - 512
+     - clk_core
+     - south
+     - Load data for the oldest load op that has no data yet.
+   * - ``ld_ready``
+     - out
+     - 1
+     - clk_core
+     - south
+     - The load buffer takes the transfer in this cycle if ``ld_valid`` is
+       high.
+   * - ``st_valid``
+     - out
+     - 1
+     - clk_core
+     - south
+     - Store data of the oldest store op is offered.
+   * - ``st_data``
+     - out
+     - 512
+     - clk_core
+     - south
+     - Store data.
+   * - ``st_ready``
+     - in
+     - 1
+     - clk_core
+     - south
+     - The load/store unit takes the store data in this cycle if
+       ``st_valid`` is high.
+   * - ``pt_in``
+     - in
+     - 576
+     - clk_core
+     - west
+     - Pass-through bus of the load/store unit.
+   * - ``pt_out``
+     - out
+     - 576
+     - clk_core
+     - east
+     - ``pt_in`` delayed by exactly two ``clk_core`` cycles.
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - north
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - High in every test mode. Connects both resets straight to the logic,
+       around their synchronizers.
+   * - ``scan_in``
+     - in
+     - 17
+     - both
+     - north
+     - Scan chain inputs. Chains 0 to 15 are on ``clk_core``, chain 16 on
+       ``clk_ring``.
+   * - ``scan_out``
+     - out
+     - 17
+     - both
+     - north
+     - Scan chain outputs. Low in the RTL, connected by scan insertion.
+
+Handshakes
+~~~~~~~~~~
+
+A transfer takes place in a cycle in which both valid and ready are high at the
+rising edge of ``clk_core``. ``op_ready`` and ``ld_ready`` do not depend on
+``op_valid`` and ``ld_valid`` in the same cycle. Once ``st_valid`` is high it
+stays high, with ``st_data`` unchanged, until the transfer takes place or a core
+reset discards it. ``op_valid`` and ``ld_valid`` may rise and fall at will.
+
+Decoded op
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[95:88]``
+     - ``tag``
+     - Returned on ``cpl_tag``. The unit does not interpret it.
+   * - ``[87:84]``
+     - ``opcode``
+     - Operation (table below).
+   * - ``[83:78]``
+     - ``dst``
+     - Destination register.
+   * - ``[77:72]``
+     - ``src_a``
+     - Source register A.
+   * - ``[71:66]``
+     - ``src_b``
+     - Source register B.
+   * - ``[65:60]``
+     - ``src_c``
+     - Source register C. A store reads the register named here.
+   * - ``[59:44]``
+     - ``mask``
+     - Lane enables, bit ``l`` for lane ``l``. A disabled lane keeps the old
+       contents of ``dst`` and raises no flags. Stores ignore the mask.
+   * - ``[43:0]``
+     - --
+     - Reserved for the front end. Ignored.
+
+Ops
+~~~
+
+``a``, ``b`` and ``c`` stand for the lane's values of registers ``src_a``,
+``src_b`` and ``src_c``. Every arithmetic result is rounded once, in the
+rounding mode of ``CTRL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Result per lane
+     - Sources read
+   * - 0
+     - ``FMADD``
+     - ``a * b + c``
+     - A, B, C
+   * - 1
+     - ``FMSUB``
+     - ``a * b - c``
+     - A, B, C
+   * - 2
+     - ``FNMSUB``
+     - ``-(a * b) + c``
+     - A, B, C
+   * - 3
+     - ``FNMADD``
+     - ``-(a * b) - c``
+     - A, B, C
+   * - 4
+     - ``FADD``
+     - ``a + b``
+     - A, B
+   * - 5
+     - ``FSUB``
+     - ``a - b``
+     - A, B
+   * - 6
+     - ``FMUL``
+     - ``a * b``
+     - A, B
+   * - 7
+     - ``FCMPEQ``
+     - all ones if ``a == b``, else zero (quiet)
+     - A, B
+   * - 8
+     - ``FCMPLT``
+     - all ones if ``a < b``, else zero (signaling)
+     - A, B
+   * - 9
+     - ``FCMPLE``
+     - all ones if ``a <= b``, else zero (signaling)
+     - A, B
+   * - 10
+     - ``FCVTWS``
+     - ``a`` converted to a signed 32-bit integer
+     - A
+   * - 11
+     - ``FCVTSW``
+     - ``a`` read as a signed 32-bit integer, converted to binary32
+     - A
+   * - 12
+     - ``LOAD``
+     - the op's load transfer
+     - none
+   * - 13
+     - ``STORE``
+     - no register is written; register C goes to ``st_data``
+     - C
+   * - 14
+     - ``FRECPE``
+     - base revision: reserved. Final revision: reciprocal estimate of ``a``
+     - A
+   * - 15
+     - ``FRSQRTE``
+     - base revision: reserved. Final revision: reciprocal square-root
+       estimate of ``a``
+     - A
+
+The scoreboard waits only for the sources that an op reads. A reserved opcode
+writes the default NaN to every enabled lane of ``dst`` and raises NV in each.
+
+Arithmetic rules
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - NaN results
+     - Every NaN result is the default NaN ``0x7FC00000``. Payloads are not
+       propagated.
+   * - NV
+     - A signaling NaN operand of an arithmetic op or of ``FCMPEQ``, any NaN
+       operand of ``FCMPLT`` or ``FCMPLE``, ``inf * 0`` in any multiply
+       (also when ``c`` is a quiet NaN), ``inf - inf`` in an add, a NaN or an
+       out-of-range operand of ``FCVTWS``, and every lane of a reserved op.
+   * - DZ
+     - Never raised in the base revision. The final revision raises it for
+       ``FRECPE`` and ``FRSQRTE`` of a zero.
+   * - OF, NX on overflow
+     - As IEEE 754: the rounded result with unbounded exponent exceeds the
+       largest finite number. The result is infinity or the largest finite
+       number, as the rounding mode directs.
+   * - UF
+     - Tininess is detected after rounding. UF is raised when the result is
+       tiny and inexact, or when flush-to-zero replaces a result by zero.
+   * - Exact zero sums
+     - ``+0`` in every mode except RDN, where it is ``-0``. Two zeros of the
+       same sign sum to that sign.
+   * - ``FCVTWS`` out of range
+     - NaN and positive overflow give ``0x7FFFFFFF``, negative overflow
+       ``0x80000000``, with NV and without NX.
+   * - Compare
+     - A compare raises no flag other than NV. ``-0 == +0``.
+
+Flush-to-zero
+~~~~~~~~~~~~~
+
+With ``CTRL.ftz`` set, every subnormal operand of every op except ``LOAD`` and
+``STORE`` reads as a zero of the same sign, and raises no flag by itself. A
+nonzero result of an arithmetic op whose exact value lies below ``2^-126`` in
+magnitude (tininess before rounding, in this mode alone) is replaced by a zero
+of the same sign, with UF and NX raised. No op is then replayed.
+
+Rounding modes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CTRL.rm``
+     - Mode
+   * - 0
+     - RNE, to nearest, ties to even
+   * - 1
+     - RTZ, toward zero
+   * - 2
+     - RDN, toward minus infinity
+   * - 3
+     - RUP, toward plus infinity
+   * - 4
+     - RMM, to nearest, ties away from zero
+   * - 5 to 7
+     - reserved, act as RNE
+
+The issue stage attaches the current ``CTRL.rm`` and ``CTRL.ftz`` to each op
+as it issues. A ring write to ``CTRL`` applies to every op that issues after
+the write has been acknowledged inside the core, and to none that issued
+before it.
+
+Timing of an op
+---------------
+
+An op is accepted in cycle A. With no wait on a source, a resource or a replay,
+its destination register is written at the end of cycle A+8 and ``cpl_valid``
+is high in cycle A+10. A dependent op (one that reads a destination of an
+earlier op) can issue six cycles after its producer, so its acceptance is at
+least six cycles after its producer's acceptance.
+
+Completions leave in program order, one per cycle at most. A store completes in
+the cycle after its data is taken on the store port. A load completes after its
+register is written. A reserved op completes like an arithmetic op.
+
+Loads and stores
+----------------
+
+The n-th load transfer after reset belongs to the n-th ``LOAD`` op after
+reset, in program order. A transfer may arrive before or after its op. The load
+buffer holds two transfers, and ``ld_ready`` is high while it has a free entry.
+A ``LOAD`` op waits at issue until its data is present.
+
+The n-th store transfer belongs to the n-th ``STORE`` op. ``st_data`` carries
+the 512 bits of register C as it stood when the store issued, after every
+earlier write to that register.
+
+Register ring
+-------------
+
+The unit is one target on an 8-bit daisy-chained ring clocked by ``clk_ring``.
+A frame is three consecutive bytes with ``ring_in_valid`` high on each. Frames
+may follow each other without a gap. Every frame leaves on ``ring_out_*``
+exactly eight ``clk_ring`` cycles after it enters, byte by byte, whether it is
+forwarded or answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Contents
+   * - 0
+     - ``[7:6]``
+     - Kind: 0 read request, 1 write request, 2 response OK,
+       3 response error.
+   * - 0
+     - ``[5:0]``
+     - Hops: the number of targets still to pass before the addressed one.
+   * - 1
+     - ``[7:0]``
+     - Register address.
+   * - 2
+     - ``[7:0]``
+     - Write data, or read data in a response.
+
+A request whose hop count is not zero is forwarded with its hop count less one.
+A request whose hop count is zero is for this unit: it is answered in place by
+a response frame with the same hop count (zero) and address, carrying the read
+data (or the write data of a write) and the status. A response is forwarded
+unchanged.
+
+The status is error, and the register is not accessed, when the core is in
+reset, when the previous access to this unit has not finished its crossing into
+the core (accesses closer than 16 ``clk_ring`` cycles may meet this), or when
+the address is not in the register table. An error response carries zero as
+data. A write answered OK has been applied in the core; a write answered with
+an error has not, and never will be.
+
+A ring reset alone idles ``ring_out_valid`` within one cycle, drops the frames
+in flight and leaves the core registers and the computation as they are.
+
+Registers
+~~~~~~~~~
+
+All registers are 8 bits wide and live in the ``clk_core`` domain. A core reset
+returns them to their reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - ``0x00``
+     - ``CTRL``
+     - ``[2:0]`` rm, ``[3]`` ftz
+     - RW
+     - ``0x00``
+     - Rounding mode and flush-to-zero for ops that issue later.
+       Bits ``[7:4]`` read as zero.
+   * - ``0x01``
+     - ``XMASK``
+     - ``[4:0]``
+     - RW
+     - ``0x1F``
+     - Exception masks. A flag whose mask bit is clear sets ``cpl_trap``.
+   * - ``0x02``
+     - ``XFLAGS``
+     - ``[4:0]``
+     - RW1C
+     - ``0x00``
+     - Sticky flags: the OR of ``cpl_flags`` of every completion. Writing
+       a one clears that bit. A flag raised in the same cycle stays set.
+   * - ``0x10 + 2k``
+     - ``REPLAYk_LO``
+     - ``[7:0]``
+     - R, W clears
+     - ``0x00``
+     - Low byte of slice k's replay counter: cycles in which slice k's
+       replay flag was high, saturating at ``0xFFFF``. Reading it copies
+       the high byte into a holding register.
+   * - ``0x11 + 2k``
+     - ``REPLAYk_HI``
+     - ``[7:0]``
+     - R, W clears
+     - ``0x00``
+     - The high byte held by the last read of ``REPLAYk_LO``.
+   * - ``0x20``
+     - ``FULLSTALL_LO``
+     - ``[7:0]``
+     - R, W clears
+     - ``0x00``
+     - Low byte of the count of issue cycles lost to full flags,
+       saturating at ``0xFFFF``. Reading it copies the high byte into a
+       holding register.
+   * - ``0x21``
+     - ``FULLSTALL_HI``
+     - ``[7:0]``
+     - R, W clears
+     - ``0x00``
+     - The high byte held by the last read of ``FULLSTALL_LO``.
+
+A write to any byte of a counter clears the whole counter and its holding
+register.
+
+Resets
+------
+
+Each reset input is synchronized in its own domain by three flip-flops. With
+``test_mode`` high the reset inputs act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - ``op_ready``, ``ld_ready``, ``st_valid`` and ``cpl_valid`` go low
+       within two ``clk_core`` cycles of the assertion, before any logic
+       behind them is reset, and rise again only after that logic has
+       left reset. Ops in flight, load data held and store data not yet
+       taken are discarded without completions. ``CTRL``, ``XMASK``,
+       ``XFLAGS`` and the counters return to their reset values. Ring
+       accesses are answered with error status. The pass-through bus is
+       not affected.
+   * - ``rst_ring_n`` alone
+     - Ring frames in flight are dropped and ``ring_out_valid`` is low until
+       the reset has ended. The core registers keep their values, and ops
+       go on with them.
+
+Integration rules for a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because load transfers are matched to load ops by count, the load/store unit
+must cancel every load transfer that belongs to an op accepted before the core
+reset, before ``ld_ready`` rises again after it. In the same way, the front end
+must treat every op accepted before the reset as discarded, and expect no
+completion for it. A transfer offered in any cycle in which the port's ready is
+low is not taken, so offering traffic through a reset is harmless.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two writes to one register in flight
+     - Allowed. Each slice writes them in program order, so the register ends
+       with the younger result.
+   * - An op reads a register that an older op writes
+     - It reads the older op's result. The issue stage holds it until the
+       value is in the register file.
+   * - An older op reads a register that a younger op writes
+     - The older op reads the old value. Reads happen in program order,
+       before any younger write.
+   * - Read during write on one macro address
+     - Never happens: the issue rules keep a read of a register from the edge
+       that writes it. The macro model drives unknown read data if it does.
+   * - Load write against an arithmetic write to one register
+     - Both are writes and follow program order.
+   * - Store against writes to its register
+     - The store reads the value left by every older write and by no younger
+       one. It reads through the third macro.
+   * - Ring write to ``CTRL`` against ops in flight
+     - Ops already issued keep the mode they issued with. The order between
+       the write and an op that issues in the cycles around the write's
+       acknowledgement is free; every op that issues after the ring response
+       frame has left uses the new value.
+   * - Ring write to ``XFLAGS`` against a completion
+     - A flag set by a completion in the same cycle as the clearing write
+       stays set.
+   * - Ring access during a core reset
+     - Answered with error status, and not applied.
+   * - Ring access during a ring reset
+     - The frame is dropped.
+   * - ``st_ready`` low
+     - ``st_valid`` and ``st_data`` hold. Store ops keep issuing while the
+       store buffer has a free entry, and the completion table fills.
+       Completions of younger ops wait behind the store's completion.
+   * - Load data arriving before its op
+     - Held in the load buffer, at most two transfers.
+
+Slice partition ports
+---------------------
+
+``vfpu_slice`` is hardened once and placed eight times. Every input is driven
+by a register of the top and every output comes from a register of the slice.
+All pins lie on the south edge of the slice in R0, the edge that faces the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's core reset
+       synchronizer. The slice registers it once more before use.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable and clock-gate test enable.
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs, each behind a lockup latch. Low in the RTL.
+   * - ``iss_valid``
+     - in
+     - 1
+     - An op is broadcast in this cycle.
+   * - ``iss_opcode``
+     - in
+     - 4
+     - Opcode.
+   * - ``iss_dst``, ``iss_src_a``, ``iss_src_b``, ``iss_src_c``
+     - in
+     - 6 each
+     - Register numbers.
+   * - ``iss_mask``
+     - in
+     - 2
+     - Enables of the slice's two lanes (bits ``2k+1`` and ``2k`` of the
+       op's mask).
+   * - ``iss_rm``, ``iss_ftz``
+     - in
+     - 3, 1
+     - Rounding mode and flush-to-zero attached at issue.
+   * - ``iss_ld_data``
+     - in
+     - 64
+     - The slice's 64 bits of a ``LOAD`` op's transfer, valid with it.
+   * - ``replay``
+     - out
+     - 1
+     - Replay flag: high while the slice's writes may be off the fixed
+       schedule.
+   * - ``full``
+     - out
+     - 1
+     - Full flag: the top must not issue in a cycle in which it is high.
+   * - ``rpt_valid``
+     - out
+     - 1
+     - Write report: the slice has written one register, in program order.
+       Every op but a store gives exactly one report in each slice, also
+       when both of the slice's lanes are disabled.
+   * - ``rpt_flags``
+     - out
+     - 5
+     - The reported op's flags, OR of the slice's enabled lanes.
+   * - ``sto_valid``
+     - out
+     - 1
+     - The slice's 64 bits of a store's data, one per ``STORE`` op in
+       program order.
+   * - ``sto_data``
+     - out
+     - 64
+     - Store data.
+
+Schedule seen at the slice pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An op broadcast in cycle t (``iss_valid`` high in t, captured at the end of t)
+reads the register file at the end of t+1 and, with the slice on its fixed
+schedule, writes it at the end of t+6, and ``rpt_valid`` is high in t+7. A
+store's ``sto_valid`` is high in t+3 on the fixed schedule.
+
+``full`` seen high in cycle u means that the top broadcasts nothing in cycle
+u+1. At most two ops broadcast in cycles u-1 and u after the flag rose arrive
+behind it, and the slice's two-entry skid buffer takes them. ``replay`` rises
+at the end of the E3 stage of the first op that needs the assist, so the top
+sees it in the cycle in which a dependent of that op could first issue.
