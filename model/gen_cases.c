@@ -1,0 +1,1366 @@
+/* Architectural model of the unit and writer of the testbench cases */
+#include <stdint.h>
+#include <stdio.h>
+#include <stdlib.h>
+#include <string.h>
+
+#include "vfpu_ref.h"
+
+#define REGISTERS 64
+#define LANES 16
+#define FULL_MASK 0xFFFFu
+
+#define STEP_OP 0
+#define STEP_RING_WRITE 1
+#define STEP_DRAIN 2
+#define STEP_END 3
+#define STEP_RING_READ 4
+
+#define CTRL 0x00
+#define XMASK 0x01
+#define XFLAGS 0x02
+
+#define USES_A 1
+#define USES_B 2
+#define USES_C 4
+
+typedef struct {
+    uint32_t lane[LANES];
+} vector_t;
+
+typedef struct {
+    char path[4096];
+    FILE *program;
+    FILE *loads;
+    FILE *completions;
+    FILE *stores;
+    vector_t reg[REGISTERS];
+    int defined[REGISTERS];
+    int written[REGISTERS];
+    unsigned ctrl;
+    unsigned xmask;
+    unsigned xflags;
+    long ops;
+    long load_count;
+    long store_count;
+    long ring_count;
+    long drain_count;
+    long tiny_lanes;
+    int noise;
+} machine_t;
+
+static const char *output_folder;
+
+static void fail(const char *message, const char *detail)
+{
+    fprintf(stderr, "gen_cases: %s%s\n", message, detail);
+    exit(1);
+}
+
+/* Random numbers */
+static uint64_t random_state;
+
+static void seed(uint64_t value)
+{
+    random_state = value * 0x9E3779B97F4A7C15ull + 0x6b656e696c776f72ull;
+}
+
+static uint64_t next_random(void)
+{
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return random_state * 0x2545F4914F6CDD1Dull;
+}
+
+static uint32_t random_below(uint32_t limit)
+{
+    return (uint32_t)(next_random() % limit);
+}
+
+static uint32_t random_sign(void)
+{
+    return (uint32_t)(next_random() & 1) << 31;
+}
+
+static uint32_t random_fraction(void)
+{
+    return (uint32_t)next_random() & 0x7FFFFFu;
+}
+
+/* Random calls go in separate statements, so the order never depends on the compiler */
+static uint32_t normal(uint32_t low_exponent, uint32_t high_exponent)
+{
+    uint32_t exponent = low_exponent + random_below(high_exponent - low_exponent + 1);
+
+    return (exponent << 23) | random_fraction();
+}
+
+static uint32_t signed_normal(uint32_t low_exponent, uint32_t high_exponent)
+{
+    uint32_t sign = random_sign();
+
+    return sign | normal(low_exponent, high_exponent);
+}
+
+/* Operand values */
+static const uint32_t boundaries[] = {
+    0x00000001, 0x00000002, 0x007FFFFF, 0x007FFFFE, 0x00400000, 0x00800000,
+    0x00800001, 0x00FFFFFF, 0x01000000, 0x3F800000, 0x3F7FFFFF, 0x3F800001,
+    0x7F7FFFFF, 0x7F7FFFFE, 0x7F000000, 0x4F000000, 0x4EFFFFFF, 0x4F000001,
+    0x3F000000, 0x3FC00000, 0x40200000, 0x4B000000, 0x4B7FFFFF, 0x34000000,
+    0x33800000, 0x33000000, 0x0D000000, 0x1F800000, 0x5F800000
+};
+#define BOUNDARY_COUNT (sizeof boundaries / sizeof boundaries[0])
+
+static uint32_t special_value(void)
+{
+    uint32_t sign = random_sign();
+
+    switch (random_below(16)) {
+    case 0:
+        return sign;
+    case 1:
+        return sign | 0x7F800000u;
+    case 2:
+        return sign | 0x7FC00000u | (random_fraction() & 0x3FFFFFu);
+    case 3:
+        return sign | 0x7F800000u | (1 + random_below(0x3FFFFF));
+    case 4:
+        return sign | random_fraction();
+    case 5:
+    case 6:
+        return sign | boundaries[random_below(BOUNDARY_COUNT)];
+    case 7:
+        return sign | normal(244, 254);
+    case 8:
+        return sign | normal(1, 40);
+    case 9:
+    case 10:
+    case 11:
+        return sign | normal(100, 150);
+    default:
+        return (uint32_t)next_random();
+    }
+}
+
+static uint32_t nudge(uint32_t bits, int range)
+{
+    int step = (int)random_below(2 * range + 1) - range;
+
+    if ((bits & 0x7FFFFFFFu) >= 0x7F800000u)
+        return bits;
+    return (uint32_t)((int64_t)bits + step);
+}
+
+static float as_float(uint32_t bits)
+{
+    float value;
+
+    memcpy(&value, &bits, sizeof value);
+    return value;
+}
+
+static uint32_t as_bits(float value)
+{
+    uint32_t bits;
+
+    memcpy(&bits, &value, sizeof bits);
+    return bits;
+}
+
+static vector_t vector_of(uint32_t (*make)(void))
+{
+    vector_t v;
+    int lane;
+
+    for (lane = 0; lane < LANES; lane++)
+        v.lane[lane] = make();
+    return v;
+}
+
+static uint32_t sources_of(int opcode)
+{
+    if (opcode <= VFPU_FNMADD)
+        return USES_A | USES_B | USES_C;
+    if (opcode <= VFPU_FCMPLE)
+        return USES_A | USES_B;
+    if (opcode == VFPU_LOAD)
+        return 0;
+    if (opcode == VFPU_STORE)
+        return USES_C;
+    return USES_A;
+}
+
+/* Output */
+typedef struct {
+    uint64_t high;
+    uint64_t low;
+} word_t;
+
+static void put_field(word_t *word, int lsb, int width, uint64_t value)
+{
+    int i;
+
+    for (i = 0; i < width; i++) {
+        uint64_t bit = (value >> i) & 1;
+        int position = lsb + i;
+
+        if (position >= 64)
+            word->high |= bit << (position - 64);
+        else
+            word->low |= bit << position;
+    }
+}
+
+static void write_step(machine_t *m, const word_t *word)
+{
+    fprintf(m->program, "%016llx%016llx\n", (unsigned long long)word->high, (unsigned long long)word->low);
+}
+
+static void write_vector(FILE *file, const vector_t *v)
+{
+    int lane;
+
+    for (lane = LANES - 1; lane >= 0; lane--)
+        fprintf(file, "%08x", (unsigned)v->lane[lane]);
+    fputc('\n', file);
+}
+
+static FILE *open_output(const char *name, const char *suffix)
+{
+    char path[4096];
+    FILE *file;
+
+    snprintf(path, sizeof path, "%s/%s.%s.hex", output_folder, name, suffix);
+    file = fopen(path, "w");
+    if (file == NULL)
+        fail("cannot write ", path);
+    return file;
+}
+
+static void begin_case(machine_t *m, const char *name, uint64_t case_seed)
+{
+    memset(m, 0, sizeof *m);
+    snprintf(m->path, sizeof m->path, "%s", name);
+    m->program = open_output(name, "prog");
+    m->loads = open_output(name, "ld");
+    m->completions = open_output(name, "cpl");
+    m->stores = open_output(name, "st");
+    m->xmask = 0x1F;
+    seed(case_seed);
+}
+
+/* Steps */
+static void ring_write(machine_t *m, unsigned address, unsigned data)
+{
+    word_t word = { 0, 0 };
+
+    put_field(&word, 124, 4, STEP_RING_WRITE);
+    put_field(&word, 8, 8, address);
+    put_field(&word, 0, 8, data);
+    write_step(m, &word);
+    m->ring_count++;
+
+    if (address == CTRL)
+        m->ctrl = data & 0x0F;
+    else if (address == XMASK)
+        m->xmask = data & 0x1F;
+    else if (address == XFLAGS)
+        m->xflags &= ~data;
+    else
+        fail("ring write to an unmodelled register in ", m->path);
+}
+
+static void ring_read(machine_t *m, unsigned address)
+{
+    word_t word = { 0, 0 };
+    unsigned data = 0;
+
+    if (address == CTRL)
+        data = m->ctrl;
+    else if (address == XMASK)
+        data = m->xmask;
+    else if (address == XFLAGS)
+        data = m->xflags;
+    else
+        fail("ring read of an unmodelled register in ", m->path);
+
+    put_field(&word, 124, 4, STEP_RING_READ);
+    put_field(&word, 8, 8, address);
+    put_field(&word, 0, 8, data);
+    write_step(m, &word);
+    m->ring_count++;
+}
+
+static void plain_step(machine_t *m, unsigned kind)
+{
+    word_t word = { 0, 0 };
+
+    put_field(&word, 124, 4, kind);
+    write_step(m, &word);
+}
+
+static void drain(machine_t *m)
+{
+    plain_step(m, STEP_DRAIN);
+    m->drain_count++;
+}
+
+static void set_mode(machine_t *m, int rm, int ftz)
+{
+    ring_write(m, CTRL, (unsigned)(rm & 7) | (ftz ? 8u : 0u));
+}
+
+/*
+ * Fields an op does not read get random register numbers, and the front end's
+ * bits random values, when noise is on.
+ */
+static int noise_register(machine_t *m)
+{
+    return m->noise ? (int)random_below(REGISTERS) : 0;
+}
+
+static void emit_op(machine_t *m, int opcode, int dst, int src_a, int src_b, int src_c,
+                    uint32_t mask, uint32_t flags)
+{
+    word_t word = { 0, 0 };
+    unsigned tag = (unsigned)(m->ops & 0xFF);
+    unsigned trap = (flags & ~m->xmask & 0x1Fu) != 0;
+
+    put_field(&word, 124, 4, STEP_OP);
+    put_field(&word, 88, 8, tag);
+    put_field(&word, 84, 4, (uint64_t)opcode);
+    put_field(&word, 78, 6, (uint64_t)dst);
+    put_field(&word, 72, 6, (uint64_t)src_a);
+    put_field(&word, 66, 6, (uint64_t)src_b);
+    put_field(&word, 60, 6, (uint64_t)src_c);
+    put_field(&word, 44, 16, mask);
+    if (m->noise)
+        put_field(&word, 0, 44, next_random());
+    write_step(m, &word);
+
+    fprintf(m->completions, "%04x\n", (trap << 13) | (flags << 8) | tag);
+    m->xflags |= flags;
+    m->ops++;
+}
+
+static void check_source(machine_t *m, int reg)
+{
+    if (!m->defined[reg]) {
+        char detail[64];
+
+        snprintf(detail, sizeof detail, " reads r%d before any write", reg);
+        fail(m->path, detail);
+    }
+}
+
+static int is_subnormal(uint32_t bits)
+{
+    return (bits & 0x7F800000u) == 0 && (bits & 0x007FFFFFu) != 0;
+}
+
+/* Lane ops: dst = op(a, b, c) on the enabled lanes */
+static void op(machine_t *m, int opcode, int dst, int src_a, int src_b, int src_c, uint32_t mask)
+{
+    uint32_t uses = sources_of(opcode);
+    int rm = (int)(m->ctrl & 7);
+    int ftz = (int)((m->ctrl >> 3) & 1);
+    uint32_t flags = 0;
+    vector_t result;
+    int lane;
+
+    if (opcode == VFPU_LOAD || opcode == VFPU_STORE)
+        fail("load or store issued as a lane op in ", m->path);
+    if (!(uses & USES_B))
+        src_b = noise_register(m);
+    if (!(uses & USES_C))
+        src_c = noise_register(m);
+    if (uses & USES_A)
+        check_source(m, src_a);
+    if (uses & USES_B)
+        check_source(m, src_b);
+    if (uses & USES_C)
+        check_source(m, src_c);
+
+    result = m->reg[dst];
+    for (lane = 0; lane < LANES; lane++) {
+        uint32_t lane_flags;
+        uint32_t a = (uses & USES_A) ? m->reg[src_a].lane[lane] : 0;
+        uint32_t b = (uses & USES_B) ? m->reg[src_b].lane[lane] : 0;
+        uint32_t c = (uses & USES_C) ? m->reg[src_c].lane[lane] : 0;
+
+        if (!((mask >> lane) & 1))
+            continue;
+        result.lane[lane] = vfpu_ref_lane(opcode, a, b, c, rm, ftz, 0, &lane_flags);
+        if (lane_flags & VFPU_REF_UNSPECIFIED)
+            fail("the model has no definition for an op in ", m->path);
+        flags |= lane_flags;
+        if (opcode <= VFPU_FMUL && (is_subnormal(a) || is_subnormal(b) || is_subnormal(c)
+                                    || is_subnormal(result.lane[lane]) || (lane_flags & VFPU_UF)))
+            m->tiny_lanes++;
+    }
+
+    emit_op(m, opcode, dst, src_a, src_b, src_c, mask, flags);
+    m->reg[dst] = result;
+    m->defined[dst] = 1;
+    m->written[dst] = 1;
+}
+
+/* Sources drawn in the order a, b, c from [base, base + count) */
+static void op_drawn(machine_t *m, int opcode, int dst, int a_base, int a_count,
+                     int b_base, int b_count, int c_base, int c_count, uint32_t mask)
+{
+    int src_a = a_base + (int)random_below((uint32_t)a_count);
+    int src_b = b_base + (int)random_below((uint32_t)b_count);
+    int src_c = c_base + (int)random_below((uint32_t)c_count);
+
+    op(m, opcode, dst, src_a, src_b, src_c, mask);
+}
+
+static void load(machine_t *m, int dst, uint32_t mask, const vector_t *data)
+{
+    int src_a = noise_register(m);
+    int src_b = noise_register(m);
+    int src_c = noise_register(m);
+    int lane;
+
+    emit_op(m, VFPU_LOAD, dst, src_a, src_b, src_c, mask, 0);
+    write_vector(m->loads, data);
+    m->load_count++;
+    for (lane = 0; lane < LANES; lane++) {
+        if ((mask >> lane) & 1)
+            m->reg[dst].lane[lane] = data->lane[lane];
+    }
+    if (mask != FULL_MASK && !m->defined[dst])
+        fail("masked load into an undefined register in ", m->path);
+    m->defined[dst] = 1;
+    m->written[dst] = 1;
+}
+
+static void store(machine_t *m, int src)
+{
+    uint32_t mask = m->noise ? (uint32_t)random_below(0x10000) : FULL_MASK;
+    int dst = noise_register(m);
+    int src_a = noise_register(m);
+    int src_b = noise_register(m);
+
+    check_source(m, src);
+    emit_op(m, VFPU_STORE, dst, src_a, src_b, src, mask, 0);
+    write_vector(m->stores, &m->reg[src]);
+    m->store_count++;
+}
+
+static void finish_case(machine_t *m)
+{
+    int reg;
+
+    for (reg = 0; reg < REGISTERS; reg++) {
+        if (m->written[reg])
+            store(m, reg);
+    }
+    ring_read(m, XFLAGS);
+    plain_step(m, STEP_END);
+
+    fclose(m->program);
+    fclose(m->loads);
+    fclose(m->completions);
+    fclose(m->stores);
+    printf("%-16s %5ld ops %4ld loads %4ld stores %3ld ring accesses %3ld drains %5ld subnormal lanes\n",
+           m->path, m->ops, m->load_count, m->store_count, m->ring_count, m->drain_count, m->tiny_lanes);
+    if (m->ops > 3000)
+        fail("too many ops in ", m->path);
+}
+
+static uint32_t random_mask(void)
+{
+    switch (random_below(8)) {
+    case 0:
+        return (uint32_t)random_below(0x10000);
+    case 1:
+        return 1u << random_below(LANES);
+    case 2:
+        return 3u << (2 * random_below(8));
+    case 3:
+        return random_below(16) == 0 ? 0 : (uint32_t)random_below(0x10000);
+    default:
+        return FULL_MASK;
+    }
+}
+
+static int random_arithmetic_opcode(void)
+{
+    return (int)random_below(7);
+}
+
+/* Random FMA-class ops with correlated operand triples */
+static void fill_triple(vector_t *a, vector_t *b, vector_t *c)
+{
+    int lane;
+
+    for (lane = 0; lane < LANES; lane++) {
+        uint32_t x = special_value();
+        uint32_t y = special_value();
+        uint32_t z = special_value();
+        uint32_t x_exponent = (x >> 23) & 0xFF;
+
+        /* NaN payloads of a host product depend on the compiler, so NaNs stay out of it */
+        switch (random_below(6)) {
+        case 0:
+            if ((x & 0x7FFFFFFFu) <= 0x7F800000u && (y & 0x7FFFFFFFu) <= 0x7F800000u)
+                z = nudge(as_bits(as_float(x) * as_float(y)) ^ 0x80000000u, 3);
+            break;
+        case 1:
+            if (x_exponent != 0 && x_exponent != 0xFF)
+                y = nudge(as_bits(0x1p-126f / as_float(x)), 3);
+            break;
+        case 2:
+            z = random_sign();
+            z |= random_below(3) << 23;
+            z |= random_fraction();
+            break;
+        case 3:
+            y = nudge(x ^ 0x80000000u, 2);
+            break;
+        default:
+            break;
+        }
+        a->lane[lane] = x;
+        b->lane[lane] = y;
+        c->lane[lane] = z;
+    }
+}
+
+static void load_triple(machine_t *m, int first)
+{
+    vector_t a, b, c;
+
+    fill_triple(&a, &b, &c);
+    load(m, first, FULL_MASK, &a);
+    load(m, first + 1, FULL_MASK, &b);
+    load(m, first + 2, FULL_MASK, &c);
+}
+
+static void case_arith(void)
+{
+    static const int modes[16][2] = {
+        { 0, 0 }, { 1, 0 }, { 2, 0 }, { 3, 0 }, { 4, 0 }, { 5, 0 }, { 6, 0 }, { 7, 0 },
+        { 0, 0 }, { 2, 0 }, { 3, 0 }, { 4, 0 }, { 0, 1 }, { 1, 1 }, { 2, 1 }, { 4, 1 }
+    };
+    machine_t m;
+    int block, step, reg;
+
+    begin_case(&m, "arith", 1);
+    m.noise = 1;
+
+    /* Sixteen operand triples, the rest random */
+    for (reg = 0; reg < 48; reg += 3)
+        load_triple(&m, reg);
+    for (reg = 48; reg < REGISTERS; reg++) {
+        vector_t v = vector_of(special_value);
+
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    for (block = 0; block < 16; block++) {
+        set_mode(&m, modes[block][0], modes[block][1]);
+        if (block % 4 == 1)
+            ring_write(&m, XMASK, random_below(32));
+        if (block % 4 == 3)
+            ring_write(&m, XFLAGS, random_below(32));
+
+        for (step = 0; step < 155; step++) {
+            int opcode = random_arithmetic_opcode();
+            int triple = 3 * (int)random_below(16);
+            int dst = random_below(4) != 0 ? 48 + (int)random_below(16) : (int)random_below(REGISTERS);
+            int src_a, src_b, src_c;
+
+            if (step % 24 == 23) {
+                load_triple(&m, triple);
+                continue;
+            }
+            if (random_below(2)) {
+                src_a = triple;
+                src_b = triple + 1;
+                src_c = triple + 2;
+            } else {
+                src_a = (int)random_below(REGISTERS);
+                src_b = (int)random_below(REGISTERS);
+                src_c = (int)random_below(REGISTERS);
+            }
+            op(&m, opcode, dst, src_a, src_b, src_c, random_mask());
+        }
+        ring_read(&m, XFLAGS);
+    }
+    finish_case(&m);
+}
+
+/* Directed corner cases for every op */
+static const uint32_t corner_values[32] = {
+    0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC12345,
+    0x7F800001, 0xFFBFFFFF, 0x00000001, 0x80000001, 0x007FFFFF, 0x807FFFFF,
+    0x00800000, 0x80800000, 0x7F7FFFFF, 0xFF7FFFFF, 0x3F800000, 0xBF800000,
+    0x3F7FFFFF, 0x3F800001, 0x33800000, 0xB3800000, 0x3F000000, 0x3FC00000,
+    0xC0200000, 0x4F000000, 0xCF000000, 0x4EFFFFFF, 0xCF000001, 0x00400000,
+    0x00000003, 0x73000000
+};
+
+/* Triples with a known outcome: NaNs, inf * 0, zero signs, ties, underflow and overflow edges */
+static const uint32_t fused_corners[48][3] = {
+    { 0x7F800000, 0x00000000, 0x7FC00000 }, { 0x00000000, 0xFF800000, 0x7FC00000 },
+    { 0x7F800000, 0x00000000, 0x7F800001 }, { 0x7F800000, 0x80000000, 0x3F800000 },
+    { 0x7F800000, 0x3F800000, 0xFF800000 }, { 0x7F800000, 0xBF800000, 0xFF800000 },
+    { 0x7FC00000, 0x00000000, 0x7F800000 }, { 0x3F800000, 0x3F800000, 0x7F800001 },
+    { 0x00000000, 0x00000000, 0x00000000 }, { 0x00000000, 0x80000000, 0x00000000 },
+    { 0x80000000, 0x80000000, 0x80000000 }, { 0x00000000, 0x3F800000, 0x80000000 },
+    { 0x3F800000, 0x3F800000, 0xBF800000 }, { 0x3F800000, 0xBF800000, 0x3F800000 },
+    { 0x00000001, 0x00000001, 0x00000000 }, { 0x80000001, 0x00000001, 0x00000000 },
+    { 0x3F800001, 0x3F800001, 0x337FFFFC }, { 0x3F800001, 0x3F800001, 0xB37FFFFC },
+    { 0x3F7FFFFF, 0x00800000, 0x00000000 }, { 0xBF7FFFFF, 0x00800000, 0x80000000 },
+    { 0x3E800000, 0x80000001, 0x00800000 }, { 0x0D800000, 0xA6000000, 0x00800000 },
+    { 0x3F000000, 0x00000001, 0x00000000 }, { 0x3EFFFFFF, 0x00000001, 0x80000000 },
+    { 0x3F400000, 0x00000003, 0x00000000 }, { 0x00800001, 0x3F800000, 0x80800000 },
+    { 0x7F7FFFFF, 0x3F800000, 0x73000000 }, { 0x7F7FFFFF, 0x3F800000, 0x72FFFFFF },
+    { 0x7F7FFFFF, 0x40000000, 0xFF7FFFFF }, { 0x7F7FFFFF, 0x7F7FFFFF, 0xFF800000 },
+    { 0x7F7FFFFF, 0x7F7FFFFF, 0x7F800000 }, { 0x7F7FFFFF, 0xBF800000, 0xF3000000 },
+    { 0x00400000, 0x40000000, 0x80800000 }, { 0x007FFFFF, 0x3F800000, 0x00000001 },
+    { 0x00FFFFFF, 0x3F000000, 0x00000000 }, { 0x00FFFFFF, 0x3EFFFFFF, 0x00000000 },
+    { 0x1F800000, 0x1F800000, 0x00000000 }, { 0x1F800000, 0x1F800000, 0x80000001 },
+    { 0x5F800000, 0x5F800000, 0xFF800000 }, { 0x5F800000, 0x5F800000, 0x7F7FFFFF },
+    { 0x3F800000, 0x33800000, 0x3F800000 }, { 0x3F800000, 0x33800001, 0x3F800000 },
+    { 0x3F800001, 0x33800000, 0x3F800000 }, { 0xBF800000, 0x33800000, 0xBF800000 },
+    { 0x4B000000, 0x3F800000, 0x3F000000 }, { 0x4B7FFFFF, 0x3F800000, 0x3F000000 },
+    { 0x00000001, 0x4B000000, 0x80000001 }, { 0x00800000, 0x3F800000, 0x80800000 }
+};
+
+static const uint32_t conversion_values[32] = {
+    0x3F000000, 0xBF000000, 0x3FC00000, 0xBFC00000, 0x40200000, 0xC0200000,
+    0x3EFFFFFF, 0x3F400000, 0x4EFFFFFF, 0x4F000000, 0xCF000000, 0xCF000001,
+    0x7F800000, 0xFF800000, 0x7FC00000, 0xFF800001, 0x00000001, 0x80000001,
+    0x007FFFFF, 0x00000000, 0x80000000, 0x4B000001, 0x4AFFFFFF, 0x4B400001,
+    0x3F7FFFFF, 0xBF800001, 0x5F000000, 0xDF000000, 0x4E800001, 0xCEFFFFFF,
+    0x40400000, 0xC0600000
+};
+
+static const uint32_t integer_values[32] = {
+    0x00000000, 0x00000001, 0xFFFFFFFF, 0x7FFFFFFF, 0x80000000, 0x80000001,
+    0x01000000, 0x01000001, 0x01000002, 0x01000003, 0x01000005, 0xFEFFFFFF,
+    0xFEFFFFFD, 0x00FFFFFF, 0x7FFFFFC0, 0x7FFFFF80, 0x7FFFFFBF, 0x00000005,
+    0x007FFFFF, 0x00800001, 0x12345678, 0xEDCBA987, 0x00000100, 0xFFFFFF00,
+    0x02000003, 0x02000006, 0x04000001, 0xFC000001, 0x40000041, 0xC000003F,
+    0x0000FFFF, 0x7F800000
+};
+
+static vector_t half_of(const uint32_t *values, int half, int rotation)
+{
+    vector_t v;
+    int lane;
+
+    for (lane = 0; lane < LANES; lane++)
+        v.lane[lane] = values[16 * half + (lane + rotation) % LANES];
+    return v;
+}
+
+static void case_specials(void)
+{
+    static const int pair_ops[6] = { VFPU_FADD, VFPU_FSUB, VFPU_FMUL, VFPU_FCMPEQ, VFPU_FCMPLT, VFPU_FCMPLE };
+    machine_t m;
+    vector_t v;
+    int reg, rotation, half_a, half_b, index, mode, ftz, group, s;
+
+    begin_case(&m, "specials", 2);
+
+    /* r0, r1: corner values; r2..r33: their rotations */
+    for (half_a = 0; half_a < 2; half_a++) {
+        v = half_of(corner_values, half_a, 0);
+        load(&m, half_a, FULL_MASK, &v);
+    }
+    for (half_b = 0; half_b < 2; half_b++) {
+        for (rotation = 0; rotation < LANES; rotation++) {
+            v = half_of(corner_values, half_b, rotation);
+            load(&m, 2 + 16 * half_b + rotation, FULL_MASK, &v);
+        }
+    }
+
+    /* r34..r42: fused triples; r43..r46: conversions */
+    for (group = 0; group < 3; group++) {
+        vector_t a, b, c;
+        int lane;
+
+        for (lane = 0; lane < LANES; lane++) {
+            a.lane[lane] = fused_corners[16 * group + lane][0];
+            b.lane[lane] = fused_corners[16 * group + lane][1];
+            c.lane[lane] = fused_corners[16 * group + lane][2];
+        }
+        load(&m, 34 + 3 * group, FULL_MASK, &a);
+        load(&m, 35 + 3 * group, FULL_MASK, &b);
+        load(&m, 36 + 3 * group, FULL_MASK, &c);
+    }
+    for (half_a = 0; half_a < 2; half_a++) {
+        v = half_of(conversion_values, half_a, 0);
+        load(&m, 43 + half_a, FULL_MASK, &v);
+        v = half_of(integer_values, half_a, 0);
+        load(&m, 45 + half_a, FULL_MASK, &v);
+    }
+    for (reg = 47; reg < REGISTERS; reg++) {
+        v = vector_of(special_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    /* Every pair of corner values, every two-operand op, RNE and flush-to-zero */
+    for (ftz = 0; ftz < 2; ftz++) {
+        set_mode(&m, VFPU_RNE, ftz);
+        for (index = 0; index < 6; index++)
+            for (half_a = 0; half_a < 2; half_a++)
+                for (half_b = 0; half_b < 2; half_b++)
+                    for (rotation = 0; rotation < LANES; rotation++)
+                        op(&m, pair_ops[index], 47 + (rotation % 17), half_a, 2 + 16 * half_b + rotation, 0, FULL_MASK);
+    }
+
+    /* Add, subtract and multiply pairs in the other modes */
+    for (mode = VFPU_RTZ; mode <= VFPU_RMM; mode++) {
+        set_mode(&m, mode, 0);
+        for (index = 0; index < 3; index++)
+            for (half_a = 0; half_a < 2; half_a++)
+                for (half_b = 0; half_b < 2; half_b++)
+                    for (rotation = 0; rotation < LANES; rotation++)
+                        op(&m, pair_ops[index], 47 + (rotation % 17), half_a, 2 + 16 * half_b + rotation, 0, FULL_MASK);
+    }
+
+    /* Fused ops on rotated corner triples, RNE and RDN */
+    for (mode = VFPU_RNE; mode <= VFPU_RDN; mode += 2) {
+        set_mode(&m, mode, 0);
+        for (index = VFPU_FMADD; index <= VFPU_FNMADD; index++)
+            for (rotation = 0; rotation < LANES; rotation++)
+                for (s = 0; s < 3; s++)
+                    op(&m, index, 47 + (rotation % 17), 0, 2 + rotation, 2 + (rotation + 5 + 6 * s) % LANES, FULL_MASK);
+    }
+
+    /* Directed fused triples and conversions in every mode, both flush settings */
+    for (ftz = 0; ftz < 2; ftz++) {
+        for (mode = VFPU_RNE; mode <= VFPU_RMM + (ftz ? 0 : 1); mode++) {
+            set_mode(&m, mode, ftz);
+            for (index = VFPU_FMADD; index <= VFPU_FMUL; index++)
+                for (group = 0; group < 3; group++)
+                    op(&m, index, 47 + group, 34 + 3 * group, 35 + 3 * group, 36 + 3 * group, FULL_MASK);
+            for (half_a = 0; half_a < 2; half_a++) {
+                op(&m, VFPU_FCVTWS, 50 + half_a, 43 + half_a, 0, 0, FULL_MASK);
+                op(&m, VFPU_FCVTSW, 52 + half_a, 45 + half_a, 0, 0, FULL_MASK);
+                op(&m, VFPU_FCVTWS, 54 + half_a, 2 + 16 * half_a, 0, 0, FULL_MASK);
+            }
+        }
+    }
+
+    /* Reserved opcodes with full and partial masks */
+    set_mode(&m, VFPU_RNE, 0);
+    op(&m, VFPU_FRECPE, 56, 0, 0, 0, FULL_MASK);
+    op(&m, VFPU_FRSQRTE, 57, 1, 0, 0, 0x00F0);
+    op(&m, VFPU_FRECPE, 58, 16, 0, 0, 0);
+    finish_case(&m);
+}
+
+/* Subnormal operands and results, with and without flush-to-zero */
+enum {
+    R_SUB, R_ONE, R_SMALL, R_SMALL2, R_CANCEL_X, R_CANCEL_C, R_EDGE, R_EDGE2,
+    R_SAFE, R_SAFE2, R_NEAR_ONE, R_MIXED, R_TINY, R_HALF, R_INT, R_BIG_SUB
+};
+
+typedef struct {
+    int opcode;
+    int a, b, c;
+} template_t;
+
+static const template_t assist_templates[10] = {
+    { VFPU_FMUL, R_SMALL, R_SMALL2, 0 },
+    { VFPU_FADD, R_SUB, R_ONE, 0 },
+    { VFPU_FMADD, R_SUB, R_ONE, R_SUB },
+    { VFPU_FSUB, R_EDGE, R_EDGE2, 0 },
+    { VFPU_FMADD, R_CANCEL_X, R_ONE, R_CANCEL_C },
+    { VFPU_FMUL, R_TINY, R_HALF, 0 },
+    { VFPU_FMUL, R_EDGE, R_NEAR_ONE, 0 },
+    { VFPU_FNMSUB, R_ONE, R_BIG_SUB, R_SUB },
+    { VFPU_FMSUB, R_SMALL, R_SMALL2, R_SUB },
+    { VFPU_FMUL, R_SUB, R_SUB, 0 }
+};
+
+static const template_t filler_templates[8] = {
+    { VFPU_FADD, R_SAFE, R_SAFE2, 0 },
+    { VFPU_FMUL, R_SAFE, R_SAFE2, 0 },
+    { VFPU_FCMPLT, R_SUB, R_ONE, 0 },
+    { VFPU_FCVTWS, R_SUB, 0, 0 },
+    { VFPU_FCVTSW, R_INT, 0, 0 },
+    { VFPU_FCMPEQ, R_SUB, R_TINY, 0 },
+    { VFPU_FSUB, R_SAFE2, R_SAFE, 0 },
+    { VFPU_FMADD, R_SAFE, R_SAFE2, R_ONE }
+};
+
+static const uint32_t lane_patterns[12] = {
+    0x0001, 0x0002, 0x0020, 0x4000, 0x8000, 0x0003, 0x0030, 0xC000,
+    FULL_MASK, 0x5555, 0xAAAA, 0x0C03
+};
+
+static uint32_t subnormal_value(void)
+{
+    uint32_t sign = random_sign();
+
+    return sign | (1 + random_below(0x7FFFFF));
+}
+
+static void load_subnormal_data(machine_t *m)
+{
+    vector_t data[16];
+    int lane, reg;
+
+    for (lane = 0; lane < LANES; lane++) {
+        uint32_t x = signed_normal(15, 22);
+        uint32_t one = normal(126, 127);
+        uint32_t edge = 0x00800000u + random_below(0x100);
+
+        data[R_SUB].lane[lane] = subnormal_value();
+        data[R_ONE].lane[lane] = one;
+        data[R_SMALL].lane[lane] = signed_normal(55, 60);
+        data[R_SMALL2].lane[lane] = normal(55, 62);
+        data[R_CANCEL_X].lane[lane] = x;
+        data[R_CANCEL_C].lane[lane] = nudge(as_bits(as_float(x) * as_float(one)) ^ 0x80000000u, 3);
+        data[R_EDGE].lane[lane] = random_sign() | edge;
+        data[R_EDGE2].lane[lane] = nudge(data[R_EDGE].lane[lane], 6);
+        data[R_SAFE].lane[lane] = normal(127, 133);
+        data[R_SAFE2].lane[lane] = signed_normal(127, 133);
+        data[R_NEAR_ONE].lane[lane] = 0x3F800000u - random_below(5);
+        data[R_MIXED].lane[lane] = lane % 2 ? normal(127, 133) : subnormal_value();
+        data[R_TINY].lane[lane] = random_sign();
+        data[R_TINY].lane[lane] |= 1 + random_below(7);
+        data[R_HALF].lane[lane] = 0x3E800000u + random_below(3) * 0x00400000u;
+        data[R_INT].lane[lane] = random_below(2) ? random_below(100) : (uint32_t)next_random();
+        data[R_BIG_SUB].lane[lane] = 0x007FFFFFu - random_below(16);
+    }
+    for (reg = 0; reg < 16; reg++)
+        load(m, reg, FULL_MASK, &data[reg]);
+    for (reg = 16; reg < REGISTERS; reg++) {
+        vector_t v = vector_of(random_below(2) ? subnormal_value : special_value);
+
+        load(m, reg, FULL_MASK, &v);
+    }
+}
+
+static void apply_template(machine_t *m, const template_t *t, int dst, uint32_t mask)
+{
+    op(m, t->opcode, dst, t->a, t->b, t->c, mask);
+}
+
+static void filler(machine_t *m, int count)
+{
+    int i;
+
+    for (i = 0; i < count; i++) {
+        const template_t *t = &filler_templates[random_below(8)];
+
+        apply_template(m, t, 56 + (int)random_below(8), FULL_MASK);
+    }
+}
+
+static void dependents(machine_t *m, int first, int second, uint32_t mask)
+{
+    op(m, VFPU_FMUL, 40 + (int)random_below(8), first, R_ONE, 0, mask);
+    op(m, VFPU_FADD, 40 + (int)random_below(8), second, R_SAFE, 0, FULL_MASK);
+    op(m, VFPU_FMADD, 48 + (int)random_below(8), first, R_HALF, second, FULL_MASK);
+    if (random_below(3) == 0)
+        store(m, second);
+    else
+        op(m, VFPU_FCMPLT, 48 + (int)random_below(8), second, first, 0, FULL_MASK);
+}
+
+static void subnormal_program(const char *name, int ftz)
+{
+    machine_t m;
+    int index, pattern, i, gap, spacing, run, length;
+
+    begin_case(&m, name, ftz ? 4 : 3);
+    load_subnormal_data(&m);
+    if (ftz)
+        set_mode(&m, VFPU_RNE, 1);
+
+    /* Single ops in every lane pattern, each followed by a dependent */
+    for (index = 0; index < 10; index++) {
+        for (pattern = 0; pattern < 12; pattern += 1 + (index % 2)) {
+            drain(&m);
+            apply_template(&m, &assist_templates[index], 16 + index, lane_patterns[pattern]);
+            if (pattern % 3 == 0)
+                op(&m, VFPU_FADD, 26 + index, 16 + index, R_SAFE, 0, FULL_MASK);
+        }
+    }
+
+    /* Back to back, independent and dependent, in one lane and across slices */
+    for (i = 0; i < 24; i++) {
+        uint32_t mask = lane_patterns[random_below(12)];
+        const template_t *first = &assist_templates[random_below(10)];
+        const template_t *second = &assist_templates[random_below(10)];
+
+        drain(&m);
+        apply_template(&m, first, 16, mask);
+        apply_template(&m, second, 17, i % 2 ? mask : lane_patterns[random_below(12)]);
+        if (i % 3 == 0)
+            op(&m, VFPU_FMUL, 18, 16, 17, 0, mask);
+        else if (i % 3 == 1)
+            apply_template(&m, &assist_templates[random_below(10)], 18, mask);
+        else
+            store(&m, 16);
+    }
+
+    /* Long runs into one slice's ordering queue */
+    for (run = 0; run < 6; run++) {
+        uint32_t mask = run < 2 ? 0x0003u << (2 * run) : run < 4 ? 0x0100u << (run - 2) : FULL_MASK;
+
+        length = 20 + 6 * run;
+        drain(&m);
+        for (i = 0; i < length; i++) {
+            int dst = 16 + (i % 12);
+
+            if (run % 2 == 1 && i % 5 == 4)
+                op(&m, VFPU_FMUL, dst, 16 + ((i + 11) % 12), R_ONE, 0, mask);
+            else if (run >= 4 && i % 7 == 3)
+                apply_template(&m, &filler_templates[random_below(8)], dst, FULL_MASK);
+            else
+                apply_template(&m, &assist_templates[(i + run) % 10], dst, mask);
+        }
+        store(&m, 16 + ((length - 1) % 12));
+    }
+
+    /* Two independent assisted ops and their dependents at every spacing */
+    for (gap = 0; gap <= 8; gap++) {
+        for (spacing = 0; spacing <= 8; spacing++) {
+            int first_dst = 30 + (gap + spacing) % 5;
+            int second_dst = 35 + (gap + spacing) % 5;
+            uint32_t first_mask = lane_patterns[(gap + 2 * spacing) % 12];
+            uint32_t second_mask;
+
+            switch ((gap + spacing) % 4) {
+            case 0:
+                second_mask = first_mask;
+                break;
+            case 1:
+                second_mask = 0x0001u << random_below(16);
+                break;
+            case 2:
+                second_mask = 0x0003u << (2 * random_below(8));
+                break;
+            default:
+                second_mask = FULL_MASK;
+                break;
+            }
+            drain(&m);
+            apply_template(&m, &assist_templates[(gap + spacing) % 10], first_dst, first_mask);
+            filler(&m, gap);
+            apply_template(&m, &assist_templates[(3 * gap + spacing + 1) % 10], second_dst, second_mask);
+            filler(&m, spacing);
+            dependents(&m, first_dst, second_dst, first_mask | second_mask);
+        }
+    }
+    finish_case(&m);
+}
+
+/* Conversions and compares */
+static uint32_t conversion_value(void)
+{
+    uint32_t sign = random_sign();
+
+    switch (random_below(8)) {
+    case 0:
+        return sign | as_bits((float)random_below(1u << 23) + 0.5f);
+    case 1:
+        return sign | as_bits((float)random_below(64) + 0.5f);
+    case 2:
+        return nudge(sign | 0x4F000000u, 4);
+    case 3:
+        return sign | normal(100, 126);
+    case 4:
+        return special_value();
+    case 5:
+        return conversion_values[random_below(32)];
+    default:
+        return sign | normal(120, 160);
+    }
+}
+
+static uint32_t integer_value(void)
+{
+    uint32_t value, shift;
+
+    switch (random_below(6)) {
+    case 0:
+        return (uint32_t)next_random();
+    case 1:
+        shift = random_below(32);
+        return (uint32_t)(next_random() >> (32 + shift));
+    case 2:
+        shift = random_below(32);
+        return 0u - (uint32_t)(next_random() >> (32 + shift));
+    case 3:
+        value = 1u << (24 + random_below(7));
+        value += random_below(64);
+        return value ^ (random_below(2) ? 0xFFFFFFFFu : 0);
+    default:
+        return integer_values[random_below(32)];
+    }
+}
+
+static void case_convert_compare(void)
+{
+    static const int modes[13][2] = {
+        { 0, 0 }, { 1, 0 }, { 2, 0 }, { 3, 0 }, { 4, 0 }, { 5, 0 }, { 6, 0 }, { 7, 0 },
+        { 0, 1 }, { 1, 1 }, { 2, 1 }, { 3, 1 }, { 4, 1 }
+    };
+    machine_t m;
+    int reg, block, step, lane;
+
+    begin_case(&m, "convert_compare", 5);
+    m.noise = 1;
+
+    /* r0..r31 floats, r32..r47 integers, r16..r31 pairs of r0..r15 */
+    for (reg = 0; reg < 16; reg++) {
+        vector_t v = vector_of(conversion_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+    for (reg = 16; reg < 32; reg++) {
+        vector_t v = m.reg[reg - 16];
+
+        for (lane = 0; lane < LANES; lane++) {
+            switch (random_below(5)) {
+            case 0:
+                break;
+            case 1:
+                v.lane[lane] = (v.lane[lane] & 0x7FFFFFFFu) == 0 || random_below(2) ? v.lane[lane] ^ 0x80000000u : v.lane[lane];
+                break;
+            case 2:
+                v.lane[lane] = nudge(v.lane[lane], 1);
+                break;
+            default:
+                v.lane[lane] = special_value();
+                break;
+            }
+        }
+        load(&m, reg, FULL_MASK, &v);
+    }
+    for (reg = 32; reg < 48; reg++) {
+        vector_t v = vector_of(integer_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+    for (reg = 48; reg < REGISTERS; reg++) {
+        vector_t v = vector_of(special_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    for (block = 0; block < 13; block++) {
+        set_mode(&m, modes[block][0], modes[block][1]);
+        for (step = 0; step < 180; step++) {
+            int dst = 48 + (int)random_below(16);
+            int first = (int)random_below(16);
+            int choice = (int)random_below(10);
+            uint32_t mask = random_below(4) ? FULL_MASK : random_mask();
+
+            if (choice < 3)
+                op(&m, VFPU_FCVTWS, dst, random_below(4) ? first + 16 * (int)random_below(2) : dst, 0, 0, mask);
+            else if (choice < 6)
+                op(&m, VFPU_FCVTSW, dst, random_below(4) ? 32 + (int)random_below(16) : 48 + (int)random_below(16), 0, 0, mask);
+            else {
+                int opcode = VFPU_FCMPEQ + (int)random_below(3);
+                int second = random_below(4) ? first + 16 : (int)random_below(32);
+
+                op(&m, opcode, dst, first, second, 0, mask);
+            }
+        }
+    }
+    finish_case(&m);
+}
+
+/* Reserved opcodes among ordinary ops */
+static void case_reserved(void)
+{
+    static const unsigned masks[6] = { 0x1F, 0x0F, 0x00, 0x1E, 0x10, 0x0E };
+    machine_t m;
+    int reg, block, step;
+
+    begin_case(&m, "reserved", 6);
+    m.noise = 1;
+    for (reg = 0; reg < REGISTERS; reg++) {
+        vector_t v = vector_of(special_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    /* Register read-back */
+    ring_write(&m, CTRL, 0xF5);
+    ring_read(&m, CTRL);
+    ring_write(&m, XMASK, 0x0A);
+    ring_read(&m, XMASK);
+    ring_write(&m, XFLAGS, 0x1F);
+    ring_read(&m, XFLAGS);
+
+    for (block = 0; block < 6; block++) {
+        ring_write(&m, XMASK, masks[block]);
+        set_mode(&m, (int)random_below(8), block == 4);
+        for (step = 0; step < 110; step++) {
+            int dst = (int)random_below(REGISTERS);
+            int opcode;
+            uint32_t mask = random_mask();
+
+            if (random_below(10) < 4)
+                opcode = VFPU_FRECPE + (int)random_below(2);
+            else if (random_below(8) == 0)
+                opcode = VFPU_FCMPEQ + (int)random_below(5);
+            else
+                opcode = random_arithmetic_opcode();
+            if (step % 16 == 0)
+                mask = step % 32 == 0 ? 0 : FULL_MASK;
+            op_drawn(&m, opcode, dst, 0, REGISTERS, 0, REGISTERS, 0, REGISTERS, mask);
+            if (step % 37 == 36)
+                store(&m, dst);
+        }
+        ring_read(&m, XFLAGS);
+        ring_write(&m, XFLAGS, random_below(32));
+    }
+    finish_case(&m);
+}
+
+/* Dependencies through registers */
+static uint32_t tame_value(void)
+{
+    return signed_normal(125, 129);
+}
+
+static void case_dependency(void)
+{
+    machine_t m;
+    int reg, chain, i, group, writes, count;
+
+    begin_case(&m, "dependency", 7);
+    m.noise = 1;
+
+    /* r0..r7 tame, r8..r11 subnormal, r12..r15 integers, others random */
+    for (reg = 0; reg < REGISTERS; reg++) {
+        vector_t v;
+
+        if (reg < 8)
+            v = vector_of(tame_value);
+        else if (reg < 12)
+            v = vector_of(subnormal_value);
+        else if (reg < 16)
+            v = vector_of(integer_value);
+        else
+            v = vector_of(special_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    /* Read right after write */
+    for (chain = 0; chain < 24; chain++) {
+        int dst = 16 + chain % 8;
+        int length = 8 + (int)random_below(8);
+
+        if (chain == 12)
+            set_mode(&m, VFPU_RDN, 0);
+        op_drawn(&m, random_arithmetic_opcode(), dst, 0, 8, 0, 12, 0, 8, FULL_MASK);
+        for (i = 0; i < length; i++) {
+            int next = random_below(3) ? dst : 16 + (int)random_below(16);
+            int opcode = random_below(6) ? random_arithmetic_opcode() : VFPU_FCMPEQ + (int)random_below(5);
+            int other = (int)random_below(12);
+
+            int tame = (int)random_below(8);
+            uint32_t mask = random_below(5) ? FULL_MASK : random_mask();
+
+            if (random_below(2))
+                op(&m, opcode, next, dst, other, tame, mask);
+            else
+                op(&m, opcode, next, other, dst, dst, mask);
+            dst = next;
+        }
+        if (chain % 2)
+            store(&m, dst);
+    }
+    set_mode(&m, VFPU_RNE, 0);
+
+    /* Several writes to one register in flight */
+    for (group = 0; group < 40; group++) {
+        int dst = 32 + group % 6;
+
+        writes = 2 + (int)random_below(5);
+        for (i = 0; i < writes; i++) {
+            uint32_t mask = random_below(2) ? FULL_MASK : random_mask();
+
+            if (random_below(5) == 0) {
+                vector_t v = vector_of(tame_value);
+                load(&m, dst, mask, &v);
+            } else {
+                op_drawn(&m, random_arithmetic_opcode(), dst, 0, 12, 0, 8, 0, 12, mask);
+            }
+        }
+        if (group % 3 == 0)
+            store(&m, dst);
+        else
+            op(&m, VFPU_FADD, 38 + group % 4, dst, (int)random_below(8), 0, FULL_MASK);
+    }
+
+    /* Older reads against younger writes */
+    for (group = 0; group < 30; group++) {
+        int reg_a = 40 + group % 4;
+        int reg_b = 44 + group % 4;
+
+        op_drawn(&m, VFPU_FMADD, reg_b, reg_a, 1, 0, 8, 0, 8, FULL_MASK);
+        op_drawn(&m, random_arithmetic_opcode(), reg_a, 0, 12, 0, 8, 0, 8, FULL_MASK);
+        if (group % 2)
+            store(&m, reg_a);
+        op(&m, VFPU_FSUB, reg_b, reg_a, reg_b, 0, FULL_MASK);
+    }
+
+    /* Loads and arithmetic writing one register, stores right after writes */
+    for (group = 0; group < 60; group++) {
+        int dst = 48 + group % 5;
+        vector_t v = vector_of(group % 2 ? tame_value : subnormal_value);
+
+        switch (group % 6) {
+        case 0:
+            load(&m, dst, FULL_MASK, &v);
+            op(&m, VFPU_FADD, dst, dst, (int)random_below(8), 0, FULL_MASK);
+            store(&m, dst);
+            break;
+        case 1:
+            op_drawn(&m, VFPU_FMUL, dst, 0, 12, 0, 8, 0, 1, FULL_MASK);
+            load(&m, dst, FULL_MASK, &v);
+            store(&m, dst);
+            break;
+        case 2:
+            op_drawn(&m, VFPU_FMADD, dst, 0, 12, 0, 8, 0, 12, FULL_MASK ^ (1u << (group % LANES)));
+            store(&m, dst);
+            load(&m, dst, random_mask(), &v);
+            op(&m, VFPU_FMUL, 53, dst, dst, 0, FULL_MASK);
+            break;
+        case 3:
+            store(&m, dst);
+            op(&m, VFPU_FSUB, dst, dst, (int)random_below(8), 0, FULL_MASK);
+            store(&m, dst);
+            store(&m, dst);
+            break;
+        case 4:
+            load(&m, dst, FULL_MASK, &v);
+            load(&m, dst, random_mask(), &v);
+            op(&m, VFPU_FCVTWS, dst, dst, 0, 0, FULL_MASK);
+            op(&m, VFPU_FCVTSW, dst, dst, 0, 0, FULL_MASK);
+            store(&m, dst);
+            break;
+        default:
+            op_drawn(&m, VFPU_FMUL, dst, 8, 4, 0, 8, 0, 1, FULL_MASK);
+            store(&m, dst);
+            op(&m, VFPU_FADD, dst, dst, 8 + (int)random_below(4), 0, FULL_MASK);
+            store(&m, dst);
+            break;
+        }
+    }
+
+    /* Random traffic on six registers */
+    for (count = 0; count < 1000; count++) {
+        int dst = 54 + (int)random_below(6);
+        int choice = (int)random_below(20);
+
+        if (choice == 0) {
+            vector_t v = vector_of(random_below(2) ? tame_value : subnormal_value);
+            load(&m, dst, random_below(3) ? FULL_MASK : random_mask(), &v);
+        } else if (choice == 1) {
+            store(&m, dst);
+        } else if (choice == 2) {
+            op_drawn(&m, VFPU_FCMPEQ + (int)random_below(5), dst, 54, 6, 54, 6, 0, 1, FULL_MASK);
+        } else {
+            int opcode = random_arithmetic_opcode();
+            int src_a = 54 + (int)random_below(6);
+            int src_b = random_below(2) ? 54 + (int)random_below(6) : (int)random_below(12);
+            int src_c = random_below(2) ? 54 + (int)random_below(6) : (int)random_below(8);
+            uint32_t mask = random_below(4) ? FULL_MASK : random_mask();
+
+            op(&m, opcode, dst, src_a, src_b, src_c, mask);
+        }
+        if (count == 500)
+            set_mode(&m, VFPU_RMM, 0);
+    }
+    finish_case(&m);
+}
+
+/* Interleaved loads and stores */
+static void case_loadstore(void)
+{
+    machine_t m;
+    int reg, burst, i, length;
+
+    begin_case(&m, "loadstore", 8);
+    m.noise = 1;
+    for (reg = 0; reg < REGISTERS; reg++) {
+        vector_t v = vector_of(special_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    for (burst = 0; burst < 260; burst++) {
+        int target = (int)random_below(REGISTERS);
+        vector_t v = vector_of(special_value);
+
+        length = 1 + (int)random_below(8);
+        switch (burst % 7) {
+        case 0:
+            for (i = 0; i < length; i++) {
+                v = vector_of(special_value);
+                load(&m, (int)random_below(REGISTERS), FULL_MASK, &v);
+            }
+            break;
+        case 1:
+            for (i = 0; i < length; i++)
+                store(&m, (int)random_below(REGISTERS));
+            break;
+        case 2:
+            load(&m, target, FULL_MASK, &v);
+            store(&m, target);
+            break;
+        case 3:
+            store(&m, target);
+            load(&m, target, FULL_MASK, &v);
+            store(&m, target);
+            break;
+        case 4:
+            for (i = 0; i < length; i++) {
+                if (i % 2) {
+                    store(&m, target);
+                } else {
+                    v = vector_of(special_value);
+                    load(&m, target, random_below(2) ? FULL_MASK : random_mask(), &v);
+                }
+            }
+            break;
+        case 5:
+            load(&m, target, FULL_MASK, &v);
+            op_drawn(&m, random_arithmetic_opcode(), target, target, 1, 0, REGISTERS, 0, REGISTERS, FULL_MASK);
+            store(&m, target);
+            break;
+        default:
+            for (i = 0; i < length; i++) {
+                v = vector_of(special_value);
+                load(&m, (int)random_below(REGISTERS), FULL_MASK, &v);
+                store(&m, (int)random_below(REGISTERS));
+            }
+            break;
+        }
+    }
+    finish_case(&m);
+}
+
+int main(int argc, char **argv)
+{
+    if (argc != 2) {
+        fprintf(stderr, "usage: gen_cases OUTPUT_FOLDER\n");
+        return 2;
+    }
+    output_folder = argv[1];
+
+    case_arith();
+    case_specials();
+    subnormal_program("subnormal", 0);
+    subnormal_program("ftz", 1);
+    case_convert_compare();
+    case_reserved();
+    case_dependency();
+    case_loadstore();
+    return 0;
+}
