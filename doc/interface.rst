@@ -401,8 +401,9 @@ is high in cycle A+10. A dependent op (one that reads a destination of an
 earlier op) can issue six cycles after its producer, so its acceptance is at
 least six cycles after its producer's acceptance.
 
-Completions leave in program order, one per cycle at most. A store completes in
-the cycle after its data is taken on the store port. A load completes after its
+Completions leave in program order, one per cycle at most. A store completes at
+the earliest in the cycle after its data is taken on the store port, and never
+before an older op. A load completes after its
 register is written. A reserved op completes like an arithmetic op.
 
 Loads and stores
@@ -459,8 +460,9 @@ the address is not in the register table. An error response carries zero as
 data. A write answered OK has been applied in the core; a write answered with
 an error has not, and never will be.
 
-A ring reset alone idles ``ring_out_valid`` within one cycle, drops the frames
-in flight and leaves the core registers and the computation as they are.
+A ring reset alone idles ``ring_out_valid`` from the third ``clk_ring`` edge
+that samples it low, drops the frames in flight and leaves the core registers
+and the computation as they are.
 
 Registers
 ~~~~~~~~~
@@ -541,10 +543,13 @@ Each reset input is synchronized in its own domain by three flip-flops. With
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - ``op_ready``, ``ld_ready``, ``st_valid`` and ``cpl_valid`` go low
-       within two ``clk_core`` cycles of the assertion, before any logic
-       behind them is reset, and rise again only after that logic has
-       left reset. Ops in flight, load data held and store data not yet
+     - Counting from the first ``clk_core`` edge that samples the reset
+       low, ``op_ready``, ``ld_ready``, ``st_valid`` and ``cpl_valid`` are
+       low after the third edge, one cycle before the top's logic is reset
+       at the fourth and the slices' at the fifth. After the release, the
+       top's logic runs from the fourth edge that samples the reset high,
+       and the ports open after it, so the first transfer can take place
+       at the fifth. Ops in flight, load data held and store data not yet
        taken are discarded without completions. ``CTRL``, ``XMASK``,
        ``XFLAGS`` and the counters return to their reset values. Ring
        accesses are answered with error status. The pass-through bus is

@@ -1,0 +1,18 @@
+// Two-flop synchronizer
+module vfpu_sync2 (
+    input  wire clk,
+    input  wire d,
+    output wire q
+);
+
+    reg meta;
+    reg stable;
+
+    always @(posedge clk) begin
+        meta <= d;
+        stable <= meta;
+    end
+
+    assign q = stable;
+
+endmodule
