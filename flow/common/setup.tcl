@@ -1,0 +1,62 @@
+# Libraries, design and timing for one stage of either level
+
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+set_thread_count $::env(NUM_CORES)
+
+# Level settings
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+
+# Technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# Slow corner only: placement is judged at SS, hold comes with the clock tree.
+# LVT and SLVT, as synthesis maps them.
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# Design
+if {$::env(STAGE_INPUT) eq "netlist"} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+
+# A constraint that matches nothing stops the flow
+set object_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $object_queries {
+  rename $query sdc_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set objects [sdc_QUERY {*}$args]
+    if {[llength $objects] == 0 && "-quiet" ni $args} {
+      error "constraint matches nothing: QUERY $args"
+    }
+    return $objects
+  }]
+}
+read_sdc $::env(SDC_FILE)
+foreach query $object_queries {
+  rename $query ""
+  rename sdc_$query $query
+}
+source $platform_dir/setRC.tcl
+
+# Kit rules for what repair may add
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQNx1* ICGx* SDF* DHLx* DLLx*}

@@ -1,0 +1,154 @@
+# Top floorplan: slices about the spine, channels, pins and the supply mesh
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/save.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice [[ord::get_db] findMaster $slice_master]
+set slice_width [expr {[$slice getWidth] / double($dbu)}]
+set slice_height [expr {[$slice getHeight] / double($dbu)}]
+
+# Outline from the slice and the spacing between slices
+set core_width [expr {2 * $edge_column + $slice_columns * $slice_width + ($slice_columns - 1) * $channel}]
+set core_height [expr {2 * $slice_height + $spine}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Outline: die %.2f x %.2f um (%.2f to 1), slices %.2f um square" \
+  $die_width $die_height [expr {$die_width / $die_height}] $slice_width]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Slices
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slices $inst
+  }
+}
+foreach inst $slices {
+  regexp {([0-9]+)$} [$inst getName] -> index
+  lassign [slice_place $index $slice_width $slice_height] x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst {*}[lmap value [concat $block_halo $block_halo] {expr {round($value * $dbu)}}]
+  puts [format "Slice %s at (%.2f, %.2f) %s" [$inst getName] $x $y $orientation]
+}
+
+# Taps, also in the short rows of the channels and end columns, whose endcaps are taps too
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x [lindex $block_halo 0] -halo_width_y [lindex $block_halo 1]
+
+# Channels between columns take repeaters and clock buffers only
+for {set column 1} {$column < $slice_columns} {incr column} {
+  set x [expr {$core_margin + $edge_column + $column * ($slice_width + $channel) - $channel}]
+  foreach y [list $core_margin [expr {$core_margin + $slice_height + $spine}]] {
+    create_blockage -region [list $x $y [expr {$x + $channel}] [expr {$y + $slice_height}]] -soft
+  }
+}
+
+# Pass-through stages: the first in the west column, the second in the east column, found
+# from the ports through any buffers or inverters
+proc port_flop {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
+          return $inst
+        }
+        set next [[$inst getFirstOutput] getNet]
+      }
+      if {$next eq ""} {
+        return ""
+      }
+      set net $next
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      set net [[$inst getFirstInput] getNet]
+    }
+  }
+  return ""
+}
+foreach {name pattern x} [list west pt_in* $core_margin east pt_out* [expr {$die_width - $core_margin - $edge_column}]] {
+  set region [odb::dbRegion_create $block pass_$name]
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($core_margin * $dbu)}] \
+    [expr {round(($x + $edge_column) * $dbu)}] [expr {round(($die_height - $core_margin) * $dbu)}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set flop [port_flop $bterm]
+      if {$flop ne ""} {
+        $region addInst $flop
+        incr count
+      }
+    }
+  }
+  puts "Pass-through: $count flops fenced in the $name column"
+}
+
+repair_tie_fanout [join $tie_high /]
+repair_tie_fanout [join $tie_low /]
+
+source $::env(FLOW_DIR)/top/pdn.tcl
+
+# Load and store bits run straight up from under the slice pins that take them, those of
+# the column's north slice two tracks east of the south slice's
+foreach inst $slices {
+  regexp {([0-9]+)$} [$inst getName] -> index
+  set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set shift [expr {($index % 2) * 0.128}]
+  foreach {slice_pin top_pin} {iss_ld_data ld_data sto_data st_data} {
+    for {set bit 0} {$bit < 64} {incr bit} {
+      set pin_box [[$slice findMTerm "$slice_pin\[$bit\]"] getBBox]
+      set x [expr {$x0 + $shift + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      place_pin -pin_name "$top_pin\[[expr {64 * $index + $bit}]\]" -layer $vertical_pin_layer \
+        -location [list $x 0] -force_to_die_boundary
+    }
+  }
+}
+set middle [expr {$die_width / 2}]
+place_pin_groups bottom $vertical_pin_layer {handshake {ld_valid ld_ready st_valid st_ready}} \
+  [expr {$middle - 4}] [expr {$middle + 4}] {}
+
+# Front end, ring and test pins north about the middle, where the spine's control sits;
+# each column's scan pins above that column
+place_pin_groups top $vertical_pin_layer $north_groups [expr {$middle - 60}] [expr {$middle + 60}] {}
+for {set column 0} {$column < $slice_columns} {incr column} {
+  set x [expr {$core_margin + $edge_column + $column * ($slice_width + $channel)}]
+  set chains {}
+  for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
+    lappend chains "$scan_in_port\\\[$chain\\\]" "$scan_out_port\\\[$chain\\\]"
+  }
+  if {$column == $slice_columns / 2 - 1} {
+    lappend chains "$scan_in_port\\\[16\\\]" "$scan_out_port\\\[16\\\]"
+  }
+  place_pin_groups top $vertical_pin_layer [list scan $chains] [expr {$x + 10}] [expr {$x + 30}] {}
+}
+
+# Pass-through bits enter and leave at the same height
+set from [expr {$core_margin + 1}]
+set to [expr {$die_height - $core_margin - 1}]
+place_pin_groups left $horizontal_pin_layer {pass {pt_in*}} $from $to {}
+place_pin_groups right $horizontal_pin_layer {pass {pt_out*}} $from $to {}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $reports_dir/1_floorplan.$net.grid.rpt
+}
+
+report_design_area
+save_stage 1_floorplan

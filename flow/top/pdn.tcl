@@ -1,0 +1,28 @@
+# Top supplies: rails in the top's rows, M5 straps over them, an M8 and M9 mesh over all
+# that lands on the slices' M5 straps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
+  -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
+  -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer]
+# The kit's deck wants wider cut pitches above M6 than pdngen's default arrays
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Slices: their M5 strap pins join the mesh straight from M8
+define_pdn_grid -name slices -macro -cells $slice_master -halo $block_halo
+add_pdn_connect -grid slices -layers [list $strap_layer M8] -cut_pitch {0.078 0.078}
+
+pdngen
