@@ -24,7 +24,11 @@ FLOW_COMMON := $(addprefix $(FLOW_DIR)/common/,setup.tcl save.tcl procs.tcl repo
 SLICE_SETTINGS := $(FLOW_COMMON) $(FLOW_DIR)/slice/setup.tcl
 TOP_SETTINGS := $(FLOW_COMMON) $(FLOW_DIR)/top/setup.tcl
 
-flow_env = FLOW_DIR=$(FLOW_DIR) SCRIPTS_DIR=scripts PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES)
+# Optional Tcl sourced just before global placement, for settings of the tool in use
+PRE_GLOBAL_PLACE_TCL ?=
+
+flow_env = FLOW_DIR=$(FLOW_DIR) SCRIPTS_DIR=scripts PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	PRE_GLOBAL_PLACE_TCL=$(PRE_GLOBAL_PLACE_TCL)
 
 slice_env = $(flow_env) LEVEL=slice DESIGN_NAME=vfpu_slice NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
 	RESULTS_DIR=$(SLICE_DIR) REPORTS_DIR=$(SLICE_DIR)/reports \
@@ -38,7 +42,8 @@ top_env = $(flow_env) LEVEL=top DESIGN_NAME=vfpu NETLIST=$(TOP_NETLIST) SDC_FILE
 run_stage = mkdir -p $(dir $(4)) && env $(1) STAGE_INPUT=$(2) \
 	$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(4) $(3)
 
-.PHONY: place-slice place-top check-floorplan check-floorplan-top check-floorplan-fault slice-picture top-picture
+.PHONY: place-slice place-top check-floorplan check-floorplan-top check-floorplan-fault slice-picture top-picture \
+	flat-timing flat-timing-fault
 
 # Slice
 place-slice: $(SLICE_DIR)/4_stitch.odb $(SLICE_DIR)/4_stitch.png
@@ -51,7 +56,7 @@ $(SLICE_DIR)/2_scan_swap.odb: $(SLICE_DIR)/1_floorplan.odb $(SLICE_SETTINGS) \
 		$(FLOW_DIR)/common/scan_swap.tcl scripts/scan_swap.tcl
 	$(call run_stage,$(slice_env),$<,$(FLOW_DIR)/common/scan_swap.tcl,$(SLICE_DIR)/logs/2_scan_swap.log)
 
-$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_scan_swap.odb $(SLICE_SETTINGS) $(FLOW_DIR)/slice/place.tcl
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_scan_swap.odb $(SLICE_SETTINGS) $(FLOW_DIR)/slice/place.tcl $(PRE_GLOBAL_PLACE_TCL)
 	$(call run_stage,$(slice_env),$<,$(FLOW_DIR)/slice/place.tcl,$(SLICE_DIR)/logs/3_place.log)
 
 $(SLICE_DIR)/4_stitch.odb: $(SLICE_DIR)/3_place.odb $(SLICE_SETTINGS) \
@@ -85,7 +90,7 @@ $(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SETTINGS) \
 		$(FLOW_DIR)/common/scan_swap.tcl scripts/scan_swap.tcl
 	$(call run_stage,$(top_env),$<,$(FLOW_DIR)/common/scan_swap.tcl,$(TOP_DIR)/logs/2_scan_swap.log)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_scan_swap.odb $(TOP_SETTINGS) $(FLOW_DIR)/top/place.tcl
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_scan_swap.odb $(TOP_SETTINGS) $(FLOW_DIR)/top/place.tcl $(PRE_GLOBAL_PLACE_TCL)
 	$(call run_stage,$(top_env),$<,$(FLOW_DIR)/top/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
 $(TOP_DIR)/4_stitch.odb: $(TOP_DIR)/3_place.odb $(TOP_SETTINGS) \
@@ -111,3 +116,25 @@ check-floorplan-fault: $(SLICE_DIR)/4_stitch.odb
 	grep -q "^FAIL pins" $(SLICE_DIR)/reports/check_fault.txt
 	grep -q "^FAIL orientation" $(SLICE_DIR)/reports/check_fault.txt
 	@echo "the floorplan check failed on the damaged slice, as it must"
+
+# Flat timing of the placed top with its placed slices, each level on its own estimated parasitics
+FLAT_DIR := $(PNR_DIR)/flat
+FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/4_stitch.v
+
+$(SLICE_DIR)/4_stitch.spef: $(SLICE_DIR)/4_stitch.odb $(SLICE_SETTINGS) $(FLOW_DIR)/common/spef.tcl
+	$(call run_stage,$(slice_env) SPEF_FILE=$@,$<,$(FLOW_DIR)/common/spef.tcl,$(SLICE_DIR)/logs/5_spef.log)
+
+$(TOP_DIR)/4_stitch.spef: $(TOP_DIR)/4_stitch.odb $(TOP_SETTINGS) $(FLOW_DIR)/common/spef.tcl
+	$(call run_stage,$(top_env) SPEF_FILE=$@,$<,$(FLOW_DIR)/common/spef.tcl,$(TOP_DIR)/logs/5_spef.log)
+
+flat-timing: $(SLICE_DIR)/4_stitch.spef $(TOP_DIR)/4_stitch.spef
+	mkdir -p $(FLAT_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) MACRO_LIBS="$(MACRO_LIBS)" SDC_FILE=$(TOP_SDC) \
+		TOP_NETLIST=$(TOP_DIR)/4_stitch.v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+		TOP_SPEF=$(TOP_DIR)/4_stitch.spef SLICE_SPEF=$(SLICE_DIR)/4_stitch.spef REPORTS_DIR=$(FLAT_DIR) \
+		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/flat_timing.log scripts/flat_timing.tcl
+
+# The flat timing must fail without the slice's netlist
+flat-timing-fault: $(SLICE_DIR)/4_stitch.spef $(TOP_DIR)/4_stitch.spef
+	bash tests/faults/flat_timing_without_slice.sh $(MAKE) -f flow/flow.mk OPENROAD_EXE=$(OPENROAD_EXE) \
+		NUM_CORES=$(NUM_CORES) PNR_DIR=$(PNR_DIR) PRE_GLOBAL_PLACE_TCL=$(PRE_GLOBAL_PLACE_TCL)

@@ -131,3 +131,82 @@ proc strap_ranges {layer clearance} {
   }
   return $widened
 }
+
+# Rows that cross a strip of the core, with the cells already standing in each:
+# {row x_min x_max {{left right} ...}}, in database units
+proc strip_rows {x_min x_max} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x_min [expr {round($x_min * $dbu)}]
+  set x_max [expr {round($x_max * $dbu)}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box xMax] > $x_min && [$box xMin] < $x_max} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $x_min && [$box xMin] < $x_max} {
+      set used [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
+      lappend rows [list $row [expr {max($x_min, [$box xMin])}] [expr {min($x_max, [$box xMax])}] $used]
+    }
+  }
+  return $rows
+}
+
+# A cell fixed in the free room nearest a point (microns), searched row by row outward from
+# the nearest row, with a site between neighbours. The strip's rows are passed by name and
+# take the cell. A flop is given the room of its scan twin.
+proc place_near {inst rows_name x y} {
+  upvar $rows_name rows
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set target_x [expr {round($x * $dbu)}]
+  set target_y [expr {round($y * $dbu)}]
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  set width [[expr {$twin ne "" ? [[ord::get_db] findMaster $twin] : $master}] getWidth]
+  set order {}
+  set index 0
+  foreach entry $rows {
+    set box [[lindex $entry 0] getBBox]
+    lappend order [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}] $index]
+    incr index
+  }
+  foreach pair [lsort -integer -index 0 $order] {
+    set index [lindex $pair 1]
+    lassign [lindex $rows $index] row x_min x_max used
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set first [expr {$origin + (($x_min - $origin + $site - 1) / $site) * $site}]
+    set last [expr {$origin + (($x_max - $origin) / $site) * $site - $width}]
+    set start [expr {$origin + (($target_x - $width / 2 - $origin) / $site) * $site}]
+    set start [expr {min(max($start, $first), $last)}]
+    for {set offset 0} {$start - $offset >= $first || $start + $offset <= $last} {incr offset $site} {
+      foreach candidate [list [expr {$start - $offset}] [expr {$start + $offset}]] {
+        if {$candidate < $first || $candidate > $last} {
+          continue
+        }
+        set clear 1
+        foreach interval $used {
+          if {$candidate < [lindex $interval 1] + $site && $candidate + $width + $site > [lindex $interval 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lset rows $index 3 [concat $used [list [list $candidate [expr {$candidate + $width}]]]]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $candidate [[$row getBBox] yMin]
+          $inst setPlacementStatus FIRM
+          return
+        }
+      }
+    }
+  }
+  error "no room for [$inst getName] near ($x, $y)"
+}

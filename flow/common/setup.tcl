@@ -57,6 +57,9 @@ foreach query $object_queries {
   rename sdc_$query $query
 }
 source $platform_dir/setRC.tcl
+if {[info exists signal_rc_layers]} {
+  set_wire_rc -signal -layers $signal_rc_layers
+}
 
 # Kit rules for what repair may add
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQNx1* ICGx* SDF* DHLx* DLLx*}

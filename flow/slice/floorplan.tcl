@@ -92,6 +92,35 @@ set pin_count [place_pin_groups $pin_edge $pin_layer $pin_groups \
   [expr {$core_llx + 0.5}] [expr {$core_urx - 0.5}] [strap_ranges $pin_layer 0.1]]
 puts "Pins: $pin_count on the $pin_edge edge"
 
+# Lanes: the two are wired alike, so the placer may take either for the west half. A few
+# registers of each, fixed in a column at the middle of its half, settle lane 0 in the west.
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_rows [strip_rows $core_llx $core_urx]
+foreach lane {0 1} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $lane_anchors {
+      if {[string match "u_lane$lane.$pattern\\\[*" $name]} {
+        lappend registers [list $name $inst]
+      }
+    }
+  }
+  if {[llength $registers] < 2} {
+    error "lane $lane has no registers named $lane_anchors"
+  }
+  set registers [lmap entry [lsort -dictionary -index 0 $registers] {lindex $entry 1}]
+  set x [expr {$core_llx + (0.25 + 0.5 * $lane) * $core_width}]
+  lassign $lane_anchor_band low high
+  set step [expr {($high - $low) * ($core_ury - $core_lly) / ([llength $registers] - 1)}]
+  set index 0
+  foreach inst $registers {
+    place_near $inst core_rows $x [expr {$core_lly + $low * ($core_ury - $core_lly) + $index * $step}]
+    incr index
+  }
+  puts [format "Lane %d: %d registers fixed about x = %.1f um" $lane [llength $registers] $x]
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 foreach net {VDD VSS} {

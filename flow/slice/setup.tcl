@@ -41,6 +41,10 @@ set pin_groups {
   scan      {scan_en scan_in* scan_out*}
 }
 
+# Lane registers fixed in the middle of each lane's half, over this share of the core height
+set lane_anchors {w_result_q e2_multiplicand}
+set lane_anchor_band {0.2 0.55}
+
 # Scan
 set scan_enable_port scan_en
 set scan_chains {clk_core 8}

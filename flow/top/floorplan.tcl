@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/save.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(SCRIPTS_DIR)/scan_swap.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,55 +51,6 @@ for {set column 1} {$column < $slice_columns} {incr column} {
   }
 }
 
-# Pass-through stages: the first in the west column, the second in the east column, found
-# from the ports through any buffers or inverters
-proc port_flop {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
-          return $inst
-        }
-        set next [[$inst getFirstOutput] getNet]
-      }
-      if {$next eq ""} {
-        return ""
-      }
-      set net $next
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        return ""
-      }
-      set inst [$driver getInst]
-      if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
-        return $inst
-      }
-      set net [[$inst getFirstInput] getNet]
-    }
-  }
-  return ""
-}
-foreach {name pattern x} [list west pt_in* $core_margin east pt_out* [expr {$die_width - $core_margin - $edge_column}]] {
-  set region [odb::dbRegion_create $block pass_$name]
-  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($core_margin * $dbu)}] \
-    [expr {round(($x + $edge_column) * $dbu)}] [expr {round(($die_height - $core_margin) * $dbu)}]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      set flop [port_flop $bterm]
-      if {$flop ne ""} {
-        $region addInst $flop
-        incr count
-      }
-    }
-  }
-  puts "Pass-through: $count flops fenced in the $name column"
-}
-
 repair_tie_fanout [join $tie_high /]
 repair_tie_fanout [join $tie_low /]
 
@@ -143,6 +95,90 @@ set from [expr {$core_margin + 1}]
 set to [expr {$die_height - $core_margin - 1}]
 place_pin_groups left $horizontal_pin_layer {pass {pt_in*}} $from $to {}
 place_pin_groups right $horizontal_pin_layer {pass {pt_out*}} $from $to {}
+
+# Pass-through bits, each in the rows at the height of its pins: the first stage in the west
+# column, the inverter between the stages in the middle channel, the second stage and the
+# output inverter in the east column. The two long nets of a bit then run straight on M6
+# over the slices, in two halves of about 180 um.
+proc port_flop {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
+          return $inst
+        }
+        set next [[$inst getFirstOutput] getNet]
+      }
+      if {$next eq ""} {
+        return ""
+      }
+      set net $next
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      set net [[$inst getFirstInput] getNet]
+    }
+  }
+  return ""
+}
+proc only_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "pass-through net [$net getName] has [llength $loads] loads, not one"
+  }
+  return [lindex $loads 0]
+}
+
+set east_x [expr {$die_width - $core_margin - $edge_column}]
+set middle_x [expr {$core_margin + $edge_column + $pass_channel * ($slice_width + $channel) - $channel}]
+set west_rows [strip_rows $core_margin [expr {$core_margin + $edge_column}]]
+set middle_rows [strip_rows $middle_x [expr {$middle_x + $channel}]]
+set east_rows [strip_rows $east_x [expr {$east_x + $edge_column}]]
+set bits 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pt_in(\[[0-9]+\])?$} [$bterm getName] -> index]} {
+    continue
+  }
+  set west [port_flop $bterm]
+  set east [port_flop [$block findBTerm "pt_out$index"]]
+  if {$west eq "" || $east eq ""} {
+    error "pass-through bit $index has no register stage"
+  }
+  set west_net [[$west findITerm QN] getNet]
+  set middle [only_load $west_net]
+  set middle_net [[$middle getFirstOutput] getNet]
+  if {[only_load $middle_net] ne $east} {
+    error "pass-through bit $index does not run from the west stage to the east stage through one inverter"
+  }
+  set output [only_load [[$east findITerm QN] getNet]]
+
+  # Drivers for 180 um of wire each, with the slew well inside the limit
+  $west swapMaster [[ord::get_db] findMaster $pass_flop]
+  $middle swapMaster [[ord::get_db] findMaster $pass_repeater]
+
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  place_near $west west_rows $core_margin $y
+  place_near $middle middle_rows [expr {$middle_x + $channel / 2}] $y
+  place_near $output east_rows $die_width $y
+  place_near $east east_rows $die_width $y
+  incr bits
+}
+puts "Pass-through: $bits bits placed at the height of their pins, inverters in channel $pass_channel"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

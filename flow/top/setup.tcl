@@ -36,6 +36,17 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 
+# Estimates price signal wires as M6 and M7, which the long buses over the slices take. The
+# platform's mix of M2 to M7 is about three times as resistive, and the spine's short nets
+# hardly notice the difference.
+set signal_rc_layers {M6 M7}
+
+# Pass-through bus: the inverter between the two stages stands in this channel, counted from
+# the west, so each stage drives half the width on M6
+set pass_channel 2
+set pass_flop DFFHQNx3_ASAP7_75t_L
+set pass_repeater INVx4_ASAP7_75t_L
+
 # Supplies: M5 straps over the top's own rows as in the slice, an M8 and M9 mesh over all
 set strap_layer M5
 set strap_width 0.216

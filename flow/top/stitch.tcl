@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Stitching adds scan loads to the pass-through nets that placement kept out of repair; they
+# stay out of it after
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets [$net getName]
+  }
+}
+if {[llength $kept_nets] > 0} {
+  unset_dont_touch [get_nets $kept_nets]
+}
+
 # Chain 4c + m runs the column's share of top flops, then chains 2m and 2m + 1 of the
 # south slice 2c and of the north slice 2c + 1
 set chain_list [open $reports_dir/scan_chains.txt w]
@@ -46,6 +58,9 @@ foreach {clock count} $scan_chains {
   }
 }
 close $chain_list
+if {[llength $kept_nets] > 0} {
+  set_dont_touch [get_nets $kept_nets]
+}
 
 # Scan enable tree
 set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]

@@ -1,0 +1,113 @@
+# Setup timing of the top and its slices as one design, at the slow corner in functional mode
+
+foreach name {PLATFORM_DIR TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE MACRO_LIBS REPORTS_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat timing needs $name"
+  }
+}
+foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE} {
+  if {![file readable $::env($name)]} {
+    error "cannot read $name: $::env($name)"
+  }
+}
+file mkdir $::env(REPORTS_DIR)
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+# Cells and register files; the slices come from their netlist, not their timing view
+set platform_dir $::env(PLATFORM_DIR)
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  if {![file readable $lib]} {
+    error "cannot read Liberty $lib"
+  }
+  read_liberty $lib
+}
+
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design vfpu
+set slices [get_cells -filter "ref_name == vfpu_slice" *]
+if {[llength $slices] == 0} {
+  error "the top netlist holds no vfpu_slice"
+}
+read_sdc $::env(SDC_FILE)
+
+# Each level's parasitics, the slice's once for every copy
+read_spef $::env(TOP_SPEF)
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+}
+
+# A group is one or more ways between registers of the two levels; every group must have
+# timed paths, or the run fails
+proc group_slack {name from to} {
+  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  set timed {}
+  foreach path $paths {
+    if {[get_property $path slack] < 1e20} {
+      lappend timed $path
+    }
+  }
+  if {[llength $timed] == 0} {
+    error "no timed path for the group $name"
+  }
+  set worst [lindex $timed 0]
+  foreach path $timed {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  set slack [get_property $worst slack]
+  set failing [llength [lmap path $timed {expr {[get_property $path slack] < 0 ? 1 : [continue]}}]]
+  puts $::summary [format "%-28s %10.1f %8d %8d   %s" $name $slack [llength $timed] $failing [get_full_name [get_property $worst endpoint]]]
+  report_checks -from $from -to $to -path_delay max -fields {slew cap fanout} -digits 1 >> $::reports_dir/flat_paths.rpt
+}
+
+set reports_dir $::env(REPORTS_DIR)
+set summary [open $reports_dir/flat_timing.txt w]
+puts $summary [format "%-28s %10s %8s %8s   %s" group worst_ps endpoints failing "worst endpoint"]
+set issue [get_cells {u_issue.iss_* u_issue.g_load*data*}]
+set issue_data [get_pins -of_objects $issue -filter "direction == input && name == D"]
+set top_data [get_pins */D]
+set top_enables [get_pins */ENA]
+file delete $reports_dir/flat_paths.rpt
+
+# Issue register to the slices' S0 registers
+group_slack top_to_slice_s0 $issue [get_cells u_slice*/s0_*]
+
+# Flag loops: replay and full back to the issue register, to the clock-gate enables that
+# follow the issue decision, and to any register of the top
+foreach flag {replay full} {
+  set flags [get_cells u_slice*/$flag$*]
+  group_slack "${flag}_to_issue_register" $flags $issue_data
+  group_slack "${flag}_to_gate_enable" $flags $top_enables
+  group_slack "${flag}_to_top" $flags [concat $top_data $top_enables]
+}
+
+# Write reports and store data from the slices to the top
+group_slack slice_reports_to_top [get_cells u_slice*/rpt_*] $top_data
+group_slack slice_store_to_top [get_cells u_slice*/sto_*] $top_data
+
+puts $summary [format "%-28s %10.1f" overall [expr {1e12 * [sta::worst_slack_cmd max]}]]
+
+# The chain ends on scan_out come from the slices' lockup latches and carry no data in this
+# mode; the worst of the rest
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+  if {![string match scan_out* [get_full_name [get_property $path endpoint]]]} {
+    puts $summary [format "%-28s %10.1f %8s %8s   %s" "overall_but_scan_out" [get_property $path slack] "" "" \
+      [get_full_name [get_property $path endpoint]]]
+    break
+  }
+}
+close $summary
+report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/flat_worst.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports_dir/flat_worst.rpt
+puts [exec cat $reports_dir/flat_timing.txt]
