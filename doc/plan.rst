@@ -1,0 +1,367 @@
+kenilworth-vfpu specification
+=============================
+
+kenilworth-vfpu is the vector floating-point unit of the radar DSP. Each of the
+SoC's two DSP cores has one. It executes decoded IEEE 754 binary32 vector ops
+(FMA, add, multiply, compare, convert) on 16 lanes, two lanes in each of eight
+identical 64-bit slices. It is built in ASAP7 at 850 MHz (1.176 ns) as two
+hardened levels: the slice partition ``vfpu_slice``, placed eight times, and the
+top ``vfpu``, which holds the shared logic and the slices as blocks.
+
+The ports, the op format, the arithmetic rules, the ring registers and the
+outcome of every collision are given in the interface specification (see
+*Interface of kenilworth-vfpu*). This document explains how the unit works and
+why it is built the way it is. Two revisions are built from the same
+floorplan: ``base``, without the estimate ops, and ``final``, which adds
+reciprocal and reciprocal-square-root estimates on the two reserved opcodes.
+
+Operation
+---------
+
+The scalar front end sends one decoded op per cycle on ``op_valid``,
+``op_data`` and ``op_ready``. The op goes into the decoded-op queue of the top.
+The issue stage looks at the head of the queue, checks its sources against the
+ops in flight, and when nothing blocks it, loads it into the issue register.
+From there it is broadcast to all eight slices in the next cycle. Each slice
+reads its 64 bits of the three source registers, runs its two lanes through a
+four-stage FMA pipeline and writes its 64 bits of the destination. Every slice
+then reports the write to the top, which completes the op in program order on
+``cpl_valid``.
+
+With no stall an op moves like this (cycle A is its acceptance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - A
+     - top
+     - ``op_valid`` and ``op_ready`` high; the op is written into the queue
+   * - A+1 (I)
+     - top
+     - issue gate on the queue head; the op is loaded into the issue register
+   * - A+2
+     - top to slices
+     - the issue register drives the slice pins; each slice captures the op
+       in its S0 register
+   * - A+3 (S0)
+     - slice
+     - read addresses go to the three register-file macros, which read at
+       the end of the cycle
+   * - A+4 (E1)
+     - slice
+     - read data arrives 218 ps after the clock; unpack, classify, Booth
+       encoding, exponent difference
+   * - A+5 (E2)
+     - slice
+     - partial-product tree, addend alignment
+   * - A+6 (E3)
+     - slice
+     - carry-propagate add, leading-zero anticipation, detection of a
+       possibly tiny result; the replay flag is set at the end of E3
+   * - A+7 (E4)
+     - slice
+     - normalize, round, pack
+   * - A+8 (W)
+     - slice
+     - direct write, or entry into the ordering queue; the three macros are
+       written at the end of W
+   * - A+9
+     - slice to top
+     - write report with the op's flags reaches the top
+   * - A+10
+     - top
+     - ``cpl_valid`` with the op's tag and flags
+
+A normal FMA therefore writes its register 9 cycles after acceptance and
+completes 10 cycles after it, inside the limit of 12. This is the latency of an
+op that waits on no source and no resource. An op that reads the destination
+of an older op waits for it: a dependent op can issue 6 cycles after its
+producer (I+6), because its read happens one edge after the producer's write
+(end of I+8 against end of I+7). There is no bypass. A chain of dependent FMAs
+thus completes one op every six cycles, and the sustained rate of one FMA per
+cycle needs six independent chains.
+
+Issue rules
+~~~~~~~~~~~
+
+The issue gate holds the queue head while any of these is true:
+
+1. one of the sources it reads is the destination of an op issued 1 to 5
+   cycles earlier;
+2. some slice's replay flag is high, and one of its sources has a write that
+   not all eight slices have reported;
+3. some slice's full flag is high;
+4. it is a ``LOAD`` and the load buffer has no data, or a ``STORE`` and the
+   store buffer has no free entry, or the completion table is full.
+
+Only the sources that the opcode reads count (the *Sources read* column of the
+op table). Several writes to one register may be in flight, since every slice
+writes in program order.
+
+Rule 1 is enough while every slice is on the fixed schedule. Rule 2 takes over
+while a slice is behind: the top then waits for the write reports of the
+producer from all eight slices before it lets a dependent op go. A report
+leaves the slice in the cycle after the write, so a dependent op released by
+rule 2 always reads the new value.
+
+Rules 2 and 3 are one-cycle loops across the hierarchy. The path starts at a
+slice's flag register, crosses to the spine, goes through an 8-input OR, the
+source match against the completion table and the issue gate, and ends at the
+clock-gate enable of the issue register. The source match is computed from
+registered state, so only the OR and two gates are in series with the wire.
+
+Replay, assist and ordering queue
+---------------------------------
+
+Each lane classifies its operands in E1 and estimates the result's exponent in
+E3. With flush-to-zero off, an FMA-class op with a subnormal operand, or whose
+result may be tiny, cannot be finished by E4, which only handles normal
+results. Such a lane is handed to the slice's assist. The lane passes on its
+wide intermediate: sign, exponent, the unrounded significand with a sticky bit,
+the rounding mode and the flags known so far. The assist runs it through a
+pre-normalization shifter (leading-zero count, left shift) and a
+post-denormalization shifter (right shift with sticky, rounding) over a few
+cycles. The test in E3 is conservative, because the assist rounds every
+intermediate correctly, normal or not.
+
+Meanwhile the other lane, the other slices and the ops behind keep going. Their
+results reach W on schedule and wait in the slice's ordering queue behind the
+delayed op, so every register is still written in program order. An entry of
+the queue holds, for each lane, either the packed result and its flags, or a
+pending bit with the lane's wide intermediate. A second subnormal lane or op
+waits in its own entry, and the assist always serves the oldest pending lane.
+The head of the queue writes the macros as soon as neither of its lanes is
+pending, one write per cycle. When the queue is empty and nothing at W needs the
+assist, W writes the macros directly.
+
+Replay flag
+~~~~~~~~~~~
+
+The replay flag tells the top that the slice's writes may be off the fixed
+schedule. It is a register that drives the slice pin. It rises at the end of
+the E3 stage of the first op with a lane bound for the assist, and it stays
+high while any of these holds:
+
+* the assist is busy;
+* the ordering queue is not empty;
+* the skid buffer is not empty;
+* an op with a lane bound for the assist is in E4 or W;
+* fewer than seven cycles have passed since the last hold cycle.
+
+The E4 and W term covers a second delayed op that has left E3 but not yet
+reached its queue entry when the first one is written (the queue is then empty
+and the assist idle for two cycles). The seven cycles cover an op that was held
+between S0 and E4: it is still late by the length of the hold when the queue
+empties, and rule 1 would let its dependents read too early.
+
+Full flag and hold
+~~~~~~~~~~~~~~~~~~
+
+The slice raises its full flag when the queue's occupancy plus the ops entering
+E4 and W would exceed ``OQ_DEPTH``. It then holds its own pipeline from S0 to
+E4 by the enables of the stage clock gates. The read clocks of the three macros
+run through the S0 clock gate, because E1 takes its operands straight from the
+macros: a read edge during a hold would replace them. W is not held, so a held
+E4 leaves a bubble at W.
+
+The top sees the full flag one cycle after it rises and stops issuing. The two
+ops that were already in the issue register and on the broadcast wires land in
+a two-entry skid buffer at the slice input, and S0 takes from the skid buffer
+first when the hold ends. This is the only case in which a replay stalls
+issue. The completion table has ``OQ_DEPTH`` + 6 entries, so it does not stop
+issue before a queue is full.
+
+With flush-to-zero on, subnormal inputs read as zero and tiny results are
+flushed in the lane itself, and nothing is replayed. Compare and convert never
+use the assist.
+
+Loads, stores and completions
+-----------------------------
+
+The top's load buffer holds two 512-bit transfers, and ``ld_ready`` is
+registered high while an entry is free. Transfers are matched to ``LOAD`` ops
+by count. A ``LOAD`` issues only with its data present. The data travels with
+the broadcast, each slice taking its 64 bits, and follows a delay path through
+S0 to E4, held with the pipeline, to W. Loads therefore share the write schedule
+and the ordering queue with arithmetic ops, and a load and an arithmetic write
+to one register stay in order.
+
+A ``STORE`` reads register C through the third macro in S0. Each slice loads its
+64 bits into a store output register at the end of E1 and sends them to the
+top's store buffer, which has two entries of eight parts. ``st_valid`` rises
+when all eight parts of the oldest entry are present. ``st_ready`` drives the
+buffer's advance directly: if it were registered first, the registered outputs
+would still show the taken beat in the next cycle and it would be offered
+twice.
+
+Completions leave in program order from the completion table, which also
+serves as the pending-write table of rule 2. An entry holds the op's tag, its
+destination, a bit for each slice's report and the OR of the reported flags.
+An arithmetic op, a load or a reserved op completes when all eight slices have
+reported. A store completes when its data is taken. Completions of younger ops
+wait behind a store whose data is not yet taken, and with ``st_ready`` held low
+the completion table fills and rule 4 stops issue.
+
+Register ring and configuration
+-------------------------------
+
+The unit is one target on the DSP's 8-bit daisy-chained register ring, clocked
+by ``clk_ring`` at 100 MHz. Targets are addressed by position: a request
+carries a hop count, which each target decrements as it forwards the frame,
+and the target that receives a count of zero answers. The unit thus needs no
+strap for its identity, although the SoC has two of them. Every frame leaves
+eight ``clk_ring`` cycles after it enters, so the ring's timing does not depend
+on what is addressed.
+
+The registers live in the ``clk_core`` domain. An access crosses by a
+four-phase request/acknowledge handshake through two-flop synchronizers, with
+the address and data held stable by the ring side while the request is high. A
+full handshake takes about six ``clk_ring`` cycles. The response of a frame
+leaves eight cycles after its first byte, and the acknowledge is back after
+about five, so the status is known in time. If it is not back (the core is in
+reset, or the previous handshake is still finishing), the ring answers with an
+error and lowers the request. The core acts only on a request edge that it sees
+after its own reset has ended, and a core reset pulse lasts at least three
+``clk_ring`` cycles, so a write answered with error is never applied later.
+
+The issue stage attaches ``CTRL.rm`` and ``CTRL.ftz`` to each op as it issues,
+so a configuration change needs no drain. The exception masks only decide
+``cpl_trap``. ``XFLAGS`` collects the flags of every completion. The replay
+counters count, for each slice, the cycles in which its replay flag was high,
+and ``FULLSTALL`` counts the issue cycles lost to full flags.
+
+Pass-through bus
+----------------
+
+``pt_in`` passes through two register stages, the first in a column along the
+west edge and the second in a column along the east edge, and leaves on
+``pt_out`` two cycles later. Bit i enters and leaves at the same height. The
+stages have no enable and no reset. The bus belongs to the load/store unit and
+only crosses this one, and it has no ready signal, so a core reset of this unit
+must not stop it or clear it. The stages hold known data two cycles after their
+input is known.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` and ``clk_ring`` are asynchronous to each other. The only
+crossings are the ring handshake (request, acknowledge, the held address and
+data in each direction) and the two resets' state.
+
+Each reset is synchronized by three flip-flops in its own domain and used as a
+synchronous reset, because the kit's scan flops have no asynchronous reset. The
+handshake registers of the ports (``op_ready``, ``ld_ready``, ``st_valid``,
+``cpl_valid``, ``ring_out_valid``) are reset from the OR of the second and
+third stages. A port therefore closes one cycle before the logic behind it
+enters reset and opens only after that logic has left it. The slices take the
+synchronized core reset from the top and register it once more, so they leave
+reset one cycle after the top, well before the first op can reach them.
+
+A core reset alone closes the core ports, discards the ops in flight without
+completions, drops load data held and store data not taken, and returns the
+configuration to its defaults. Ring accesses are answered with an error until
+it ends. The load/store unit must cancel the load transfers that belong to
+ops accepted before the reset, before ``ld_ready`` rises again, because
+transfers are matched to ops by count. A ring reset alone idles the ring output
+and drops frames in flight. Computation goes on with the current
+configuration.
+
+Full scan uses the kit's scan flops. Their output is inverted, so chains
+invert. The flops are swapped after the floorplan and stitched by location
+after the first global placement. Each slice has eight chains, each ending in a
+lockup latch. The top puts its own segments in front of the slice chains and
+forms 16 ``clk_core`` chains and one ``clk_ring`` chain. With ``test_mode``
+high the reset inputs bypass their synchronizers. Every register bank with an
+enable has a clock gate, all through one wrapper of the kit's integrated clock
+gate, whose test enable is ``scan_en``. SRAMs, clock gates and synchronizers
+sit behind wrappers.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is square, at 50% utilization (standard cells, taps and macros over
+the core) of the base scan-inserted netlist. All its pins lie on the south
+edge, which faces the spine. The three macros (fakeregfile_64x64, 8.36 by
+28 um) sit along the north edge with their pin edges facing logic channels.
+Lane 0 takes the west half and lane 1 the east half. The ordering queue and
+write register lie under the macros, and the skid buffer, load delay path and
+store output register along the pin edge. Signals and supplies use M1 to M5,
+and the supply pins are M5 straps.
+
+Top
+~~~
+
+The top is about 2:1 with its long edges north and south. The slices sit in two
+rows of four columns. Column c (west to east) holds slice 2c in the south row,
+mirrored about the x axis, and slice 2c+1 in the north row in R0, so every
+slice's pins face a central spine. The spine runs the whole width and holds the
+top's logic: the decoded-op queue, scoreboard and issue at its centre, the
+completion table, the ring target, and the load and store buffers under their
+columns. Vertical channels between columns are at most 12 um and hold only
+repeaters and clock buffers. The west and east columns hold the pass-through
+stages. With s the slice side, channels of 10 um, edge columns of about 8 um
+and a spine of about 20 um, the die is about (4s + 46) by (2s + 24) um.
+
+The top routes M1 to M7 and keeps M8 and M9 for supplies. The pass-through bus
+runs on M6 over both slice rows, the load and store bits on M7 straight up from
+their pins under each column, and the op broadcast along the spine.
+
+Supplies
+~~~~~~~~
+
+The slice grid has M1 and M2 followpins and M5 straps, which also cross the
+macros' M4 pins. The top grid is an M8 and M9 mesh joined down to each slice's
+M5 straps and to M5 straps over the top's own rows. The static drop limit of
+3% is shared out as 0.5% inside a slice, fed at its M5 pins, and 2.5% at the
+top, because the drops of the two levels add. The top is fed as the DSP feeds
+it: VDD and VSS bumps on a 50 um pitch for each rail, each a 16 um pad that
+feeds every M9 strap under it.
+
+Budgets
+-------
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS, 0.63 V and 100 C, a stage has about 970 ps of logic: the period less
+35 ps of setup uncertainty and about 25 ps of flop setup, divided by 1.05 for
+the late derate, less 84 ps of scan-flop clock-to-output and 10 ps for the
+derate on the clock tree ((1,176 - 35 - 25) / 1.05 - 84 - 10 = 969 ps). The FMA
+gets four stages, E1 to E4. E1 starts 218 ps late, because its operands come
+from the macros.
+
+Flag loops
+~~~~~~~~~~
+
+The two flag loops cross about 150 um of wire to the spine and back along it,
+an 8-input OR, the source match, the fan-out of the issue enable and the setup
+of its clock gate. With the slice's clock insertion that is about 760 ps, inside
+the 970 ps of a stage. The top's clock tree is balanced to each slice's
+insertion delay taken from its routed timing view, because the 1,320 paths
+from the top's registers into the slices would otherwise need thousands of hold
+buffers at FF, and the flag loops would lose the same time.
+
+Vt mix
+~~~~~~
+
+LVT is the main flavour. SLVT is kept to at most 32% of the cells of each level
+and of the unit.
+
+Final revision
+--------------
+
+The final revision adds ``FRECPE`` and ``FRSQRTE`` on opcodes 14 and 15, with
+7-bit seed tables in each lane, on the same schedule. For a subnormal input the
+lane hands the operand to the assist, which pre-normalizes it and indexes its
+own copy of the seed tables with the exponent and its parity corrected by the
+leading-zero count. A table indexed by the raw fraction would be wrong: for
+x = 1.5 x 2^-127 the raw fraction indexes 1.75 and gives 0.571 x 2^126 in place
+of 1.333 x 2^126. Only the slice's RTL changes, as a patch on a copy of the
+frozen base. The final slice is rebuilt on the base outline, pins and macro
+placement, and the final top keeps the base outline, pins and slice placement.
