@@ -1,0 +1,17 @@
+// Carry-save adder row, modulo 2^WIDTH
+module vfpu_fma_csa #(
+    parameter WIDTH = 77
+) (
+    input  wire [WIDTH-1:0] x,
+    input  wire [WIDTH-1:0] y,
+    input  wire [WIDTH-1:0] z,
+    output wire [WIDTH-1:0] sum,
+    output wire [WIDTH-1:0] carry
+);
+
+    wire [WIDTH-1:0] majority = (x & y) | (x & z) | (y & z);
+
+    assign sum = x ^ y ^ z;
+    assign carry = {majority[WIDTH-2:0], 1'b0};
+
+endmodule
