@@ -1,0 +1,3 @@
+# Place and route: the layout scripts run in laypnr, which takes OpenROAD's commands
+OPENROAD_EXE := laypnr
+PRE_GLOBAL_PLACE_TCL := tools/place_hook.tcl
