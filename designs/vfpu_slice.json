@@ -1,0 +1,89 @@
+{
+  "top": "vfpu_slice",
+  "files": [
+    "rtl/vfpu_clock_gate.v",
+    "rtl/vfpu_regfile.v",
+    "rtl/vfpu_skid_buffer.v",
+    "rtl/vfpu_fma_unpack.v",
+    "rtl/vfpu_fma_csa.v",
+    "rtl/vfpu_fma_tree.v",
+    "rtl/vfpu_fma_adder.v",
+    "rtl/vfpu_fma_lzc.v",
+    "rtl/vfpu_fma_lane.v",
+    "rtl/vfpu_assist.v",
+    "rtl/vfpu_ordering_queue.v",
+    "rtl/vfpu_slice.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vfpu_tb",
+    "files": [
+      "rtl/vfpu_sync2.v",
+      "rtl/vfpu_reset_sync.v",
+      "rtl/vfpu_event_counter.v",
+      "rtl/vfpu_config_regs.v",
+      "rtl/vfpu_ring_target.v",
+      "rtl/vfpu_op_queue.v",
+      "rtl/vfpu_source_match.v",
+      "rtl/vfpu_issue.v",
+      "rtl/vfpu_completion.v",
+      "rtl/vfpu_load_buffer.v",
+      "rtl/vfpu_store_buffer.v",
+      "rtl/vfpu_passthrough_stage.v",
+      "rtl/vfpu.v",
+      "tb/vfpu_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=arith,specials,subnormal,ftz,convert_compare,dependency,loadstore,reserved",
+      "+test=timing",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=random +seed=1"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vfpu_ref.c",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/vfpu_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
