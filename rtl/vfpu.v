@@ -35,7 +35,7 @@ module vfpu (
 );
 
     // Ordering-queue depth of the slice, which sizes the completion table
-    localparam OQ_DEPTH = 8;
+    localparam OQ_DEPTH = 12;
     localparam ENTRIES = OQ_DEPTH + 6;
 
     // Scan chains are stitched by the flow

@@ -7,7 +7,7 @@
 // and the full flag stops issue, and ops already broadcast wait in the skid
 // buffer.
 module vfpu_slice #(
-    parameter OQ_DEPTH = 8
+    parameter OQ_DEPTH = 12
 ) (
     input  wire        clk_core,
     input  wire        rst_n,
