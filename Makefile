@@ -32,6 +32,7 @@ FORCE:
 include tools/layout.mk
 -include flow/flow.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 synth-slice: $(SYNTH_SLICE)/netlist.v
 synth-top: $(SYNTH_TOP)/netlist.v
