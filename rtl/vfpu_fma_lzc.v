@@ -11,35 +11,42 @@ module vfpu_fma_lzc #(
     localparam LEAVES = 1 << COUNT_W;
 
     wire [LEAVES-1:0] padded = {value, {(LEAVES - WIDTH){1'b0}}};
-    wire [LEAVES-1:0] found [0:COUNT_W];
-    wire [COUNT_W-1:0] zeros [0:COUNT_W][0:LEAVES-1];
 
+    // Each level has its own vectors. Node n of a level covers nodes 2n (upper)
+    // and 2n+1 (lower) of the level below, and node 0 is the most significant.
     genvar level;
     genvar node;
     generate
-        for (node = 0; node < LEAVES; node = node + 1) begin : g_leaf
-            assign found[0][node] = padded[LEAVES-1-node];
-            assign zeros[0][node] = {COUNT_W{1'b0}};
-        end
-
-        // node n of a level covers nodes 2n (upper) and 2n+1 (lower) of the level below
         for (level = 1; level <= COUNT_W; level = level + 1) begin : g_level
-            for (node = 0; node < (LEAVES >> level); node = node + 1) begin : g_node
-                wire upper = found[level-1][2*node];
-                wire lower = found[level-1][2*node+1];
-                wire [COUNT_W-1:0] upper_zeros = zeros[level-1][2*node];
-                wire [COUNT_W-1:0] lower_zeros = zeros[level-1][2*node+1];
-                assign found[level][node] = upper | lower;
-                assign zeros[level][node] = upper ? upper_zeros : (lower_zeros | ({{(COUNT_W-1){1'b0}}, 1'b1} << (level - 1)));
-            end
-            for (node = (LEAVES >> level); node < LEAVES; node = node + 1) begin : g_unused
-                assign found[level][node] = 1'b0;
-                assign zeros[level][node] = {COUNT_W{1'b0}};
+            localparam NODES = LEAVES >> level;
+            wire [NODES-1:0] found;
+            wire [NODES*COUNT_W-1:0] zeros;
+
+            for (node = 0; node < NODES; node = node + 1) begin : g_node
+                wire upper;
+                wire lower;
+                wire [COUNT_W-1:0] upper_zeros;
+                wire [COUNT_W-1:0] lower_zeros;
+
+                if (level == 1) begin : g_leaves
+                    assign upper = padded[LEAVES-1-2*node];
+                    assign lower = padded[LEAVES-2-2*node];
+                    assign upper_zeros = {COUNT_W{1'b0}};
+                    assign lower_zeros = {COUNT_W{1'b0}};
+                end else begin : g_inner
+                    assign upper = g_level[level-1].found[2*node];
+                    assign lower = g_level[level-1].found[2*node+1];
+                    assign upper_zeros = g_level[level-1].zeros[2*node*COUNT_W +: COUNT_W];
+                    assign lower_zeros = g_level[level-1].zeros[(2*node+1)*COUNT_W +: COUNT_W];
+                end
+
+                assign found[node] = upper | lower;
+                assign zeros[node*COUNT_W +: COUNT_W] = upper ? upper_zeros : (lower_zeros | ({{(COUNT_W-1){1'b0}}, 1'b1} << (level - 1)));
             end
         end
     endgenerate
 
-    assign count = zeros[COUNT_W][0];
-    assign nonzero = found[COUNT_W][0];
+    assign count = g_level[COUNT_W].zeros[COUNT_W-1:0];
+    assign nonzero = g_level[COUNT_W].found[0];
 
 endmodule

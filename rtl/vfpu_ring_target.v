@@ -55,13 +55,28 @@ module vfpu_ring_target (
         in_data <= ring_in_data;
     end
 
+    // Frame alignment
+    // A frame can straddle the end of a ring reset. Its later bytes must not
+    // pass as a frame of their own, so after a reset bytes are taken only from
+    // the first one that follows an idle cycle.
+    reg synced;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            synced <= ~in_valid;
+        else if (!in_valid)
+            synced <= 1'b1;
+    end
+
+    wire in_byte = in_valid & synced;
+
     // Byte position within the frame
     reg [1:0] position;
 
     always @(posedge clk) begin
         if (!rst_n)
             position <= 2'd0;
-        else if (in_valid & (position != 2'd2))
+        else if (in_byte & (position != 2'd2))
             position <= position + 2'd1;
         else
             position <= 2'd0;
@@ -74,7 +89,7 @@ module vfpu_ring_target (
 
     // Decision on a complete frame
     // Byte 0 is in stage 1, byte 1 in stage 0 and byte 2 in the port register.
-    wire       frame_end = in_valid & (position == 2'd2);
+    wire       frame_end = in_byte & (position == 2'd2);
     wire [7:0] byte0 = line_data[1];
     wire [7:0] address = line_data[0];
     wire       request = ~byte0[7];
@@ -105,7 +120,7 @@ module vfpu_ring_target (
         if (!rst_n)
             line_valid <= {STAGES{1'b0}};
         else
-            line_valid <= {line_valid[STAGES-2:0], in_valid};
+            line_valid <= {line_valid[STAGES-2:0], in_byte};
     end
 
     integer i;
