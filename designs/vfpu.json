@@ -68,12 +68,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=arith,specials,subnormal,ftz,convert_compare,dependency,loadstore,reserved",
-      "+test=timing",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=random +seed=1"
+      "+test=cases +cases=arith,specials +seed=1",
+      "+test=cases +cases=subnormal,ftz +seed=2",
+      "+test=cases +cases=convert_compare,reserved +seed=3",
+      "+test=cases +cases=dependency,loadstore +seed=4",
+      "+test=timing +seed=5",
+      "+test=ring +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_ring +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=reset_core +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

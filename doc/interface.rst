@@ -360,8 +360,8 @@ Arithmetic rules
 Flush-to-zero
 ~~~~~~~~~~~~~
 
-With ``CTRL.ftz`` set, every subnormal operand of every op except ``LOAD`` and
-``STORE`` reads as a zero of the same sign, and raises no flag by itself. A
+With ``CTRL.ftz`` set, every subnormal binary32 operand reads as a zero of the
+same sign (the integer operand of ``FCVTSW`` is not flushed), and raises no flag by itself. A
 nonzero result of an arithmetic op whose exact value lies below ``2^-126`` in
 magnitude (tininess before rounding, in this mode alone) is replaced by a zero
 of the same sign, with UF and NX raised. No op is then replayed.
@@ -397,9 +397,10 @@ Timing of an op
 
 An op is accepted in cycle A. With no wait on a source, a resource or a replay,
 its destination register is written at the end of cycle A+8 and ``cpl_valid``
-is high in cycle A+10. A dependent op (one that reads a destination of an
-earlier op) can issue six cycles after its producer, so its acceptance is at
-least six cycles after its producer's acceptance.
+is high in cycle A+10. An op issues at the earliest in A+1, one cycle after the
+op ahead of it, and a dependent op (one that reads a destination of an earlier
+op) issues at the earliest six cycles after its producer. An op that waits on
+nothing but these rules completes nine cycles after it issues.
 
 Completions leave in program order, one per cycle at most. A store completes at
 the earliest in the cycle after its data is taken on the store port, and never
@@ -454,7 +455,8 @@ data (or the write data of a write) and the status. A response is forwarded
 unchanged.
 
 The status is error, and the register is not accessed, when the core is in
-reset, when the previous access to this unit has not finished its crossing into
+reset (every access whose first byte enters six or more ``clk_ring`` cycles
+after ``rst_core_n`` falls, until five cycles after the core ports open again), when the previous access to this unit has not finished its crossing into
 the core (accesses closer than 16 ``clk_ring`` cycles may meet this), or when
 the address is not in the register table. An error response carries zero as
 data. A write answered OK has been applied in the core; a write answered with
@@ -462,7 +464,9 @@ an error has not, and never will be.
 
 A ring reset alone idles ``ring_out_valid`` from the third ``clk_ring`` edge
 that samples it low, drops the frames in flight and leaves the core registers
-and the computation as they are.
+and the computation as they are. After the reset the unit takes a frame only
+from a first byte that follows a cycle with ``ring_in_valid`` low, so a frame
+that straddles the end of the reset is dropped whole.
 
 Registers
 ~~~~~~~~~
@@ -491,7 +495,9 @@ returns them to their reset values.
      - ``[4:0]``
      - RW
      - ``0x1F``
-     - Exception masks. A flag whose mask bit is clear sets ``cpl_trap``.
+     - Exception masks. A flag whose mask bit is clear sets ``cpl_trap``,
+       by the mask as it stands when the op completes. Bits ``[7:5]``
+       read as zero.
    * - ``0x02``
      - ``XFLAGS``
      - ``[4:0]``
@@ -499,6 +505,7 @@ returns them to their reset values.
      - ``0x00``
      - Sticky flags: the OR of ``cpl_flags`` of every completion. Writing
        a one clears that bit. A flag raised in the same cycle stays set.
+       Bits ``[7:5]`` read as zero.
    * - ``0x10 + 2k``
      - ``REPLAYk_LO``
      - ``[7:0]``
@@ -566,7 +573,10 @@ Because load transfers are matched to load ops by count, the load/store unit
 must cancel every load transfer that belongs to an op accepted before the core
 reset, before ``ld_ready`` rises again after it. In the same way, the front end
 must treat every op accepted before the reset as discarded, and expect no
-completion for it. A transfer offered in any cycle in which the port's ready is
+completion for it. This includes the ops and load transfers taken in the two
+or three cycles between the assertion of ``rst_core_n`` and the closing of
+the ports. The register file is not reset, so its contents after a core reset
+are unknown until written. A transfer offered in any cycle in which the port's ready is
 low is not taken, so offering traffic through a reset is harmless.
 
 Where requests meet
