@@ -39,7 +39,7 @@ input_ns = [0.0, 0.530]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.530]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["*"]
