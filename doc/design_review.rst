@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each worked concrete
+cases through it and reported only faults that a failing case shows. A second
+round of cases, found by reading the plan and the requirements, came later and
+is in the second table. Cycle numbers count from an op's issue cycle I: it
+reads the register file at the end of I+2 and writes it at the end of I+7.
+
+Bench runs are named by their plusargs (``test=NAME``), and the Murphi models
+live in ``model/murphi``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At ``OQ_DEPTH`` 4, X (subnormal result) issues at 0, independent ops
+       at 1 to 3 and H (writes r10) at 8 or 9. The queue fills and the slice
+       holds, so H is late. The queue empties and the replay flag falls at
+       14, and D (reads r10) issues on the fixed schedule and reads r10 one
+       edge before H writes it. Fails at depths 4 to 6.
+     - serious
+     - The replay flag stays high until the assist is idle, the queue and
+       skid buffer are empty and seven cycles have passed since the last
+       hold cycle.
+     - Murphi pipeline model at depths 4 and 8 (fails with the seven-cycle
+       term removed); ``test=timing`` (hold, then a dependent of the held
+       op).
+   * - 2
+     - 1e-20 x 1e-20 + 0 in both lanes of a slice, or two such ops back to
+       back: the assist takes one lane's intermediate and the next op's E3
+       overwrites the other.
+     - serious
+     - Each queue entry holds a pending bit and the wide intermediate for
+       each lane, and the assist serves the oldest pending lane.
+     - ``tests/cases`` subnormal (both lanes, back to back, runs that fill
+       the queue) in ``test=cases``; Murphi pipeline model.
+   * - 3
+     - A hold with op B in E1 and op C in S0: the macros' read clock keeps
+       running, and B leaves the hold with C's operands.
+     - serious
+     - The three macros' read clocks run through the S0 clock gate.
+     - ``test=cases`` (subnormal runs that hold the slice with ops in S0 and
+       E1); the macro model drives unknown data on a read without read
+       enable.
+   * - 4
+     - Two stores ready and ``st_ready`` high: if ``st_ready`` were
+       registered, the taken beat would still be offered in the next cycle
+       and taken twice.
+     - serious
+     - ``st_ready`` drives the store buffer's advance directly.
+     - ``test=timing`` (back-to-back stores under steady and random
+       ``st_ready``), ``tests/cases`` loadstore; every beat checked once.
+   * - 5
+     - ``op_ready`` still shows 1 in the first cycle of a core reset, so an
+       op or load beat handed over then is lost, and later load data pairs
+       with the wrong load.
+     - serious
+     - Three-flop reset synchronizers; the ports' handshake registers reset
+       from the OR of the second and third stages.
+     - ``test=reset_core`` (transfers offered in every cycle around the
+       assertion and in the first cycle after the release).
+   * - 6
+     - Final revision: x = 1.5 x 2^-127 indexes the seed table by its raw
+       fraction and gives 0.571 x 2^126 in place of 1.333 x 2^126.
+     - serious
+     - For a subnormal input the assist pre-normalizes the operand and
+       indexes its own seed tables with the corrected exponent and parity.
+     - Not built yet: the final revision's cases against the reference
+       model.
+   * - 7
+     - 106 mW at TT over 350 x 176 um: fed by one point per bump on a 50 um
+       pitch, the top alone drops 2.9%, against a 2% share.
+     - serious
+     - 0.5% for the slice and 2.5% for the top; each bump is a 16 um pad
+       feeding every M9 strap under it.
+     - Sign-off ``ir`` at both levels, and the project's target check that
+       adds the two levels' drops.
+   * - 8
+     - A dependent FMA writes 14 cycles after its own acceptance, because it
+       waits 6 cycles for its producer.
+     - minor
+     - None. The 12-cycle limit is for an op that waits on nothing, as the
+       specification states. A forward from E4 would move the replay flag to
+       an E1 prediction.
+     - ``FIGURE fma_latency_cycles`` of ``test=workload``;
+       ``test=timing`` checks the dependent-issue distance of 6.
+   * - 9
+     - A ring write races a short core reset: the ring reports failure, and
+       the core applies the write after its reset ends.
+     - minor
+     - The core acts only on a request edge seen after its reset; the ring
+       starts an access only while the acknowledge is low; a core reset lasts
+       at least three ``clk_ring`` cycles.
+     - ``test=reset_core`` (a ring write in flight across a short core
+       reset).
+   * - 10
+     - The full flag stopped issue with a queue entry free (three of four
+       used, a bubble at W).
+     - minor
+     - Full is raised only when occupancy plus the ops entering E4 and W
+       would exceed ``OQ_DEPTH``.
+     - Murphi pipeline model (no stall while room remains).
+   * - 11
+     - Stage and loop budgets were optimistic: about 970 ps per stage, not
+       1,020, and about 760 ps for the flag loops, not 400.
+     - minor
+     - Restated in the specification.
+     - Placed timing at SS, and ``scripts/flat_timing.tcl`` across the
+       hierarchy.
+   * - 12
+     - The completion table, sized for the 10 ops of the normal schedule,
+       stopped issue before a replaying slice's queue was full.
+     - minor
+     - The completion table, which also serves as the pending-write table,
+       has ``OQ_DEPTH`` + 6 entries.
+     - Murphi pipeline model.
+   * - 13
+     - Slice flops clocked about 85 ps after the top's would need thousands
+       of hold buffers on 1,320 paths at FF, and the flag loops lose the
+       same time.
+     - minor
+     - The top's tree is balanced to each slice's insertion delay from its
+       routed timing view.
+     - Flat timing at SS and FF; the hold-buffer count in the run record.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - X has two subnormal lanes and keeps the assist busy in cycles 6 to 11.
+       Independent subnormal op Y issues at 6. X is written at 12, and at 13
+       Y is in W with the queue and skid buffer empty and the assist idle, so
+       the flag falls at 14. Y's dependent Z issues at 14 and reads before Y
+       is written.
+     - serious
+     - The replay flag also stays high while an op with a lane bound for the
+       assist is in E4 or W.
+     - Murphi pipeline model (fails with the term removed); ``tests/cases``
+       subnormal (two subnormal ops and dependents of both at every spacing
+       from 0 to 8) in ``test=cases``.
+   * - 15
+     - A core reset of this unit cleared both pass-through stages for about
+       25 ``clk_core`` cycles, and the load/store unit's beats on the bus,
+       which has no ready signal, were lost.
+     - serious
+     - The pass-through stages have no reset and no enable.
+     - ``test=reset_core`` (pass-through traffic checked beat by beat
+       through a core reset).
+   * - 16
+     - A load op L1 is discarded by a core reset while its data is still
+       outside the unit. After the reset the load/store unit delivers L1's
+       data, which the next load takes, and every later load is off by one.
+     - serious
+     - The interface specification states the reset contract at the load
+       port: the load/store unit cancels the transfers of loads accepted
+       before the reset, before ``ld_ready`` rises again.
+     - ``test=reset_core`` (a reset between a load op and its data, with
+       the load/store model cancelling that transfer).
