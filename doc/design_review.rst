@@ -33,9 +33,12 @@ First round
      - The replay flag stays high until the assist is idle, the queue and
        skid buffer are empty and seven cycles have passed since the last
        hold cycle.
-     - Murphi pipeline model at depths 4 and 8 (fails with the seven-cycle
-       term removed); ``test=timing`` (hold, then a dependent of the held
-       op).
+     - ``test=timing`` (hold, then a dependent of the held op, at depth
+       12); Murphi pipeline model at depths 4 and 8. With the seven-cycle
+       term removed the model finds no failure, because under the full rule
+       as built the queue still holds at least ``OQ_DEPTH`` - 1 entries when
+       a hold ends and keeps the flag up until the held ops have written.
+       The term stays, as a margin the model does not need.
    * - 2
      - 1e-20 x 1e-20 + 0 in both lanes of a slice, or two such ops back to
        back: the assist takes one lane's intermediate and the next op's E3
@@ -155,8 +158,10 @@ Second round
      - serious
      - The replay flag also stays high while an op with a lane bound for the
        assist is in E4 or W.
-     - Murphi pipeline model (fails with the term removed); ``tests/cases``
-       subnormal (two subnormal ops and dependents of both at every spacing
+     - Murphi pipeline model: with the term removed it finds a stale read
+       even with a single delayed op (H writes r10 and needs the assist at
+       issue cycle 1, the flag is high only in cycle 7, D reads r10 at 8);
+       ``tests/cases`` subnormal (two subnormal ops and dependents of both at every spacing
        from 0 to 8) in ``test=cases``.
    * - 15
      - A core reset of this unit cleared both pass-through stages for about
