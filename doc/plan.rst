@@ -294,6 +294,21 @@ write register lie under the macros, and the skid buffer, load delay path and
 store output register along the pin edge. Signals and supplies use M1 to M5,
 and the supply pins are M5 straps.
 
+The outline follows from the first synthesis at ``OQ_DEPTH`` 12: 18,228 cells
+with 2,868.1 um2 of area. Swapping the 4,543 flops for scan flops adds
+331.2 um2, the eight lockup latches 1.7 um2, the three macros 702.2 um2 and the
+taps about 57.6 um2, 3,960.8 um2 in all. At 50% that needs a core of 89.00 um
+square. With a 0.54 um margin, rounded up to the 2.16 um step on which rows,
+tracks and sites all repeat (so the eight placed copies line up with the top's
+grid), the die is 90.72 um square.
+
+The three macros stand flush with the north edge at the east end of each third
+of the core, so each west pin edge faces a logic channel of about 20 um that
+runs down to the lanes. Their halo is 1.08 um in x and 0.54 um in y. The 191
+pins are M5 shapes on the south edge, grouped from west to east as the top
+drives them: issue bus and reset, load data, clock, store data, flags, reports
+and scan.
+
 Top
 ~~~
 
@@ -307,6 +322,12 @@ columns. Vertical channels between columns are at most 12 um and hold only
 repeaters and clock buffers. The west and east columns hold the pass-through
 stages. With s the slice side, channels of 10 um, edge columns of about 8 um
 and a spine of about 20 um, the die is about (4s + 46) by (2s + 24) um.
+
+With the slice at 90.72 um, edge columns of 8.64 um, channels of 10.8 um, a
+spine of 21.6 um and 2.16 um margins, the top is 416.88 by 207.36 um (2.01:1).
+The pass-through stages are placed at the height of their bit in the edge
+columns, with one inverter in the middle channel, so each long net is about
+200 um of M6.
 
 The top routes M1 to M7 and keeps M8 and M9 for supplies. The pass-through bus
 runs on M6 over both slice rows, the load and store bits on M7 straight up from
@@ -346,6 +367,38 @@ the 970 ps of a stage. The top's clock tree is balanced to each slice's
 insertion delay taken from its routed timing view, because the 1,320 paths
 from the top's registers into the slices would otherwise need thousands of hold
 buffers at FF, and the flag loops would lose the same time.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is timed alone against budgets taken from the top's floorplan. The
+issue register sits in the spine's centre and reaches the farthest slice pins
+across about 180 um: 85 ps of clock-to-output, about 110 ps of repeated wire,
+50 ps for the eight-way fan-out and 30 ps of skew, 275 ps in all. The slice
+therefore gets its inputs 350 ps after the clock. The flags must leave from
+registers at the pins, because the top needs 600 to 700 ps of the cycle for
+its half of the loops, so they are budgeted at 950 ps outside the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside the slice (func)
+     - Left to the slice
+   * - ``iss_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - 350 ps
+     - 791 ps
+   * - ``replay``, ``full``
+     - 950 ps
+     - 191 ps
+   * - ``rpt_*``, ``sto_*``
+     - 600 ps
+     - 541 ps
+   * - ``scan_out``
+     - 300 ps
+     - the lockup latch, half a cycle later
+
+Shift mode gives every port 3 ns of its 10 ns period.
 
 Vt mix
 ~~~~~~
