@@ -1,4 +1,4 @@
-include = "signoff/vfpu.limits.toml"
+include = ["signoff/vfpu.limits.toml", "signoff/vfpu.power.toml"]
 design = "designs/vfpu.json"
 
 # where the slice's views are read from

@@ -13,6 +13,15 @@ proc timed_by_path_delay {pin} {
   return 0
 }
 
+proc unloaded_input {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 0 || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  return [expr {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)}]
+}
+
 # Every endpoint timed and, on a legal placement, every supply joined, or the flow stops.
 # Scan inputs wait for the stitch, and supplies for legal cells.
 proc check_stage {name {legal 1}} {
@@ -25,9 +34,10 @@ proc check_stage {name {legal 1}} {
       continue
     }
     # An endpoint that only a set_max_delay from a port reaches, as a reset synchronizer's
-    # first stage, counts as constrained
+    # first stage, counts as constrained. So does an input port that drives nothing (the unused
+    # bits of op_data), which the timer lists once its delay counts from a reference pin.
     set pin [string trim $line]
-    if {[string match "  *" $line] && ![timed_by_path_delay $pin]} {
+    if {[string match "  *" $line] && ![timed_by_path_delay $pin] && ![unloaded_input $pin]} {
       lappend findings $pin
     }
   }
@@ -42,7 +52,7 @@ proc check_stage {name {legal 1}} {
   }
 }
 
-# Utilization, worst slack and the worst paths
+# Utilization without fill, worst slacks and the worst paths
 proc report_stage {name} {
   set report $::reports_dir/$name.rpt
   set channel [open $report w]
@@ -55,6 +65,9 @@ proc report_stage {name} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -70,6 +83,7 @@ proc report_stage {name} {
   puts $channel [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
   puts $channel [format "worst_slack_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
   puts $channel [format "total_negative_slack_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+  puts $channel [format "worst_hold_slack_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
   close $channel
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format end > $::reports_dir/$name.paths.rpt
   report_checks -path_delay max -fields {slew cap fanout} >> $::reports_dir/$name.paths.rpt

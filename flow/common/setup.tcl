@@ -18,17 +18,28 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Slow corner only: placement is judged at SS, hold comes with the clock tree.
-# LVT and SLVT, as synthesis maps them.
-foreach vt {LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-      read_liberty $lib
+# Corners: placement is judged at SS alone; the tree and later stages time SS and FF together,
+# and each timing view is written from one corner. LVT and SLVT, as synthesis maps them.
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "slow"}]
+set corner_libraries {slow SS typical TT fast FF}
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_[dict get $corner_libraries $corner]_nldm_*.lib*] {
+        read_liberty {*}$corner_option $lib
+      }
     }
   }
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # Design
@@ -39,26 +50,38 @@ if {$::env(STAGE_INPUT) eq "netlist"} {
   read_db $::env(STAGE_INPUT)
 }
 
-# A constraint that matches nothing stops the flow
-set object_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $object_queries {
-  rename $query sdc_$query
-  proc $query {args} [string map [list QUERY $query] {
-    set objects [sdc_QUERY {*}$args]
-    if {[llength $objects] == 0 && "-quiet" ni $args} {
-      error "constraint matches nothing: QUERY $args"
-    }
-    return $objects
-  }]
+# A constraint that matches nothing stops the flow. Behind a built tree the port budgets count
+# from the registers' mean clock arrival, so the stages after it read the constraints again
+# once the wires are estimated.
+proc read_constraints {tree_built} {
+  set object_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $object_queries {
+    rename ::$query ::sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set objects [sdc_QUERY {*}$args]
+      if {[llength $objects] == 0 && "-quiet" ni $args} {
+        error "constraint matches nothing: QUERY $args"
+      }
+      return $objects
+    }]
+  }
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC_FILE)
+  foreach query $object_queries {
+    rename ::$query ""
+    rename ::sdc_$query ::$query
+  }
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
-read_sdc $::env(SDC_FILE)
-foreach query $object_queries {
-  rename $query ""
-  rename sdc_$query $query
-}
+read_constraints [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 source $platform_dir/setRC.tcl
 if {[info exists signal_rc_layers]} {
   set_wire_rc -signal -layers $signal_rc_layers
+}
+if {[info exists clock_rc_layers]} {
+  set_wire_rc -clock -layers $clock_rc_layers
 }
 
 # Kit rules for what repair may add

@@ -22,6 +22,16 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set signal_layers M2-M5
 set clock_layers M4-M5
 set top_routing_layer M5
+set route_adjustment 0.25
+
+# Fill in both flavours, so that each gap matches the implant of its neighbours: decap where it
+# fits, plain filler in the rest
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Supplies: M5 straps that cross the macros' M4 rails, promoted to pins
 set strap_layer M5
@@ -56,6 +66,36 @@ set sync_first_stage_patterns {}
 
 # Global placement
 set place_density 0.62
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree: LVT buffers, wires priced as the M4 and M5 that it routes on. The slew aim is at
+# SS, where the tree is built; sign-off holds clock pins to 60 ps at TT.
+set clock_rc_layers {M4 M5}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+
+# The register files hang on the register tree by a branch of their own, aimed this far ahead of
+# the registers' mean arrival: their pins want 50 ps of hold, while their write and address paths
+# have hundreds of ps of setup to spare. Each clock pin loads 25 fF.
+set clock_macro_trunk BUFx12f_ASAP7_75t_L
+set clock_macro_leaf BUFx12f_ASAP7_75t_L
+set clock_macro_lead 40
+
+# Leaf buffers of that branch stand this far west of each macro (um), on the column of supply vias
+# one strap pitch out from its halo
+set clock_macro_setback [expr {[lindex $macro_halo 0] + $strap_pitch}]
+
+# Repair margins, ps. Hold inside the slice reads a few ps worse in flat timing than alone.
+set setup_margin 20
+set hold_margin 8
+
+# ECO on extracted wires, where little is left to foresee
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Floorplan check
 set pin_sides {bottom *}

@@ -17,12 +17,13 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
   -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-# The kit's deck wants wider cut pitches above M6 than pdngen's default arrays
-add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch {0.078 0.078}
+# The kit's deck wants wider cut pitches above M6 than pdngen's default arrays. The stacks
+# from M5 to M8 are held to a few rows, because their M6 pads may be at most 640 nm tall.
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch {0.078 0.078} -max_rows $mesh_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices: their M5 strap pins join the mesh straight from M8
 define_pdn_grid -name slices -macro -cells $slice_master -halo $block_halo
-add_pdn_connect -grid slices -layers [list $strap_layer M8] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers [list $strap_layer M8] -cut_pitch {0.078 0.078} -max_rows $mesh_stack_rows
 
 pdngen

@@ -35,6 +35,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+set global_route_adjustment 0.25
 
 # Estimates price signal wires as M6 and M7, which the long buses over the slices take. The
 # platform's mix of M2 to M7 is about three times as resistive, and the spine's short nets
@@ -53,6 +54,19 @@ set strap_width 0.216
 set strap_pitch 4.32
 set mesh_width 1.6
 set mesh_pitch 10.8
+set mesh_stack_rows 6
+
+# Bumps of each rail on this pitch, each a square pad on the M9 straps (um)
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_layer M9
+
+# Resistance of the layers above M7, which the platform leaves out, from the extraction rules
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Power of each slice (mW), as the slice's own sign-off run measured it with the workload, for
+# the flow's own drop analysis and for sign-off's, which takes a block's power from this figure
+set slice_power_mw 23.5
 
 # Pins
 set vertical_pin_layer M7
@@ -80,3 +94,30 @@ set sync_first_stage_patterns {*.meta$* *.meta}
 
 # Global placement
 set place_density 0.55
+
+# Fillers only: decap cells placed behind the router can break spacing to its wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Clock trees: LVT buffers, wires priced as the M5 and M6 of the trunks. The slew aim is at SS,
+# where the tree is built; sign-off holds clock pins to 60 ps at TT.
+set clock_rc_layers {M5 M6}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+
+# Repair margins, ps
+set setup_margin 20
+set hold_margin 5
+
+# Every input is captured at its pin, and its hold is measured from the mean register's early
+# clock to the capturing register's late one. That costs about 70 ps at SS on each of some
+# 1,150 inputs, so hold repair may use the kit's delay cells, which take about half the cells
+# that buffers do.
+set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 60
+
+# Delay chains at the head of early nets, and the delay of one cell at each corner (ps)
+set early_delay_cell HB4xp67_ASAP7_75t_L
+set early_delays {slow 55 fast 30}
+set port_buffer_cell BUFx4_ASAP7_75t_L
