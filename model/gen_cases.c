@@ -595,6 +595,254 @@ static void case_arith(void)
     finish_case(&m);
 }
 
+/* Exact operands: value = mantissa * 2^exponent, which must be representable */
+static uint32_t pack_exact(uint32_t sign, uint64_t mantissa, int exponent)
+{
+    int biased;
+
+    if (mantissa == 0)
+        return sign;
+    while (mantissa >= (1ull << 24)) {
+        if (mantissa & 1)
+            fail("pack_exact: value has more than 24 significant bits", "");
+        mantissa >>= 1;
+        exponent++;
+    }
+    while (mantissa < (1ull << 23)) {
+        mantissa <<= 1;
+        exponent--;
+    }
+    biased = exponent + 150;
+    if (biased > 254)
+        fail("pack_exact: value overflows", "");
+    if (biased >= 1)
+        return sign | ((uint32_t)biased << 23) | ((uint32_t)mantissa & 0x7FFFFFu);
+    if (biased < -23 || (mantissa & ((1ull << (1 - biased)) - 1)) != 0)
+        fail("pack_exact: value below the subnormal grid", "");
+    return sign | (uint32_t)(mantissa >> (1 - biased));
+}
+
+static int bit_length(uint64_t value)
+{
+    int length = 0;
+
+    while (value != 0) {
+        value >>= 1;
+        length++;
+    }
+    return length;
+}
+
+/* Significand of 24 bits, leading one set */
+static uint32_t random_significand(void)
+{
+    return 0x800000u | random_fraction();
+}
+
+/* Inverse of an odd number modulo 2^24 */
+static uint32_t inverse_mod24(uint32_t odd)
+{
+    uint32_t inverse = odd;
+    int i;
+
+    for (i = 0; i < 5; i++)
+        inverse *= 2u - odd * inverse;
+    return inverse & 0xFFFFFFu;
+}
+
+/* Two exponent fields with the given sum, both normal */
+static void split_exponent(int sum, int *first, int *second)
+{
+    int half = sum / 2;
+    int jitter = (int)random_below(9) - 4;
+
+    *first = half + jitter;
+    if (*first < 1)
+        *first = 1;
+    if (*first > 254)
+        *first = 254;
+    *second = sum - *first;
+    if (*second < 1 || *second > 254)
+        fail("split_exponent: sum out of range", "");
+}
+
+typedef struct {
+    uint32_t a;
+    uint32_t b;
+    uint32_t c;
+} triple_t;
+
+/*
+ * A product a * b = M * 2^E with M = X * Y, E = ea + eb - 300, and an addend
+ * that leaves the difference T = M - C of the requested length, so the exact
+ * sum a * b + c has its leading one at bit (length - 1) counted from the
+ * product's lowest bit. Lengths up to 23 come from the product's low bits
+ * (X * Y = T modulo 2^24), longer ones from rounding C to 24 bits.
+ */
+static triple_t cancel_triple(int length, int exponent_sum)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+    uint64_t x, y, product, part, difference;
+    int ea, eb, exponent, drop;
+
+    split_exponent(exponent_sum, &ea, &eb);
+    exponent = exponent_sum - 300;
+    if (length <= 23) {
+        for (;;) {
+            x = random_significand() | 1u;
+            difference = (1ull << (length - 1)) | (next_random() & ((1ull << (length - 1)) - 1));
+            y = (difference * inverse_mod24((uint32_t)x)) & 0xFFFFFFu;
+            if (y >= (1u << 23))
+                break;
+        }
+        product = x * y;
+        part = product >> 24;
+        t.c = pack_exact(sign ^ sign_b ^ 0x80000000u, part, exponent + 24);
+    } else {
+        x = random_significand();
+        y = random_significand();
+        product = x * y;
+        difference = (1ull << (length - 1)) | (next_random() & ((1ull << (length - 1)) - 1));
+        part = product - difference;
+        drop = bit_length(part) > 24 ? bit_length(part) - 24 : 0;
+        part = (part >> drop) << drop;
+        t.c = pack_exact(sign ^ sign_b ^ 0x80000000u, part, exponent);
+    }
+    t.a = pack_exact(sign, x, ea - 150);
+    t.b = pack_exact(sign_b, y, eb - 150);
+    return t;
+}
+
+/* One triple per lane, loaded into three registers */
+static void load_triples(machine_t *m, int first, const triple_t *lanes)
+{
+    vector_t a, b, c;
+    int lane;
+
+    for (lane = 0; lane < LANES; lane++) {
+        a.lane[lane] = lanes[lane].a;
+        b.lane[lane] = lanes[lane].b;
+        c.lane[lane] = lanes[lane].c;
+    }
+    load(m, first, FULL_MASK, &a);
+    load(m, first + 1, FULL_MASK, &b);
+    load(m, first + 2, FULL_MASK, &c);
+}
+
+/* An op on a loaded triple, its result stored at once */
+static void op_stored(machine_t *m, int opcode, int dst, int first)
+{
+    op(m, opcode, dst, first, first + 1, first + 2, FULL_MASK);
+    store(m, dst);
+}
+
+
+/* Triples in which a * b - c is negative: c just above the product, exact or not */
+static triple_t negative_difference(int lane)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+    uint64_t x = random_significand() | 1u;
+    uint64_t y = random_significand() | (lane % 2 ? 0u : 1u);
+    uint64_t product = x * y;
+    int drop = lane < 8 ? 24 : 24 + (int)random_below(8);
+    int ea, eb;
+    uint64_t part = (product >> drop) + 1 + random_below(3);
+
+    if (part > (1ull << 24))
+        part = 1ull << 24;
+
+    split_exponent(230 + (int)random_below(50), &ea, &eb);
+    t.a = pack_exact(sign, x, ea - 150);
+    t.b = pack_exact(sign_b, y, eb - 150);
+    t.c = pack_exact(sign ^ sign_b, part << drop, ea + eb - 300);
+    return t;
+}
+
+/* Rounding operands: overflow, ties, and inexact results of both signs */
+static triple_t rounding_triple(int kind, int lane)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+    uint32_t fraction = random_fraction();
+
+    switch (kind) {
+    case 0:
+        /* a * b overflows; a + b only in some lanes */
+        t.a = sign | normal(200, 254);
+        t.b = sign_b | normal(lane < 8 ? 200 : 128, 254);
+        t.c = sign | normal(250, 254);
+        break;
+    case 1:
+        /* a + b and a - b are ties: b is half the last place of a */
+        t.a = sign | normal(120, 135);
+        t.b = sign | (((t.a >> 23) & 0xFFu) - 24) << 23;
+        t.c = t.b ^ 0x80000000u;
+        if (lane % 2)
+            t.a ^= 1;
+        break;
+    case 2:
+        /* inexact products and sums */
+        t.a = sign | normal(100, 150);
+        t.b = sign_b | normal(110, 140);
+        t.c = random_sign() | normal(100, 150);
+        break;
+    default:
+        /* conversions: k + 1/2, k + 1/4, k + 3/4 for odd and even k */
+        t.a = sign | as_bits((float)(fraction & 0xFFFF) + 0.25f * (float)(1 + lane % 3));
+        t.b = sign_b | normal(120, 135);
+        t.c = 0;
+        break;
+    }
+    return t;
+}
+
+/*
+ * The reserved rounding modes against every mode they must not act as, and
+ * negative differences in every mode, each result stored as soon as it is written.
+ */
+static void rounding_block(machine_t *m)
+{
+    static const int modes[5][2] = { { 5, 0 }, { 6, 0 }, { 7, 0 }, { 6, 1 }, { 5, 1 } };
+    static const int rounding_ops[4][3] = {
+        { VFPU_FMUL, VFPU_FMADD, VFPU_FNMADD }, { VFPU_FADD, VFPU_FSUB, VFPU_FMADD },
+        { VFPU_FMADD, VFPU_FNMSUB, VFPU_FMUL }, { VFPU_FCVTWS, VFPU_FCVTWS, VFPU_FCVTWS }
+    };
+    triple_t lanes[LANES];
+    int set, lane, block, i, rm;
+
+    drain(m);
+    for (set = 0; set < 4; set++) {
+        for (lane = 0; lane < LANES; lane++)
+            lanes[lane] = rounding_triple(set, lane);
+        load_triples(m, 2 + 3 * set, lanes);
+    }
+    for (set = 0; set < 4; set++) {
+        for (lane = 0; lane < LANES; lane++)
+            lanes[lane] = negative_difference(lane);
+        load_triples(m, 14 + 3 * set, lanes);
+    }
+
+    for (block = 0; block < 5; block++) {
+        set_mode(m, modes[block][0], modes[block][1]);
+        for (set = 0; set < 4; set++)
+            for (i = 0; i < (set == 3 ? 1 : 3); i++)
+                op_stored(m, rounding_ops[set][i], 32 + 3 * set + i, 2 + 3 * set);
+    }
+    for (rm = VFPU_RNE; rm <= VFPU_RMM; rm++) {
+        set_mode(m, rm, 0);
+        for (set = 0; set < 4; set++) {
+            op_stored(m, VFPU_FMSUB, 44 + 2 * set, 14 + 3 * set);
+            op_stored(m, VFPU_FNMSUB, 45 + 2 * set, 14 + 3 * set);
+        }
+    }
+    set_mode(m, VFPU_RNE, 0);
+}
+
 /* Directed corner cases for every op */
 static const uint32_t corner_values[32] = {
     0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC12345,
@@ -756,6 +1004,8 @@ static void case_specials(void)
     op(&m, VFPU_FRECPE, 56, 0, 0, 0, FULL_MASK);
     op(&m, VFPU_FRSQRTE, 57, 1, 0, 0, 0x00F0);
     op(&m, VFPU_FRECPE, 58, 16, 0, 0, 0);
+
+    rounding_block(&m);
     finish_case(&m);
 }
 
@@ -870,6 +1120,270 @@ static void dependents(machine_t *m, int first, int second, uint32_t mask)
         op(m, VFPU_FCMPLT, 48 + (int)random_below(8), second, first, 0, FULL_MASK);
 }
 
+/*
+ * Sum a * b + c whose leading one lies at bit `position` of a frame in which
+ * bit 2 is the product's lowest bit: cancellations below the product's top,
+ * the product alone at 48 and 49, and an addend in the lowest normal binade
+ * above it. Every triple has a subnormal operand or a result that may be tiny,
+ * and the sum stays normal, so a wrong normalization shows in the result.
+ */
+static triple_t position_triple(int position)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+    uint64_t x, y;
+    int ea, eb, low, shift;
+
+    if (position <= 47) {
+        low = 176 - position > 130 ? 176 - position : 130;
+        return cancel_triple(position - 1, low + (int)random_below((uint32_t)(175 - low)));
+    }
+
+    if (position <= 49) {
+        for (;;) {
+            x = random_significand();
+            y = random_significand();
+            if ((x * y >= (1ull << 47)) == (position == 49))
+                break;
+        }
+        split_exponent(130 + (int)random_below(30), &ea, &eb);
+        t.a = pack_exact(sign, x, ea - 150);
+        t.b = pack_exact(sign_b, y, eb - 150);
+        t.c = sign ^ sign_b;
+        t.c |= 1 + random_below(0xFF);
+        return t;
+    }
+
+    /* the addend's top bit sits (exponent sum - 101) places below bit 75 */
+    shift = 75 - position;
+    x = 0x800000u | (random_fraction() >> 2);
+    y = 0x800000u | (random_fraction() >> 2);
+    t.c = (sign ^ sign_b ^ 0x80000000u) | 0x00F00000u;
+    t.c |= random_fraction() >> 3;
+    split_exponent(101 + shift, &ea, &eb);
+    t.a = pack_exact(sign, x, ea - 150);
+    t.b = pack_exact(sign_b, y, eb - 150);
+    return t;
+}
+
+/* Products just below 2^-126, where tininess after rounding depends on the mode and sign */
+static triple_t boundary_product(int lane)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+    uint32_t sign_c = random_sign();
+    uint64_t x, y;
+    int ea, eb, sum;
+
+    if (lane < 12) {
+        do {
+            x = random_significand();
+            y = ((1ull << 47) - (1ull << 23) + x) / x;
+        } while (y >= (1ull << 24) || x * y >= (1ull << 47));
+    } else {
+        x = 0xFFFFFFu;
+        y = 0x800000u;
+    }
+    sum = lane % 4 == 3 ? 126 + 2 * (int)random_below(2) : 127;
+    split_exponent(sum, &ea, &eb);
+    t.a = pack_exact(sign, x, ea - 150);
+    t.b = pack_exact(sign_b, y, eb - 150);
+    t.c = sign_c;
+    return t;
+}
+
+/* 2^-126 (or just above) against a product near half its last place */
+static triple_t boundary_sum(void)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+    int ea, eb;
+
+    split_exponent(100 + (int)random_below(7), &ea, &eb);
+    t.a = sign | normal((uint32_t)ea, (uint32_t)ea);
+    t.b = sign_b | normal((uint32_t)eb, (uint32_t)eb);
+    t.c = (sign ^ sign_b ^ 0x80000000u) | 0x00800000u;
+    t.c |= random_below(4) == 0 ? random_below(4) : 0;
+    return t;
+}
+
+/* An addend in the lowest normal binade against a smaller product of the other sign */
+static triple_t near_cancel(void)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+    int ea, eb;
+
+    split_exponent(98 + (int)random_below(28), &ea, &eb);
+    t.a = sign | normal((uint32_t)ea, (uint32_t)ea);
+    t.b = sign_b | normal((uint32_t)eb, (uint32_t)eb);
+    t.c = (sign ^ sign_b ^ 0x80000000u) | 0x00800000u;
+    t.c |= random_below(256);
+    return t;
+}
+
+/* A normal a with clear low bits and a subnormal b whose bits all fall below the sum's window */
+static triple_t lost_addend(void)
+{
+    triple_t t;
+    int ea = 27 + (int)random_below(23);
+    uint32_t lost = (uint32_t)(ea - 26);
+    uint32_t sign = random_sign();
+
+    t.a = sign | ((uint32_t)ea << 23);
+    t.a |= random_fraction() & ~((1u << lost) - 1) & 0x7FFFFFu;
+    t.b = random_sign();
+    t.b |= 1 + random_below((1u << lost) - 1 > 0 ? (1u << lost) - 1 : 1);
+    t.c = random_sign();
+    t.c |= random_fraction();
+    return t;
+}
+
+/* A product far below the smallest normal and a subnormal addend */
+static triple_t tiny_product(void)
+{
+    triple_t t;
+    int ea, eb;
+    uint32_t sign = random_sign();
+    uint32_t sign_b = random_sign();
+
+    split_exponent(40 + (int)random_below(60), &ea, &eb);
+    t.a = sign | normal((uint32_t)ea, (uint32_t)ea);
+    t.b = sign_b | normal((uint32_t)eb, (uint32_t)eb);
+    t.c = subnormal_value();
+    return t;
+}
+
+/* Differences of close values in the lowest binades */
+static triple_t low_difference(void)
+{
+    triple_t t;
+    uint32_t sign = random_sign();
+    uint32_t a_bits = 0x800000u | random_fraction();
+    uint32_t length = 1 + random_below(23);
+    uint32_t step = (1u << (length - 1)) | (random_fraction() & ((1u << (length - 1)) - 1));
+    int ea = 2 + (int)random_below(46);
+
+    if (step >= a_bits - 0x800000u)
+        step = 1;
+    t.a = sign | ((uint32_t)ea << 23) | (a_bits & 0x7FFFFFu);
+    t.b = sign | ((uint32_t)ea << 23) | ((a_bits - step) & 0x7FFFFFu);
+    t.c = 0;
+    return t;
+}
+
+/* Subnormal products exactly halfway or a quarter off a subnormal */
+static triple_t subnormal_tie(void)
+{
+    triple_t t;
+    static const uint32_t factors[4] = { 0x3F000000u, 0x3E800000u, 0x3F400000u, 0x3EC00000u };
+    uint32_t sign = random_sign();
+    uint32_t choice = random_below(4);
+
+    t.a = sign | factors[choice];
+    t.b = random_sign();
+    t.b |= 1 + random_below(0x3FFF);
+    t.c = 0;
+    return t;
+}
+
+/*
+ * Tininess edges, cancellation at every depth and addend alignment through the
+ * assist, in every rounding mode, each result stored as soon as it is written.
+ */
+static void assist_edges(machine_t *m, int ftz)
+{
+    triple_t lanes[LANES];
+    int set, lane, rm, step, position, i;
+
+    drain(m);
+    for (set = 0; set < 8; set++) {
+        for (lane = 0; lane < LANES; lane++) {
+            switch (set) {
+            case 0:
+                lanes[lane] = boundary_product(lane);
+                break;
+            case 1:
+                lanes[lane] = boundary_sum();
+                break;
+            case 2:
+                lanes[lane] = near_cancel();
+                break;
+            case 3:
+                lanes[lane] = lost_addend();
+                break;
+            case 4:
+                lanes[lane] = tiny_product();
+                break;
+            case 5:
+                lanes[lane] = cancel_triple(1 + (int)random_below(46), 130 + (int)random_below(45));
+                break;
+            case 6:
+                lanes[lane] = low_difference();
+                break;
+            default:
+                lanes[lane] = subnormal_tie();
+                break;
+            }
+        }
+        load_triples(m, 40 + 3 * set, lanes);
+    }
+
+    for (rm = 0; rm < 8; rm++) {
+        static const int opcodes[8][2] = {
+            { VFPU_FMUL, VFPU_FNMADD }, { VFPU_FMADD, VFPU_FNMADD }, { VFPU_FMADD, VFPU_FNMADD },
+            { VFPU_FADD, VFPU_FSUB }, { VFPU_FMSUB, VFPU_FNMSUB }, { VFPU_FMADD, VFPU_FNMADD },
+            { VFPU_FSUB, VFPU_FADD }, { VFPU_FMUL, VFPU_FMUL }
+        };
+
+        set_mode(m, rm, ftz);
+        for (set = 0; set < 8; set++) {
+            op_stored(m, opcodes[set][0], 16 + 2 * set, 40 + 3 * set);
+            if (set != 7 || rm % 2 == 0)
+                op_stored(m, opcodes[set][1], 17 + 2 * set, 40 + 3 * set);
+        }
+        if (rm == 7) {
+            op_stored(m, VFPU_FNMSUB, 32, 52);
+            op_stored(m, VFPU_FMADD, 33, 52);
+        }
+    }
+
+    /*
+     * Tininess of one lane at a time, because the completion ORs the flags of
+     * every lane and one lane's missing UF would not show
+     */
+    for (rm = VFPU_RDN; rm <= VFPU_RUP; rm++) {
+        set_mode(m, rm, ftz);
+        for (set = 0; set < 2; set++) {
+            for (i = 0; i < 2; i++) {
+                for (lane = 0; lane < LANES; lane++)
+                    op(m, i ? VFPU_FNMADD : (set ? VFPU_FMADD : VFPU_FMUL), 34 + 2 * set + i,
+                       40 + 3 * set, 41 + 3 * set, 42 + 3 * set, 1u << lane);
+                store(m, 34 + 2 * set + i);
+            }
+        }
+    }
+
+    /* Leading one of the sum at every position, in every slice */
+    set_mode(m, VFPU_RDN, ftz);
+    for (step = 0; step < 37; step++) {
+        for (lane = 0; lane < LANES; lane++) {
+            position = 2 + (2 * step + lane) % 74;
+            lanes[lane] = position_triple(position);
+        }
+        i = 40 + 3 * (step % 8);
+        load_triples(m, i, lanes);
+        op_stored(m, step % 2 ? VFPU_FNMADD : VFPU_FMADD, 16 + step % 16, i);
+        if (step % 3 == 0)
+            op_stored(m, VFPU_FMSUB, 32 + step % 8, i);
+    }
+    set_mode(m, VFPU_RNE, ftz);
+}
+
 static void subnormal_program(const char *name, int ftz)
 {
     machine_t m;
@@ -956,6 +1470,8 @@ static void subnormal_program(const char *name, int ftz)
             dependents(&m, first_dst, second_dst, first_mask | second_mask);
         }
     }
+
+    assist_edges(&m, ftz);
     finish_case(&m);
 }
 
