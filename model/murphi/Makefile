@@ -2,6 +2,7 @@
 
 BUILD ?= ../../build/murphi
 THREADS := 4
+CPUS ?= 0-3
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
 CFLAGS := -std=c11 -O2 -mcx16
 TIME_LIMIT := 300
@@ -14,11 +15,14 @@ pipeline_d8_SET := 8 14 0
 FAULTS := no_e4w_term
 FAULT_SET := 4 8 1
 
+# the message model has one size, set in the file
+MESSAGE_FAULTS := partial_store report_through_reset
+
 .PHONY: all faults clean
 .SECONDARY:
-all: $(RUNS:%=$(BUILD)/%.pass)
+all: $(RUNS:%=$(BUILD)/%.pass) $(BUILD)/messages.pass
 
-faults: $(FAULTS:%=$(BUILD)/fault_%.caught)
+faults: $(FAULTS:%=$(BUILD)/fault_%.caught) $(MESSAGE_FAULTS:%=$(BUILD)/fault_messages_%.caught)
 
 define configure
 	sed -e 's/^  OQ_DEPTH: [0-9]*;/  OQ_DEPTH: $(word 1,$(2));/' \
@@ -34,6 +38,13 @@ $(BUILD)/fault_%.m: vfpu_pipeline.m Makefile ../../tests/faults/vfpu_pipeline_%.
 	patch -s $(BUILD)/fault_$*.orig < ../../tests/faults/vfpu_pipeline_$*.patch
 	$(call configure,$(BUILD)/fault_$*.orig,$(FAULT_SET)) > $@
 
+$(BUILD)/messages.m: vfpu_messages.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/fault_messages_%.m: vfpu_messages.m ../../tests/faults/vfpu_messages_%.patch | $(BUILD)
+	cp $< $@
+	patch -s $@ < ../../tests/faults/vfpu_messages_$*.patch
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
@@ -42,14 +53,14 @@ $(BUILD)/%.run: $(BUILD)/%.c
 
 # A run passes only on a clean finish inside the time limit.
 $(BUILD)/%.pass: $(BUILD)/%.run
-	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log
+	taskset -c $(CPUS) timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log
 	grep -q 'No error found' $(BUILD)/$*.log
 	grep 'states, ' $(BUILD)/$*.log
 	touch $@
 
 # A fault run passes when the checker reports an error.
 $(BUILD)/fault_%.caught: $(BUILD)/fault_%.run
-	! timeout $(TIME_LIMIT) $< > $(BUILD)/fault_$*.log
+	! taskset -c $(CPUS) timeout $(TIME_LIMIT) $< > $(BUILD)/fault_$*.log
 	grep -q 'error(s) found' $(BUILD)/fault_$*.log
 	grep -A2 'error trace for' $(BUILD)/fault_$*.log
 	touch $@
