@@ -1,4 +1,4 @@
-# Setup timing of the top and its slices as one design, at the slow corner in functional mode
+# Timing of the top and its slices as one design in functional mode, at the slow and fast corners
 
 foreach name {PLATFORM_DIR TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE MACRO_LIBS REPORTS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,20 +15,30 @@ if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
 
-# Cells and register files; the slices come from their netlist, not their timing view
+# Cells and register files at each corner; the slices come from their netlist, not their
+# timing view. A placed layout, whose clocks are ideal, is timed at SS alone.
+set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "slow"}]
+set corner_libraries {slow SS typical TT fast FF}
 set platform_dir $::env(PLATFORM_DIR)
-foreach vt {LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-      read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_[dict get $corner_libraries $corner]_nldm_*.lib*] {
+        read_liberty {*}$option $lib
+      }
     }
   }
-}
-foreach lib $::env(MACRO_LIBS) {
-  if {![file readable $lib]} {
-    error "cannot read Liberty $lib"
+  foreach lib $::env(MACRO_LIBS) {
+    if {![file readable $lib]} {
+      error "cannot read Liberty $lib"
+    }
+    read_liberty {*}$option $lib
   }
-  read_liberty $lib
 }
 
 read_verilog $::env(SLICE_NETLIST)
@@ -38,18 +48,26 @@ set slices [get_cells -filter "ref_name == vfpu_slice" *]
 if {[llength $slices] == 0} {
   error "the top netlist holds no vfpu_slice"
 }
+set ::clock_tree_built $tree_built
 read_sdc $::env(SDC_FILE)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
-# Each level's parasitics, the slice's once for every copy
-read_spef $::env(TOP_SPEF)
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+# Each level's parasitics, the slice's once for every copy; one set serves both corners
+foreach corner $corners {
+  set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_spef {*}$option $::env(TOP_SPEF)
+  foreach slice $slices {
+    read_spef {*}$option -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
 }
 
 # A group is one or more ways between registers of the two levels; every group must have
 # timed paths, or the run fails
-proc group_slack {name from to} {
-  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+proc group_slack {name from to check corner} {
+  set option [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+  set paths [find_timing_paths -from $from -to $to -path_delay $check -group_path_count 100000 -endpoint_path_count 1 {*}$option]
   set timed {}
   foreach path $paths {
     if {[get_property $path slack] < 1e20} {
@@ -67,42 +85,62 @@ proc group_slack {name from to} {
   }
   set slack [get_property $worst slack]
   set failing [llength [lmap path $timed {expr {[get_property $path slack] < 0 ? 1 : [continue]}}]]
-  puts $::summary [format "%-28s %10.1f %8d %8d   %s" $name $slack [llength $timed] $failing [get_full_name [get_property $worst endpoint]]]
-  report_checks -from $from -to $to -path_delay max -fields {slew cap fanout} -digits 1 >> $::reports_dir/flat_paths.rpt
+  puts $::summary [format "%-28s %-6s %-5s %10.1f %8d %8d   %s" $name $corner [dict get {max setup min hold} $check] \
+    $slack [llength $timed] $failing [get_full_name [get_property $worst endpoint]]]
+  report_checks -from $from -to $to -path_delay $check {*}$option -fields {slew cap fanout} -digits 1 >> $::reports_dir/flat_paths.rpt
 }
 
 set reports_dir $::env(REPORTS_DIR)
 set summary [open $reports_dir/flat_timing.txt w]
-puts $summary [format "%-28s %10s %8s %8s   %s" group worst_ps endpoints failing "worst endpoint"]
+puts $summary [format "%-28s %-6s %-5s %10s %8s %8s   %s" group corner check worst_ps endpoints failing "worst endpoint"]
 set issue [get_cells {u_issue.iss_* u_issue.g_load*data*}]
 set issue_data [get_pins -of_objects $issue -filter "direction == input && name == D"]
 set top_data [get_pins */D]
 set top_enables [get_pins */ENA]
+set slice_registers {}
+set slice_data {}
+foreach register [all_registers -cells] {
+  if {[string match u_slice* [get_full_name $register]]} {
+    lappend slice_registers $register
+  }
+}
 file delete $reports_dir/flat_paths.rpt
 
-# Issue register to the slices' S0 registers
-group_slack top_to_slice_s0 $issue [get_cells u_slice*/s0_*]
+foreach corner $corners {
+  # Issue register to the slices' S0 registers
+  group_slack top_to_slice_s0 $issue [get_cells u_slice*/s0_*] max $corner
 
-# Flag loops: replay and full back to the issue register, to the clock-gate enables that
-# follow the issue decision, and to any register of the top
-foreach flag {replay full} {
-  set flags [get_cells u_slice*/$flag$*]
-  group_slack "${flag}_to_issue_register" $flags $issue_data
-  group_slack "${flag}_to_gate_enable" $flags $top_enables
-  group_slack "${flag}_to_top" $flags [concat $top_data $top_enables]
+  # Flag loops: replay and full back to the issue register, to the clock-gate enables that
+  # follow the issue decision, and to any register of the top
+  foreach flag {replay full} {
+    set flags [get_cells u_slice*/$flag$*]
+    group_slack "${flag}_to_issue_register" $flags $issue_data max $corner
+    group_slack "${flag}_to_gate_enable" $flags $top_enables max $corner
+    group_slack "${flag}_to_top" $flags [concat $top_data $top_enables] max $corner
+  }
+
+  # Write reports and store data from the slices to the top
+  group_slack slice_reports_to_top [get_cells u_slice*/rpt_*] $top_data max $corner
+  group_slack slice_store_to_top [get_cells u_slice*/sto_*] $top_data max $corner
+
+  # Hold across the boundary both ways, and inside the slices, behind a built tree
+  if {$tree_built} {
+    group_slack top_to_slice [all_registers -cells] [get_cells u_slice*/s0_*] min $corner
+    group_slack slice_to_top $slice_registers $top_data min $corner
+    group_slack inside_slices $slice_registers $slice_registers min $corner
+  }
 }
 
-# Write reports and store data from the slices to the top
-group_slack slice_reports_to_top [get_cells u_slice*/rpt_*] $top_data
-group_slack slice_store_to_top [get_cells u_slice*/sto_*] $top_data
-
-puts $summary [format "%-28s %10.1f" overall [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "%-28s %-6s %-5s %10.1f" overall all setup [expr {1e12 * [sta::worst_slack_cmd max]}]]
+if {$tree_built} {
+  puts $summary [format "%-28s %-6s %-5s %10.1f" overall all hold [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
 
 # The chain ends on scan_out come from the slices' lockup latches and carry no data in this
 # mode; the worst of the rest
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
   if {![string match scan_out* [get_full_name [get_property $path endpoint]]]} {
-    puts $summary [format "%-28s %10.1f %8s %8s   %s" "overall_but_scan_out" [get_property $path slack] "" "" \
+    puts $summary [format "%-28s %-6s %-5s %10.1f %8s %8s   %s" "overall_but_scan_out" all setup [get_property $path slack] "" "" \
       [get_full_name [get_property $path endpoint]]]
     break
   }
@@ -110,4 +148,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 close $summary
 report_checks -path_delay max -group_path_count 5 -format end > $reports_dir/flat_worst.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports_dir/flat_worst.rpt
+if {$tree_built} {
+  report_checks -path_delay min -group_path_count 5 -format end >> $reports_dir/flat_worst.rpt
+  report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $reports_dir/flat_worst.rpt
+}
 puts [exec cat $reports_dir/flat_timing.txt]
