@@ -363,10 +363,23 @@ Flag loops
 The two flag loops cross about 150 um of wire to the spine and back along it,
 an 8-input OR, the source match, the fan-out of the issue enable and the setup
 of its clock gate. With the slice's clock insertion that is about 760 ps, inside
-the 970 ps of a stage. The top's clock tree is balanced to each slice's
-insertion delay taken from its routed timing view, because the 1,320 paths
-from the top's registers into the slices would otherwise need thousands of hold
-buffers at FF, and the flag loops would lose the same time.
+the 970 ps of a stage. The top's clock tree is balanced to each slice's mean
+register clock arrival in its routed layout (190.3 ps at SS, 113.3 ps at FF),
+because the 1,320 paths from the top's registers into the slices would
+otherwise need thousands of hold buffers at FF, and the flag loops would lose
+the same time. The clock arc of the slice's timing view is not the figure to
+balance to: it gives the latest sink, a register file's read clock, and a tree
+built to it missed setup by 604 ps.
+
+Two points came out of the Murphi models. The top's logic must stay in reset
+for at least two ``clk_core`` cycles, because the slices register the reset
+once more and a shorter reset would let a stale write report in; the minimum
+pulse of three ``clk_ring`` cycles gives far more. Hold and full share one
+next state, so only the op broadcast in the flag's first cycle lands in the
+skid buffer, and its second entry is kept as margin for a flag that may later
+be registered again on the spine. A slice's store parts and write reports are
+each in program order, but a store part can arrive before the report of an
+older write.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
