@@ -64,6 +64,8 @@ First round
      - ``st_ready`` drives the store buffer's advance directly.
      - ``test=timing`` (back-to-back stores under steady and random
        ``st_ready``), ``tests/cases`` loadstore; every beat checked once.
+       Murphi messages model (store beats in order, each with all its parts;
+       it fails when a beat may leave with a part missing).
    * - 5
      - ``op_ready`` still shows 1 in the first cycle of a core reset, so an
        op or load beat handed over then is lost, and later load data pairs
@@ -72,7 +74,9 @@ First round
      - Three-flop reset synchronizers; the ports' handshake registers reset
        from the OR of the second and third stages.
      - ``test=reset_core`` (transfers offered in every cycle around the
-       assertion and in the first cycle after the release).
+       assertion and in the first cycle after the release); Murphi messages
+       model (no stale report, part or load transfer accepted after a reset;
+       it fails with a report that survives the reset).
    * - 6
      - Final revision: x = 1.5 x 2^-127 indexes the seed table by its raw
        fraction and gives 0.571 x 2^126 in place of 1.333 x 2^126.

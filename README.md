@@ -13,34 +13,37 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit `bd6f9a4`
-(the CI run of that commit for synthesis, placement and the bench; OQ_DEPTH
-12). Every open item stands in [signoff/pending](signoff/pending).
+The design is **not signed off**. The slice partition passes its whole
+sign-off run (`SIGNOFF PASS vfpu_slice`, layout of commit `d05477f`, RTL of
+commit `27312c9`); the top's whole run does not pass yet. Synthesis,
+placement and bench figures come from the CI run of commit `9dd0c25`, the
+routed figures from the runs recorded in [runs/](runs/runs.csv). Every open
+item stands in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | FMA throughput, normal operands | 1 per cycle | 1.000 | bench `test=workload` |
 | FMA latency, acceptance to completion | at most 12 cycles | 10 | bench `test=workload` |
-| Bench | all runs pass | 12 of 12 | `signoff --only bench`, both levels |
-| Mutants, slice | 26 of 30, 14 of 20 | passed | `signoff --only mutants` |
-| Mutants, top | 26 of 30, 14 of 20 | 24 of 30: **open** | `signoff --only mutants` |
-| Coverage (lines, branches) | 90% | passed, both levels | `signoff --only coverage` |
+| Bench | all runs pass | 12 of 12, both levels | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 | passed, both levels | `signoff --only mutants` |
+| Coverage (lines, branches) | 90% | 99.9% and 99.2% (top), 100% (slice) | `signoff --only coverage` |
 | Slice size | about 23,100 cells (base) | 18,228 at OQ_DEPTH 12, the nearest depth | synthesis at SS |
 | Top size | about 13,000 cells | 13,355 | synthesis at SS |
 | Slice outline | square, 50% utilization | 90.72 um square, 50.2% | placed slice |
 | Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | placed top |
 | Channels between slice columns | at most 12 um | 10.8 um | placed top |
-| Setup at SS, placed, slice | within about 5% of 1.176 ns | +83.6 ps | placed and stitched slice |
-| Setup at SS, placed, top | within about 5% of 1.176 ns | +203 ps | placed and stitched top |
-| Flag loops, flat | one cycle | +541 ps (replay), +614 ps (full) | `make flat-timing`, placement parasitics |
-| SLVT share | at most 32% | 1.1% of the unit's cells | `make check-targets` |
-| Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | `make check-floorplan` |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | not measured yet: **open** | |
-| Hold at FF, routed sign-off | no violation | not run yet: **open** | |
-| Sign-off | SIGNOFF PASS at both levels | no whole run yet: **open** | |
-
-The protocol's pipeline model passes at OQ_DEPTH 4 and 8 (`make model`); the
-model of the messages between top and slices is not written yet.
+| Slice setup at SS / hold at FF | met, 5% OCV | +95.7 ps / +7.7 ps | slice sign-off |
+| Top setup at SS / hold at FF | met, 5% OCV | +185 ps / +1 ps | top sign-off `--only slack,electrical` |
+| Flag loops, flat across levels | one cycle | +441 ps (replay), +461 ps (full) at SS | `make flat-timing`, extracted levels |
+| Hold top to slice, flat | met | +25.9 ps SS, +7.9 ps FF | `make flat-timing` |
+| SLVT share | at most 32% | 0.7% of the unit's routed cells | `make check-targets` |
+| Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | `make check-floorplan`, sign-off routing |
+| Static IR drop, slice | 0.5% | 0.333% VDD, 0.27% VSS | slice sign-off |
+| Static IR drop, top | 2.5% | 1.19% VDD, 1.38% VSS, flow's own analysis only: **open** | top flow |
+| Scan | 8 chains a slice, 17 at the top | all chains shift, 41,489 flops | `make scan-shift` |
+| Four-state run after reset | no unknown control output | passed | `make four-state` |
+| Protocol models | no error, under 5 minutes | pipeline at depth 4 and 8, messages: no error | `make model` |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top: **open** | `signoff run` |
 
 ## Layout of the repository
 
