@@ -79,8 +79,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set_input_delay {*}$core -max 530 $core_chains
 set_input_delay {*}$core -min 0 $core_chains
 # The chains end in the slices' lockup latches, which launch on the falling edge. Nothing reads the
-# chain outputs in this mode, so they get the whole cycle; shift mode holds them to their budget.
-set_output_delay {*}$core -max 0 $core_chain_ends
+# chain outputs in this mode; they keep 100 ps for the wire beyond the pin, and shift mode holds
+# them to their own budget.
+set_output_delay {*}$core -max 100 $core_chain_ends
 set_output_delay {*}$core -min 0 $core_chain_ends
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]

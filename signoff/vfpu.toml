@@ -39,7 +39,7 @@ input_ns = [0.0, 0.530]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["*"]
@@ -53,15 +53,20 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "vfpu_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the layout after the floorplan"
+reason = "scan flops and chains are put in by the layout after the floorplan; the chains enter the slices at their scan_in pins, which the RTL ties to 0 and which the slice reads only with scan_en at 1 (the slice's own equiv holds scan_en at 0)"
 
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "each scan chain ends in a lockup latch, so the next chain can take its last bit on the following edge"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[0]", "op_data[1]", "op_data[2]", "op_data[3]", "op_data[4]", "op_data[5]", "op_data[6]", "op_data[7]", "op_data[8]", "op_data[9]", "op_data[10]", "op_data[11]", "op_data[12]", "op_data[13]", "op_data[14]", "op_data[15]", "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]", "op_data[32]", "op_data[33]", "op_data[34]", "op_data[35]", "op_data[36]", "op_data[37]", "op_data[38]", "op_data[39]", "op_data[40]", "op_data[41]", "op_data[42]", "op_data[43]"]
+reason = "op_data[43:0] are reserved for the front end and ignored (Interface of kenilworth-vfpu, section Decoded op); every other bit is read"
 
 # clock-domain crossings
 [[crossing]]
@@ -69,12 +74,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "outside resets, each through a three-flop synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test mode takes the resets around their synchronizers, straight from the tester"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -108,7 +108,9 @@ set clock_max_slew 60
 
 # Repair margins, ps
 set setup_margin 20
-set hold_margin 5
+# The first routed top kept only +1 ps of hold at FF in sign-off (2.7 ps in the flow), so
+# hold is repaired to 15 ps here.
+set hold_margin 15
 
 # Every input is captured at its pin, and its hold is measured from the mean register's early
 # clock to the capturing register's late one. That costs about 70 ps at SS on each of some
