@@ -234,7 +234,7 @@ def check_layout(args, masters, site):
 def check_ir_drop(args):
     figures = {}
     sources = []
-    for level, name in (("slice", "vfpu_slice"), ("top", "vfpu")):
+    for level, name in (("slice", args.slice_run), ("top", args.top_run)):
         path = os.path.join(args.signoff_dir, name, "report.json")
         if not os.path.isfile(path):
             sources.append(f"{path} missing")
@@ -259,16 +259,57 @@ def check_ir_drop(args):
            f"{total:.2f}% ({shares}), at most {IR_DROP_TOTAL_PCT:.0f}%", "; ".join(sources))
 
 
-# Clock insertion and skew at port registers across the levels need both routed databases and
-# their parasitics; until a flat measurement on them is written, the target stays open.
+# Clock insertion and skew at the port registers of both levels, from the flat timing of the
+# routed levels (scripts/flat_timing.tcl writes clock_levels.txt); the slice's input budget
+# leaves 30 ps for skew between the two sides (kenilworth-vfpu specification, Slice port budgets)
+CLOCK_SKEW_MAX_PS = 30.0
+
+
 def check_clock_levels(args):
-    missing = [f"no {os.path.join(folder, ROUTED)}" for folder in (args.slice_dir, args.top_dir)
-               if not os.path.isfile(os.path.join(folder, ROUTED))]
-    if missing:
-        report("FAIL", "clock_across_levels", "not measured until both levels are routed", ", ".join(missing))
-    else:
-        report("FAIL", "clock_across_levels", "both levels are routed, but no measurement of insertion and skew at port registers across them is written",
-               f"{os.path.join(args.top_dir, ROUTED)} and {os.path.join(args.slice_dir, ROUTED)}")
+    path = os.path.join(args.flat_dir, "clock_levels.txt")
+    routed = [os.path.join(folder, ROUTED) for folder in (args.slice_dir, args.top_dir)]
+    if not os.path.isfile(path):
+        report("FAIL", "clock_across_levels", "not measured: no clock_levels.txt from make flat-timing", path)
+        return
+    stale = [name for name in routed if not os.path.isfile(name) or os.path.getmtime(name) > os.path.getmtime(path)]
+    if stale:
+        report("FAIL", "clock_across_levels", f"flat timing is older than {', '.join(stale)}", path)
+        return
+    rows = {}
+    with open(path) as text:
+        header = text.readline().split()
+        if header[:2] != ["corner", "registers"]:
+            report("FAIL", "clock_across_levels", "unparsed header", path)
+            return
+        for line in text:
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                rows[(fields[0], fields[1])] = [int(fields[2])] + [float(value) for value in fields[3:6]]
+            except (IndexError, ValueError):
+                report("FAIL", "clock_across_levels", f"unparsed line: {line.strip()}", path)
+                return
+    corners = sorted({corner for corner, _ in rows})
+    if not corners:
+        report("FAIL", "clock_across_levels", "no corner measured", path)
+        return
+    parts = []
+    worst = 0.0
+    for corner in corners:
+        try:
+            top = rows[(corner, "top_port_registers")]
+            block = rows[(corner, "slice_port_registers")]
+            union = rows[(corner, "all_port_registers")]
+        except KeyError as missing:
+            report("FAIL", "clock_across_levels", f"{corner}: no row {missing}", path)
+            return
+        skew = union[3] - union[1]
+        worst = max(worst, skew)
+        parts.append(f"{corner}: mean insertion top {top[2]:.1f} ps, slices {block[2]:.1f} ps, "
+                     f"skew {skew:.1f} ps over {union[0]} registers")
+    report("PASS" if worst <= CLOCK_SKEW_MAX_PS else "FAIL", "clock_across_levels",
+           "; ".join(parts) + f", at most {CLOCK_SKEW_MAX_PS:.0f} ps", describe(path))
 
 
 def main():
@@ -276,6 +317,9 @@ def main():
     parser.add_argument("--slice-dir", default="build/pnr/vfpu_slice")
     parser.add_argument("--top-dir", default="build/pnr/vfpu")
     parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--slice-run", default="vfpu_slice.full", help="whole sign-off run of the slice, under --signoff-dir")
+    parser.add_argument("--top-run", default="vfpu.full", help="whole sign-off run of the top, under --signoff-dir")
+    parser.add_argument("--flat-dir", default="build/pnr/flat")
     parser.add_argument("--slice-def", help="slice DEF in place of the newest stage")
     parser.add_argument("--top-def", help="top DEF in place of the newest stage")
     parser.add_argument("--scan-def", help="placed scan-inserted slice DEF for the utilization")

@@ -9,7 +9,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 include tools/sim.mk
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault four-state four-state-fault \
-	check-targets check-targets-fault
+	check-targets check-targets-fault check-targets-clock-fault
 
 # Scan shift through every chain of the stitched netlists, or of a later stage's (SCAN_STAGE)
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -46,8 +46,11 @@ four-state-fault:
 	@echo "the four-state run failed on the store buffer without reset, as it must"
 
 # Targets of the placed or routed levels and of the sign-off reports
+SLICE_SIGNOFF_RUN ?= vfpu_slice.full
+TOP_SIGNOFF_RUN ?= vfpu.full
 check_targets = python3 scripts/check_targets.py --slice-dir $(PNR_DIR)/vfpu_slice --top-dir $(PNR_DIR)/vfpu \
-	--signoff-dir $(BUILD)/signoff --platform $(PLATFORM_DIR)
+	--signoff-dir $(BUILD)/signoff --slice-run $(SLICE_SIGNOFF_RUN) --top-run $(TOP_SIGNOFF_RUN) \
+	--flat-dir $(PNR_DIR)/flat --platform $(PLATFORM_DIR)
 
 check-targets:
 	mkdir -p $(CHECKS_DIR)
@@ -61,6 +64,16 @@ check-targets-fault:
 		status=$$?; cat $(CHECKS_DIR)/targets_fault/result.txt; test $$status -ne 0
 	grep -q "^FAIL top_channels" $(CHECKS_DIR)/targets_fault/result.txt
 	@echo "the target check failed on the widened channel, as it must"
+
+# The check must fail when one slice port register is clocked 40 ps late
+check-targets-clock-fault:
+	mkdir -p $(CHECKS_DIR)/targets_clock_fault
+	python3 tests/faults/clock_levels_late_register.py $(PNR_DIR)/flat/clock_levels.txt \
+		$(CHECKS_DIR)/targets_clock_fault/clock_levels.txt
+	$(check_targets) --flat-dir $(CHECKS_DIR)/targets_clock_fault > $(CHECKS_DIR)/targets_clock_fault/result.txt; \
+		status=$$?; cat $(CHECKS_DIR)/targets_clock_fault/result.txt; test $$status -ne 0
+	grep -q "^FAIL clock_across_levels" $(CHECKS_DIR)/targets_clock_fault/result.txt
+	@echo "the target check failed on the late slice register, as it must"
 
 clean::
 	rm -rf $(CHECKS_DIR)

@@ -131,6 +131,69 @@ foreach corner $corners {
   }
 }
 
+# Clock arrival at the registers on both sides of the boundary: the top's issue registers and
+# the top registers that take the slices' flags, reports and store data; the slices' S0
+# registers and their flag, report and store registers. Clock gates that the flags enable sit
+# early in the tree by design and are left out.
+proc mean_arrival {cells corner} {
+  set arrivals {}
+  foreach cell $cells {
+    set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    if {[llength $pin] != 1} {
+      error "no single clock pin on [get_full_name $cell]"
+    }
+    with_output_to_variable text [list report_arrival -scene $corner $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+    puts $::arrival_list [format "%s %.1f %s" $corner [lindex $arrivals end] [get_full_name $cell]]
+  }
+  return $arrivals
+}
+
+proc arrival_line {name arrivals} {
+  set sorted [lsort -real $arrivals]
+  set total 0.0
+  foreach value $sorted {
+    set total [expr {$total + $value}]
+  }
+  return [format "%-22s %6d %8.1f %8.1f %8.1f" $name [llength $sorted] [lindex $sorted 0] \
+    [expr {$total / [llength $sorted]}] [lindex $sorted end]]
+}
+
+if {$tree_built} {
+  set levels [open $reports_dir/clock_levels.txt w]
+  set arrival_list [open $reports_dir/clock_levels_registers.txt w]
+  puts $levels [format "%-6s %-22s %6s %8s %8s %8s" corner registers count min_ps mean_ps max_ps]
+  set top_capture {}
+  foreach path [find_timing_paths -from [get_cells {u_slice*/replay$* u_slice*/full$* u_slice*/rpt_* u_slice*/sto_*}] \
+      -to [concat $top_data $top_enables] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend top_capture [get_cells -of_objects [get_property $path endpoint]]
+  }
+  set top_ports [dict create]
+  foreach cell [concat $issue $top_capture] {
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      dict set top_ports [get_full_name $cell] $cell
+    }
+  }
+  set top_ports [dict values $top_ports]
+  set slice_ports [get_cells {u_slice*/s0_* u_slice*/replay$* u_slice*/full$* u_slice*/rpt_* u_slice*/sto_*}]
+  if {[llength $top_ports] == 0 || [llength $slice_ports] == 0} {
+    error "no port registers found at one of the levels"
+  }
+  foreach corner $corners {
+    set top_arrivals [mean_arrival $top_ports $corner]
+    set slice_arrivals [mean_arrival $slice_ports $corner]
+    puts $levels "$corner [arrival_line top_port_registers $top_arrivals]"
+    puts $levels "$corner [arrival_line slice_port_registers $slice_arrivals]"
+    puts $levels "$corner [arrival_line all_port_registers [concat $top_arrivals $slice_arrivals]]"
+  }
+  close $levels
+  close $arrival_list
+  puts [exec cat $reports_dir/clock_levels.txt]
+}
+
 puts $summary [format "%-28s %-6s %-5s %10.1f" overall all setup [expr {1e12 * [sta::worst_slack_cmd max]}]]
 if {$tree_built} {
   puts $summary [format "%-28s %-6s %-5s %10.1f" overall all hold [expr {1e12 * [sta::worst_slack_cmd min]}]]
