@@ -9,7 +9,8 @@ CHECKS_DIR ?= $(BUILD)/checks
 include tools/sim.mk
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault four-state four-state-fault \
-	check-targets check-targets-fault check-targets-clock-fault
+	check-targets check-targets-fault check-targets-clock-fault \
+	drc-macro-rails drc-macro-rails-fault
 
 # Scan shift through every chain of the stitched netlists, or of a later stage's (SCAN_STAGE)
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -74,6 +75,22 @@ check-targets-clock-fault:
 		status=$$?; cat $(CHECKS_DIR)/targets_clock_fault/result.txt; test $$status -ne 0
 	grep -q "^FAIL clock_across_levels" $(CHECKS_DIR)/targets_clock_fault/result.txt
 	@echo "the target check failed on the late slice register, as it must"
+
+# The top's M4.W.3 markers must all lie on the slice's vias to its register files' M4 rails
+PYTHON_EXE ?= python3
+macro_rail_vias = $(PYTHON_EXE) scripts/drc_levels/macro_rail_vias.py --top-def $(PNR_DIR)/vfpu/6_final.def \
+	--slice-gds $(PNR_DIR)/vfpu_slice/6_final.gds
+
+drc-macro-rails:
+	$(macro_rail_vias) --drc-dir $(BUILD)/signoff/$(TOP_SIGNOFF_RUN)/drc
+
+# The check must fail when the markers are moved off the vias
+drc-macro-rails-fault:
+	python3 tests/faults/drc_marker_moved.py $(BUILD)/signoff/$(TOP_SIGNOFF_RUN)/drc $(CHECKS_DIR)/drc_fault
+	$(macro_rail_vias) --drc-dir $(CHECKS_DIR)/drc_fault > $(CHECKS_DIR)/drc_fault/result.txt; \
+		status=$$?; cat $(CHECKS_DIR)/drc_fault/result.txt; test $$status -ne 0
+	grep -q "^FAIL macro_rail_vias" $(CHECKS_DIR)/drc_fault/result.txt
+	@echo "the rail-via check failed on the moved markers, as it must"
 
 clean::
 	rm -rf $(CHECKS_DIR)

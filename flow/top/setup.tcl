@@ -56,6 +56,11 @@ set mesh_width 1.6
 set mesh_pitch 10.8
 set mesh_stack_rows 6
 
+# M9 straps on a 10 um pitch, so the 50 um bump pitch of each rail falls on it and every pad
+# covers two straps of its rail. At 10.8 um the pads drifted against the straps, and one pad
+# in three covered a single strap (2.78% drop on VDD in the first whole sign-off)
+set bump_strap_pitch 10.0
+
 # Bumps of each rail on this pitch, each a square pad on the M9 straps (um)
 set bump_pitch 50.0
 set bump_pad 16.0
