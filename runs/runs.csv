@@ -10,3 +10,10 @@ d05477f,vfpu_slice,slice-first-route,signoff slack,+89.8,0,+2.5,-,-,-,electrical
 d05477f,vfpu_slice,slice-leaf-at-halo,signoff,+96.1,0,+8.2,0,0,3628.2 (54.4%),ir failed: VSS 0.551%; runs/slice_signoff.rst
 d05477f,vfpu_slice,slice-final,signoff,+95.7,0,+7.7,0,0,3621.6 (54.3%),"SIGNOFF PASS; IR 0.333% VDD, 0.27% VSS; skew 28.2 ps; runs/slice_signoff.rst"
 d05477f,vfpu,top-first-route,6_final,+183.5,0,+2.7,10 edges at global route,0,3328.8,"older top netlist; whole sign-off failed gatesim, equiv, rtl, structure, crossings, drc, lvs, sdc, levels, record"
+48fe76b,vfpu,top-reset-cells,6_1_grt,+123.2,0,+15.0,1 edge,-,3656.2,"resynthesized netlist (13,423 cells), reset bypass from kit cells, hold repaired to 15 ps"
+48fe76b,vfpu,top-reset-cells,6_final,+137.7,0,+10.7,-,0,3656.2,flow's own extraction
+48fe76b,vfpu,top-reset-cells,signoff,+142.6,0,+6.3,0,403 M4.W.3,3436.4,"failed ir (VDD 2.78%), drc (M4.W.3 on the slice's rail vias), levels (slice run older than the RTL); runs/top_signoff.rst"
+48fe76b,vfpu_slice,slice-frozen-rtl,signoff,+95.7,0,+7.7,0,0,3621.6,"SIGNOFF PASS on the frozen RTL, layout of d05477f; IR 0.333%"
+2017ca0,vfpu,top-bump-straps,6_final,+137.4,0,+10.7,1 edge at global route,0,3656.2,M9 straps every 10 um under the bumps
+2017ca0,vfpu,top-bump-straps,signoff,+142.1,0,+6.5,0,403 M4.W.3,3436.4,"failed ir (VDD 2.62%) and drc (M4.W.3, tool: pending); all else passes; runs/top_signoff.rst"
+2017ca0,vfpu,top-bump-straps,flat timing,+89.0,0,+7.9,-,-,-,"flag loops +534.1 (full) and +622.6 (replay) to the issue register at SS; port-register skew 23.4 SS / 19.0 FF; runs/flat_timing.txt"

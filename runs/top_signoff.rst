@@ -71,9 +71,109 @@ record.
      - 0.001
      - passes
 
-What is unchecked
------------------
+Whole run on the layout of 48fe76b
+----------------------------------
 
-The second whole run, on the last layout, had not ended when this record was
-written. Hold keeps only 1 to 2 ps at FF in sign-off, against 2.7 ps in the flow's
-own extraction.
+The top was rebuilt from the resynthesized netlist (13,423 cells) with the
+reset bypass built from the kit's cells and hold repaired to 15 ps. The flow
+closed at +137.7 ps setup and +10.7 ps hold, with one gcell edge over at global
+route and no routing violation. The whole run (``signoff run --record``,
+8 cores, 26 minutes) passed 26 checks and failed three:
+
+::
+
+    FAIL  ir      fail drop/VDD: 2.7817 % (at most 2.5), 19.5 mV at u_slice4 (259.2, 47.52)
+    FAIL  drc     fail rule/M4.W.3: 403 of 'M4 vertical width may not be an even integer
+                  multiple of its minimum width' at (99.47, 7.58) in vfpu ...; stock blocks have none
+    FAIL  levels  fail vfpu_slice: build/signoff/vfpu_slice.full/report.json says PASS, but
+                  changed since: rtl/vfpu_reset_sync.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Cause
+     - Fix
+   * - ir
+     - The M9 straps repeated every 10.8 um against bumps every 50 um, so one VDD
+       pad in three covered a single strap (168 VDD feed points). The worst drop
+       sat in the middle of a slice in the column under such a pad.
+     - M9 straps every 10 um, a VDD strap half a pitch either side of each VDD
+       bump and a VSS strap under it. Every pad now covers two straps of its
+       rail (216 VDD and 192 VSS feed points). M8 is unchanged.
+   * - drc
+     - Every one of the 510 marker points lies on a slice via from M5 to a
+       register file's 96 nm M4 rail (``make drc-macro-rails``). The slice's own
+       run fills the empty register files with their LEF pins, so there the via
+       merges with the rail; the top's run reads the slice's GDS with the macros
+       empty.
+     - None in the design: listed in ``signoff/pending`` with a reason that
+       starts with ``tool:``. ``make drc-macro-rails`` stands in, and fails on
+       markers moved 0.5 um (``make drc-macro-rails-fault``).
+   * - levels
+     - The slice's bench files include ``rtl/vfpu_reset_sync.v``, which changed.
+     - A new whole run of the slice on the same layout: SIGNOFF PASS, +95.7 ps
+       setup, +7.7 ps hold, drop within its share.
+
+Checks that had failed before and pass on this layout: crossings (the raw core
+reset no longer reaches past the bypass), equiv and rtl (the slices'
+``scan_in`` pins held at 0 in functional mode, as the slice's own equivalence
+holds ``scan_en``), structure (the reserved ``op_data[43:0]`` listed), sdc
+(``scan_out`` at 100 ps), gatesim, lvs and routing.
+
+Whole run on the layout of 2017ca0
+----------------------------------
+
+The M9 straps were moved to a 10 um pitch under the bumps and the top rebuilt;
+its netlist is the same as before (sha256 ``019625c64732`` of ``6_final.v``).
+The flow closed at +137.4 ps setup and +10.7 ps hold. The whole run (26
+minutes) passed 27 checks and failed two:
+
+::
+
+    FAIL  ir   fail drop/VDD: 2.6164 % (at most 2.5), 18.3 mV at u_slice4 (259.2, 47.52)
+               note: VDD at the 216 points of power.sources; VSS at the 192 points
+    FAIL  drc  fail rule/M4.W.3: 403 of 'M4 vertical width may not be an even integer
+               multiple of its minimum width' at (99.47, 7.58) in vfpu ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 48fe76b
+     - Layout of 2017ca0
+   * - Setup at SS, sign-off
+     - +142.6 ps
+     - +142.1 ps
+   * - Hold at FF, sign-off
+     - +6.3 ps
+     - +6.5 ps
+   * - Drop on VDD
+     - 2.78%
+     - 2.62%
+   * - Worst drop at the top's own cells (VDD, VSS)
+     - --
+     - 0.77%, 1.00%
+   * - Drop at the slices' nodes (VDD)
+     - --
+     - 11.3 to 18.3 mV
+   * - Power
+     - 195.4 mW
+     - 195.4 mW
+
+The drop that is left lies between the mesh and the nodes where each slice's
+23.5 mW enters the top's grid: 33.7 mA a slice comes down 160 via stacks from
+M8 to the slice's M5 pins and then runs along those pins. The top's own cells
+stay under 1%. ``make check-targets`` adds the slice's 0.33% to the top's
+2.62% and finds the unit at 2.95% against 3%, but the top's share stays open.
+
+The DRC markers are unchanged: ``make drc-macro-rails`` again finds all 510
+marker points on the slice's rail vias.
+
+What was not run
+----------------
+
+The pending list was written while the run on 2017ca0 was under way, so that
+run ends with SIGNOFF FAIL rather than reading the two rows. The route picture
+in ``runs/`` is of the layout of 48fe76b, whose cells and wires on M4 to M7 are
+the same.

@@ -13,37 +13,45 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The slice partition passes its whole
-sign-off run (`SIGNOFF PASS vfpu_slice`, layout of commit `d05477f`, RTL of
-commit `27312c9`); the top's whole run does not pass yet. Synthesis,
-placement and bench figures come from the CI run of commit `9dd0c25`, the
-routed figures from the runs recorded in [runs/](runs/runs.csv). Every open
-item stands in [signoff/pending](signoff/pending). The RTL is not frozen yet.
+The design is **not signed off**. The RTL of the base revision is frozen at
+commit `48fe76b` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The slice passes
+its whole sign-off run on that RTL (`SIGNOFF PASS vfpu_slice`, layout of commit
+`d05477f`). The top's whole run on the layout of commit `2017ca0` passes every
+check but two: the static drop on VDD (2.62% against the top's share of 2.5%)
+and one DRC rule (M4.W.3) that the run sees only at the top, on the slice's
+vias to its register files' rails, and that is listed as a fault of the tool.
+Both stand in [signoff/pending](signoff/pending) and in
+[runs/top_signoff.rst](runs/top_signoff.rst). Synthesis figures come from the
+CI run of commit `9dd0c25` (top resynthesized at `48fe76b`), routed and sign-off
+figures from the runs in [runs/runs.csv](runs/runs.csv) and
+[runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | FMA throughput, normal operands | 1 per cycle | 1.000 | bench `test=workload` |
 | FMA latency, acceptance to completion | at most 12 cycles | 10 | bench `test=workload` |
-| Bench | all runs pass | 12 of 12, both levels | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 | passed, both levels | `signoff --only mutants` |
-| Coverage (lines, branches) | 90% | 99.9% and 99.2% (top), 100% (slice) | `signoff --only coverage` |
-| Slice size | about 23,100 cells (base) | 18,228 at OQ_DEPTH 12, the nearest depth | synthesis at SS |
-| Top size | about 13,000 cells | 13,355 | synthesis at SS |
-| Slice outline | square, 50% utilization | 90.72 um square, 50.2% | placed slice |
-| Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | placed top |
-| Channels between slice columns | at most 12 um | 10.8 um | placed top |
+| Bench | all runs pass | 12 of 12, both levels, RTL and final netlists | whole sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | passed, both levels | whole sign-off runs |
+| Coverage (lines, branches) | 90% | slice 100% and 100%, top passed | whole sign-off runs, CI since the freeze |
+| Slice size | about 23,100 cells (base) | 18,228 at OQ_DEPTH 12, the nearest depth: **missed** | synthesis at SS |
+| Top size | about 13,000 cells | 13,423 | synthesis at SS, `48fe76b` |
+| Slice outline | square, 50% utilization | 90.72 um square, 50.2% | `make check-targets` |
+| Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | `make check-targets` |
+| Channels between slice columns | at most 12 um | 10.8 um | `make check-targets` |
 | Slice setup at SS / hold at FF | met, 5% OCV | +95.7 ps / +7.7 ps | slice sign-off |
-| Top setup at SS / hold at FF | met, 5% OCV | +185 ps / +1 ps | top sign-off `--only slack,electrical` |
-| Flag loops, flat across levels | one cycle | +441 ps (replay), +461 ps (full) at SS | `make flat-timing`, extracted levels |
-| Hold top to slice, flat | met | +25.9 ps SS, +7.9 ps FF | `make flat-timing` |
-| SLVT share | at most 32% | 0.7% of the unit's routed cells | `make check-targets` |
+| Top setup at SS / hold at FF | met, 5% OCV | +142.6 ps / +6.3 ps | top sign-off, `2017ca0` |
+| Flag loops, flat across levels | one cycle | replay +622.6 ps, full +534.1 ps to the issue register at SS | `make flat-timing` ([runs/flat_timing.txt](runs/flat_timing.txt)) |
+| Hold across and inside the levels, flat | met | +25.9 ps SS, +7.9 ps FF | `make flat-timing` |
+| Clock skew at port registers across levels | at most 30 ps (slice input budget) | 23.4 ps SS, 19.0 ps FF over 3,340 registers | `make flat-timing`, `make check-targets` |
+| SLVT share | at most 32% | 0.4% of the unit's routed cells | `make check-targets` |
 | Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | `make check-floorplan`, sign-off routing |
 | Static IR drop, slice | 0.5% | 0.333% VDD, 0.27% VSS | slice sign-off |
-| Static IR drop, top | 2.5% | 1.19% VDD, 1.38% VSS, flow's own analysis only: **open** | top flow |
-| Scan | 8 chains a slice, 17 at the top | all chains shift, 41,489 flops | `make scan-shift` |
+| Static IR drop, top | 2.5% | 2.62% VDD: **open**, VSS passes | top sign-off, `2017ca0` |
+| Static IR drop, unit | 3% | see [runs/top_signoff.rst](runs/top_signoff.rst) | `make check-targets` |
+| Scan | 8 chains a slice, 17 at the top | every chain shifts on the routed netlists, 41,490 flops at the top | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | passed | `make four-state` |
 | Protocol models | no error, under 5 minutes | pipeline at depth 4 and 8, messages: no error | `make model` |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top: **open** | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top: **open** (ir, drc) | `signoff run` |
 
 ## Layout of the repository
 
@@ -68,10 +76,12 @@ CI runs on every landing, is
 
     make ci
 
-It runs the testbench and mutants of both levels through `signoff`, takes the
-slice through synthesis and global placement, proves the placed netlist equal
+It runs the testbench, mutants and coverage of both levels through `signoff`,
+the four-state run and its fault, takes the slice through synthesis and global
+placement, proves the placed netlist equal
 to the RTL, runs `signoff run --early` on both levels and holds the placed
 slice to its floorplan and scan targets. Other targets: `make model` (the
 reference model's host check and the Murphi models, outside CI),
 `make place-slice place-top`, `make flat-timing`, `make scan-shift`,
-`make four-state`, `make check-targets`.
+`make four-state`, `make check-targets`, `make drc-macro-rails` (the stand-in
+for the DRC rule that the top's run cannot judge).
