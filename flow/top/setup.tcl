@@ -52,8 +52,10 @@ set pass_repeater INVx4_ASAP7_75t_L
 set strap_layer M5
 set strap_width 0.216
 set strap_pitch 4.32
+# M8 every 5.4 um: with 10.8 um the slices' current came down too few stacks to their M5
+# pins, and the drop at the slices' nodes reached 2.62% on VDD
 set mesh_width 1.6
-set mesh_pitch 10.8
+set mesh_pitch 5.4
 set mesh_stack_rows 6
 
 # M9 straps on a 10 um pitch, so the 50 um bump pitch of each rail falls on it and every pad
