@@ -17,3 +17,6 @@ d05477f,vfpu,top-first-route,6_final,+183.5,0,+2.7,10 edges at global route,0,33
 2017ca0,vfpu,top-bump-straps,6_final,+137.4,0,+10.7,1 edge at global route,0,3656.2,M9 straps every 10 um under the bumps
 2017ca0,vfpu,top-bump-straps,signoff,+142.1,0,+6.5,0,403 M4.W.3,3436.4,"failed ir (VDD 2.62%) and drc (M4.W.3, tool: pending); all else passes; runs/top_signoff.rst"
 2017ca0,vfpu,top-bump-straps,flat timing,+89.0,0,+7.9,-,-,-,"flag loops +534.1 (full) and +622.6 (replay) to the issue register at SS; port-register skew 23.4 SS / 19.0 FF; runs/flat_timing.txt"
+92987b8,vfpu,top-m8-5p4,6_final,+136.5,0,+10.7,2 edges at global route,0,3647.7,M8 straps every 5.4 um
+92987b8,vfpu,top-m8-5p4,signoff,+140.0,0,+8.9,0,404 M4.W.3,3427.9,"SIGNOFF OPEN: 28 checks pass, drc M4.W.3 pending (tool:); IR 1.60% VDD, 1.54% VSS; runs/top_signoff.rst"
+92987b8,vfpu,top-m8-5p4,flat timing,+89.0,0,+7.9,-,-,-,"flag loops +531.9 (full) and +575.2 (replay) to the issue register at SS; port-register skew 25.0 SS / 20.2 FF; runs/flat_timing.txt"

@@ -170,10 +170,25 @@ stay under 1%. ``make check-targets`` adds the slice's 0.33% to the top's
 The DRC markers are unchanged: ``make drc-macro-rails`` again finds all 510
 marker points on the slice's rail vias.
 
+Whole run on the layout of 92987b8
+----------------------------------
+
+The M8 straps now repeat every 5.4 um instead of 10.8 um, which doubles the
+via stacks from the mesh down to the slices' M5 pins. Global route kept two
+gcell edges over, and the flow closed at +136.5 ps setup and +10.7 ps hold. A
+first check with ``--only ir`` gave 1.60% on VDD and 1.54% on VSS; the whole
+run then judged ir as passing, and its figures are in ``runs/signoff.csv``.
+The M4.W.3 markers stay (404), and all 514 marker points lie on the slice's rail vias (``make
+drc-macro-rails``), and stand in ``signoff/pending`` as a fault of the tool.
+
+A first whole run of this layout was stopped after 7 minutes: ir passed, and
+the pending row for the VDD drop, which no longer failed, was reported as a
+failure of its own until it was removed.
+
 What was not run
 ----------------
 
 The pending list was written while the run on 2017ca0 was under way, so that
-run ends with SIGNOFF FAIL rather than reading the two rows. The route picture
+run ends with SIGNOFF FAIL rather than reading its rows. The route picture
 in ``runs/`` is of the layout of 48fe76b, whose cells and wires on M4 to M7 are
 the same.

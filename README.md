@@ -16,12 +16,11 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**. The RTL of the base revision is frozen at
 commit `48fe76b` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The slice passes
 its whole sign-off run on that RTL (`SIGNOFF PASS vfpu_slice`, layout of commit
-`d05477f`). The top's whole run on the layout of commit `2017ca0` passes every
-check but two: the static drop on VDD (2.62% against the top's share of 2.5%)
-and one DRC rule (M4.W.3) that the run sees only at the top, on the slice's
-vias to its register files' rails, and that is listed as a fault of the tool.
-Both stand in [signoff/pending](signoff/pending) and in
-[runs/top_signoff.rst](runs/top_signoff.rst). Synthesis figures come from the
+`d05477f`). The top's whole run on the layout of commit `92987b8` passes every
+check but one DRC rule (M4.W.3), which the run sees only at the top, on the
+slice's vias to its register files' rails, and which is listed as a fault of
+the tool in [signoff/pending](signoff/pending); `make drc-macro-rails` stands
+in for it. See [runs/top_signoff.rst](runs/top_signoff.rst). Synthesis figures come from the
 CI run of commit `9dd0c25` (top resynthesized at `48fe76b`), routed and sign-off
 figures from the runs in [runs/runs.csv](runs/runs.csv) and
 [runs/signoff.csv](runs/signoff.csv).
@@ -39,19 +38,19 @@ figures from the runs in [runs/runs.csv](runs/runs.csv) and
 | Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | `make check-targets` |
 | Channels between slice columns | at most 12 um | 10.8 um | `make check-targets` |
 | Slice setup at SS / hold at FF | met, 5% OCV | +95.7 ps / +7.7 ps | slice sign-off |
-| Top setup at SS / hold at FF | met, 5% OCV | +142.6 ps / +6.3 ps | top sign-off, `2017ca0` |
-| Flag loops, flat across levels | one cycle | replay +622.6 ps, full +534.1 ps to the issue register at SS | `make flat-timing` ([runs/flat_timing.txt](runs/flat_timing.txt)) |
+| Top setup at SS / hold at FF | met, 5% OCV | +140.0 ps / +8.9 ps | top sign-off, `92987b8` |
+| Flag loops, flat across levels | one cycle | replay +575.2 ps, full +531.9 ps to the issue register at SS | `make flat-timing` ([runs/flat_timing.txt](runs/flat_timing.txt)) |
 | Hold across and inside the levels, flat | met | +25.9 ps SS, +7.9 ps FF | `make flat-timing` |
-| Clock skew at port registers across levels | at most 30 ps (slice input budget) | 23.4 ps SS, 19.0 ps FF over 3,340 registers | `make flat-timing`, `make check-targets` |
+| Clock skew at port registers across levels | at most 30 ps (slice input budget) | 25.0 ps SS, 20.2 ps FF over 3,340 registers | `make flat-timing`, `make check-targets` |
 | SLVT share | at most 32% | 0.4% of the unit's routed cells | `make check-targets` |
 | Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | `make check-floorplan`, sign-off routing |
 | Static IR drop, slice | 0.5% | 0.333% VDD, 0.27% VSS | slice sign-off |
-| Static IR drop, top | 2.5% | 2.62% VDD: **open**, VSS passes | top sign-off, `2017ca0` |
-| Static IR drop, unit | 3% | see [runs/top_signoff.rst](runs/top_signoff.rst) | `make check-targets` |
+| Static IR drop, top | 2.5% | 1.60% VDD, 1.54% VSS | top sign-off, `92987b8` |
+| Static IR drop, unit | 3% | 1.93% (slice 0.33% plus top 1.60%) | `make check-targets`, `92987b8` |
 | Scan | 8 chains a slice, 17 at the top | every chain shifts on the routed netlists, 41,490 flops at the top | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | passed | `make four-state` |
 | Protocol models | no error, under 5 minutes | pipeline at depth 4 and 8, messages: no error | `make model` |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top: **open** (ir, drc) | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top: **open** (drc M4.W.3, a fault of the tool) | `signoff run` |
 
 ## Layout of the repository
 
