@@ -172,9 +172,8 @@ proc attach_macro_clocks {block detached trunk_master leaf_master lead setback} 
       error "no register leaf under $net_name"
     }
 
-    # Leaf buffers west of each pin edge, set back from it. The rails of the rows that end at a
-    # macro's halo reach their last strap some way before the halo, and a leaf that switches
-    # 25 fF every cycle at the end of such a stub reads several mV of drop.
+    # Leaf buffers west of each pin edge, set back from it onto a column of supply vias: a leaf
+    # switches 25 fF every cycle.
     set trunk [new_clock_buffer $block [[ord::get_db] findMaster $trunk_master] clkbuf_macro_trunk_$index $root 0 0]
     set pin_names {}
     set nearest ""

@@ -10,7 +10,11 @@ set core_margin 0.54
 # Register-file macros, one per read operand, west to east by instance name
 set macro_master fakeregfile_64x64
 set macro_orientation R0
-set macro_halo {1.08 0.54}
+# Halo: rows, rails and cells keep this far off each macro (um). A macro's west edge lies midway
+# between two straps, so a strap column stands 1.08 um west of it: at a halo of 0.54 the rails of
+# the rows beside the macro run past that column and take its vias. (At 1.08 they ended on the
+# strap's centre line, lost those vias, and were fed 4.32 um further out.)
+set macro_halo {0.54 0.54}
 
 # Taps, one every 25 um as the kit places them
 set tap_master TAPCELL_ASAP7_75t_L
@@ -85,9 +89,9 @@ set clock_macro_trunk BUFx12f_ASAP7_75t_L
 set clock_macro_leaf BUFx12f_ASAP7_75t_L
 set clock_macro_lead 40
 
-# Leaf buffers of that branch stand this far west of each macro (um), on the column of supply vias
-# one strap pitch out from its halo
-set clock_macro_setback [expr {[lindex $macro_halo 0] + $strap_pitch}]
+# Leaf buffers of that branch stand this far west of each macro (um): on the supply column one
+# strap pitch west of the column nearest the macro's edge
+set clock_macro_setback [expr {$strap_pitch / 4 + $strap_pitch}]
 
 # Repair margins, ps. Hold inside the slice reads a few ps worse in flat timing than alone.
 set setup_margin 20
