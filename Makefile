@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench model ci clean FORCE
+.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench model ci signoff clean FORCE
 all: synth-slice synth-top
 FORCE:
 
@@ -65,6 +65,35 @@ model:
 
 ci:
 	bash .ci/run
+
+# Sign-off of the unit: every level built from the sources to GDS, the sign-off command on the
+# slice and then the top, and the project's own checks on the routed levels. Thread counts are
+# pinned so that a run repeats; the first failing step stops it.
+SIGNOFF_THREADS := 8
+SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
+signoff_make = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS)
+signoff_step = @start=$$(date +%s); echo "step $(1)" | tee -a $(SIGNOFF_LOG); \
+	if $(2); then echo "done $(1) $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
+	else echo "make signoff: step '$(1)' failed after $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); exit 1; fi
+# A level's whole run: the verdict is its log's last line, and the slice must pass outright
+signoff_level = $(SIGNOFF_LOCK) signoff run signoff/$(1).toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(2) \
+	> $(BUILD)/signoff/$(2).log 2>&1; status=$$?; tail -n 3 $(BUILD)/signoff/$(2).log; \
+	test $$status -eq 0 && tail -n 1 $(BUILD)/signoff/$(2).log | grep -Eq "^SIGNOFF ($(3))"
+
+signoff:
+	@mkdir -p $(BUILD)/signoff; echo "make signoff at $$(git rev-parse --short HEAD), $$(date -u +%FT%TZ)" | tee $(SIGNOFF_LOG)
+	$(call signoff_step,slice layout,$(signoff_make) gds-slice views-slice)
+	$(call signoff_step,slice sign-off,$(call signoff_level,vfpu_slice,vfpu_slice.full,PASS))
+	$(call signoff_step,top layout,$(signoff_make) gds-top)
+	$(call signoff_step,top power sources,$(signoff_make) check-power-sources-top)
+	$(call signoff_step,top sign-off,$(call signoff_level,vfpu,vfpu.full,PASS|OPEN))
+	$(call signoff_step,scan shift,$(signoff_make) scan-shift SCAN_STAGE=6_final)
+	$(call signoff_step,four-state,$(signoff_make) four-state)
+	$(call signoff_step,flat timing func,$(signoff_make) flat-timing)
+	$(call signoff_step,flat timing shift,$(signoff_make) flat-timing-shift)
+	$(call signoff_step,targets,$(signoff_make) check-targets)
+	$(call signoff_step,drc rail vias,$(signoff_make) drc-macro-rails)
+	@echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff $(BUILD)/ci

@@ -32,11 +32,18 @@ PRE_REPAIR_TCL ?=
 flow_env = FLOW_DIR=$(FLOW_DIR) SCRIPTS_DIR=scripts PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	PRE_GLOBAL_PLACE_TCL=$(PRE_GLOBAL_PLACE_TCL) PRE_REPAIR_TCL=$(PRE_REPAIR_TCL)
 
+# A revision on the base floorplan: Tcl written by flow/common/base_floorplan.tcl from the base
+# database, with its outline, pins and macro or slice places
+SLICE_BASE_FLOORPLAN ?=
+TOP_BASE_FLOORPLAN ?=
+
 slice_env = $(flow_env) LEVEL=slice DESIGN_NAME=vfpu_slice NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
+	BASE_FLOORPLAN=$(SLICE_BASE_FLOORPLAN) \
 	RESULTS_DIR=$(SLICE_DIR) REPORTS_DIR=$(SLICE_DIR)/reports \
 	MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
 
 top_env = $(flow_env) LEVEL=top DESIGN_NAME=vfpu NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+	BASE_FLOORPLAN=$(TOP_BASE_FLOORPLAN) \
 	RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SLICE_DIR=$(SLICE_DIR) \
 	MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)" MACRO_LIBS="$(MACRO_LIBS) $(SLICE_LIB_SLOW)"
 
@@ -45,12 +52,12 @@ run_stage = mkdir -p $(dir $(4)) && env $(1) STAGE_INPUT=$(2) \
 	$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(4) $(3)
 
 .PHONY: place-slice cts-slice route-slice gds-slice views-slice signoff-slice slack-slice place-top check-floorplan check-floorplan-top check-floorplan-fault slice-picture top-picture \
-	flat-timing flat-timing-fault
+	flat-timing flat-timing-shift flat-timing-fault
 
 # Slice
 place-slice: $(SLICE_DIR)/4_stitch.odb $(SLICE_DIR)/4_stitch.png
 
-$(SLICE_DIR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETTINGS) \
+$(SLICE_DIR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SETTINGS) $(SLICE_BASE_FLOORPLAN) \
 		$(FLOW_DIR)/slice/floorplan.tcl $(FLOW_DIR)/slice/pdn.tcl scripts/scan_swap.tcl
 	$(call run_stage,$(slice_env),netlist,$(FLOW_DIR)/slice/floorplan.tcl,$(SLICE_DIR)/logs/1_floorplan.log)
 
@@ -159,7 +166,7 @@ check-floorplan: $(SLICE_DIR)/4_stitch.odb
 # Top, with the slices as blocks from the placed slice's abstract
 place-top: $(TOP_DIR)/4_stitch.odb $(TOP_DIR)/4_stitch.png
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(TOP_SETTINGS) \
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(TOP_SETTINGS) $(TOP_BASE_FLOORPLAN) \
 		$(FLOW_DIR)/top/floorplan.tcl $(FLOW_DIR)/top/pdn.tcl scripts/scan_swap.tcl
 	$(call run_stage,$(top_env),netlist,$(FLOW_DIR)/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
 
@@ -220,10 +227,18 @@ $(FLAT_DIR)/vfpu_slice.spef: $(SLICE_DIR)/6_final.odb $(SLICE_SETTINGS) $(FLOW_D
 
 flat-timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	mkdir -p $(FLAT_DIR)
-	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(flat_env) SDC_FILE=$(TOP_SDC) \
+	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(flat_env) SDC_FILE=$(TOP_SDC) MODE=func \
 		TOP_NETLIST=$(TOP_DIR)/$(FLAT_STAGE).v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 		TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) REPORTS_DIR=$(FLAT_DIR) \
 		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/flat_timing.log scripts/flat_timing.tcl
+
+# The same in scan shift mode: hold across the boundary and the overall slack
+flat-timing-shift: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+	mkdir -p $(FLAT_DIR)/shift
+	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(flat_env) SDC_FILE=constraints/vfpu.shift.sdc MODE=shift \
+		TOP_NETLIST=$(TOP_DIR)/$(FLAT_STAGE).v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+		TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) REPORTS_DIR=$(FLAT_DIR)/shift \
+		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/shift/flat_timing.log scripts/flat_timing.tcl
 
 # The flat timing must fail without the slice's netlist
 flat-timing-fault: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
@@ -300,6 +315,11 @@ top-route-picture: $(TOP_DIR)/6_final.png
 power-sources-top: $(TOP_DIR)/6_final.odb
 	cp $(TOP_DIR)/reports/6_final.power_sources.toml signoff/vfpu.power.toml
 
+# The committed feed points must be those of the routed top
+check-power-sources-top: $(TOP_DIR)/6_final.odb
+	cmp $(TOP_DIR)/reports/6_final.power_sources.toml signoff/vfpu.power.toml || \
+		{ echo "signoff/vfpu.power.toml differs from the routed top's bumps: make power-sources-top"; exit 1; }
+
 # Sign-off of the routed top, once the slice's own whole run has passed through. Whole runs wait
 # for each other on the lock; slack-top checks timing alone, for use between layouts.
 signoff-top: $(TOP_DIR)/6_final.def $(TOP_GDS)
@@ -308,4 +328,4 @@ signoff-top: $(TOP_DIR)/6_final.def $(TOP_GDS)
 slack-top: $(TOP_DIR)/6_final.def
 	signoff run signoff/vfpu.toml -j $(THREADS) --only slack,electrical --out $(SIGNOFF_OUT)/vfpu.slack
 
-.PHONY: top-route-picture slack-top power-sources-top
+.PHONY: top-route-picture slack-top power-sources-top check-power-sources-top

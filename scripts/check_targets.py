@@ -312,6 +312,53 @@ def check_clock_levels(args):
            "; ".join(parts) + f", at most {CLOCK_SKEW_MAX_PS:.0f} ps", describe(path))
 
 
+# Slack of every group of the flat timing, in functional and in shift mode (scripts/flat_timing.tcl
+# writes flat_timing.txt, the shift run under shift/); a group with no timed path stops that run
+FLAT_MODES = {"func": "", "shift": "shift"}
+
+
+def check_flat_slack(args):
+    routed = [os.path.join(folder, ROUTED) for folder in (args.slice_dir, args.top_dir)]
+    for mode, folder in FLAT_MODES.items():
+        name = f"flat_slack_{mode}"
+        path = os.path.join(args.flat_dir, folder, "flat_timing.txt")
+        if not os.path.isfile(path):
+            report("FAIL", name, f"not measured: no flat_timing.txt of mode {mode}", path)
+            continue
+        stale = [item for item in routed if not os.path.isfile(item) or os.path.getmtime(item) > os.path.getmtime(path)]
+        if stale:
+            report("FAIL", name, f"flat timing is older than {', '.join(stale)}", path)
+            continue
+        lines = open(path).read().splitlines()
+        if len(lines) < 3 or lines[0].split()[:2] != ["group", "corner"] or lines[1].split() != ["mode", mode]:
+            report("FAIL", name, "unparsed header or wrong mode", path)
+            continue
+        worst = None
+        rows = 0
+        problem = None
+        for line in lines[2:]:
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                slack = float(fields[3])
+            except (IndexError, ValueError):
+                problem = f"unparsed line: {line.strip()}"
+                break
+            rows += 1
+            if worst is None or slack < worst[0]:
+                worst = (slack, fields[0], fields[1], fields[2])
+        if problem or worst is None:
+            report("FAIL", name, problem or "no group measured", path)
+            continue
+        checks = {fields.split()[2] for fields in lines[2:] if fields.split()}
+        if not {"setup", "hold"} <= checks:
+            report("FAIL", name, f"setup and hold not both measured ({', '.join(sorted(checks))})", path)
+            continue
+        report("PASS" if worst[0] >= 0 else "FAIL", name,
+               f"{rows} groups, worst {worst[0]:+.1f} ps ({worst[1]}, {worst[2]}, {worst[3]})", describe(path))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice-dir", default="build/pnr/vfpu_slice")
@@ -340,6 +387,7 @@ def main():
                 report("FAIL", name, f"not measured, the layout could not be read: {error}", f"{args.slice_dir} and {args.top_dir}")
     check_ir_drop(args)
     check_clock_levels(args)
+    check_flat_slack(args)
 
     failed = list(results.values()).count("FAIL")
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -9,7 +9,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 include tools/sim.mk
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault four-state four-state-fault \
-	check-targets check-targets-fault check-targets-clock-fault \
+	check-targets check-targets-fault check-targets-clock-fault check-targets-flat-fault \
 	drc-macro-rails drc-macro-rails-fault
 
 # Scan shift through every chain of the stitched netlists, or of a later stage's (SCAN_STAGE)
@@ -75,6 +75,15 @@ check-targets-clock-fault:
 		status=$$?; cat $(CHECKS_DIR)/targets_clock_fault/result.txt; test $$status -ne 0
 	grep -q "^FAIL clock_across_levels" $(CHECKS_DIR)/targets_clock_fault/result.txt
 	@echo "the target check failed on the late slice register, as it must"
+
+# The check must fail when one hold group of the flat shift-mode timing misses
+check-targets-flat-fault:
+	mkdir -p $(CHECKS_DIR)/targets_flat_fault
+	python3 tests/faults/flat_timing_negative.py $(PNR_DIR)/flat $(CHECKS_DIR)/targets_flat_fault
+	$(check_targets) --flat-dir $(CHECKS_DIR)/targets_flat_fault > $(CHECKS_DIR)/targets_flat_fault/result.txt; \
+		status=$$?; cat $(CHECKS_DIR)/targets_flat_fault/result.txt; test $$status -ne 0
+	grep -q "^FAIL flat_slack_shift" $(CHECKS_DIR)/targets_flat_fault/result.txt
+	@echo "the target check failed on the missed flat hold group, as it must"
 
 # The top's M4.W.3 markers must all lie on the slice's vias to its register files' M4 rails
 PYTHON_EXE ?= python3

@@ -1,4 +1,4 @@
-# Timing of the top and its slices as one design in functional mode, at the slow and fast corners
+# Timing of the top and its slices as one design, in one mode, at the slow and fast corners
 
 foreach name {PLATFORM_DIR TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE MACRO_LIBS REPORTS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -106,7 +106,16 @@ foreach register [all_registers -cells] {
 }
 file delete $reports_dir/flat_paths.rpt
 
+# In shift mode the flag loops and port budgets mean nothing: only hold across the boundary and
+# the overall slack are judged there
+set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
+puts $summary "mode $mode"
+
 foreach corner $corners {
+  if {$mode ne "func"} {
+    continue
+  }
+
   # Issue register to the slices' S0 registers
   group_slack top_to_slice_s0 $issue [get_cells u_slice*/s0_*] max $corner
 
@@ -123,7 +132,10 @@ foreach corner $corners {
   group_slack slice_reports_to_top [get_cells u_slice*/rpt_*] $top_data max $corner
   group_slack slice_store_to_top [get_cells u_slice*/sto_*] $top_data max $corner
 
-  # Hold across the boundary both ways, and inside the slices, behind a built tree
+}
+
+# Hold across the boundary both ways, and inside the slices, behind a built tree
+foreach corner $corners {
   if {$tree_built} {
     group_slack top_to_slice [all_registers -cells] [get_cells u_slice*/s0_*] min $corner
     group_slack slice_to_top $slice_registers $top_data min $corner
@@ -162,7 +174,7 @@ proc arrival_line {name arrivals} {
     [expr {$total / [llength $sorted]}] [lindex $sorted end]]
 }
 
-if {$tree_built} {
+if {$tree_built && $mode eq "func"} {
   set levels [open $reports_dir/clock_levels.txt w]
   set arrival_list [open $reports_dir/clock_levels_registers.txt w]
   puts $levels [format "%-6s %-22s %6s %8s %8s %8s" corner registers count min_ps mean_ps max_ps]

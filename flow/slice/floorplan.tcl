@@ -41,9 +41,17 @@ puts [format "Outline: cells %.1f um2, scan %+.1f um2 (%d flops), lockups %.1f u
   $cell_area $scan_area $scan_flops $lockup_area $macro_area [expr {$taps * $tap_area}]]
 puts [format "Outline: core side %.2f um at %.0f%%, die %.2f x %.2f um" $side [expr {100 * $target_utilization}] $die_side $die_side]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]
+# A revision on the base floorplan takes outline, macro places and pins from the base database
+set base_floorplan [expr {[info exists ::env(BASE_FLOORPLAN)] ? $::env(BASE_FLOORPLAN) : ""}]
+if {$base_floorplan ne ""} {
+  source $base_floorplan
+  puts [format "Outline: the base's, die %s, core %s" $base_die $base_core]
+  initialize_floorplan -site asap7sc7p5t -die_area $base_die -core_area $base_core
+} else {
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]
+}
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -70,6 +78,13 @@ foreach inst [lsort -command compare_inst_names $macros] {
   set x [expr {$grid_origin + [snap_down [expr {$core_llx + $position * $third - $width - $grid_origin}] $strap_step]}]
   # On the M4 grid, so that the macro's pins sit on tracks
   set y [snap_down [expr {$core_ury - $height}] 0.048]
+  if {$base_floorplan ne ""} {
+    set place [lsearch -inline -index 0 $base_places [$inst getName]]
+    if {$place eq "" || [lindex $place 4] ne $macro_orientation} {
+      error "no base place in $macro_orientation for [$inst getName]"
+    }
+    lassign $place - - x y
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orientation -exact
   $inst setPlacementStatus FIRM
   set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
@@ -87,10 +102,25 @@ repair_tie_fanout [join $tie_low /]
 # Supplies
 source $::env(FLOW_DIR)/slice/pdn.tcl
 
-# Pins on the free tracks between the straps
-set pin_count [place_pin_groups $pin_edge $pin_layer $pin_groups \
-  [expr {$core_llx + 0.5}] [expr {$core_urx - 0.5}] [strap_ranges $pin_layer 0.1]]
-puts "Pins: $pin_count on the $pin_edge edge"
+# Pins on the free tracks between the straps, or where the base has them
+if {$base_floorplan ne ""} {
+  foreach pin $base_pins {
+    lassign $pin name layer x y
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "the base's pin $name is not a port of this netlist"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  set ports [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}}]
+  if {[llength $base_pins] != [llength $ports]} {
+    error "[llength $ports] ports against [llength $base_pins] base pins"
+  }
+  puts "Pins: [llength $base_pins] at the base's places"
+} else {
+  set pin_count [place_pin_groups $pin_edge $pin_layer $pin_groups \
+    [expr {$core_llx + 0.5}] [expr {$core_urx - 0.5}] [strap_ranges $pin_layer 0.1]]
+  puts "Pins: $pin_count on the $pin_edge edge"
+}
 
 # Lanes: the two are wired alike, so the placer may take either for the west half. A few
 # registers of each, fixed in a column at the middle of its half, settle lane 0 in the west.

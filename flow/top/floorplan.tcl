@@ -18,9 +18,19 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Outline: die %.2f x %.2f um (%.2f to 1), slices %.2f um square" \
   $die_width $die_height [expr {$die_width / $die_height}] $slice_width]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# A revision on the base floorplan takes outline, slice places and pins from the base database
+set base_floorplan [expr {[info exists ::env(BASE_FLOORPLAN)] ? $::env(BASE_FLOORPLAN) : ""}]
+if {$base_floorplan ne ""} {
+  source $base_floorplan
+  lassign $base_die - - die_width die_height
+  puts [format "Outline: the base's, die %s, core %s" $base_die $base_core]
+  initialize_floorplan -site asap7sc7p5t -die_area $base_die -core_area $base_core
+} else {
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+}
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Slices
@@ -33,6 +43,13 @@ foreach inst [$block getInsts] {
 foreach inst $slices {
   regexp {([0-9]+)$} [$inst getName] -> index
   lassign [slice_place $index $slice_width $slice_height] x y orientation
+  if {$base_floorplan ne ""} {
+    set place [lsearch -inline -index 0 $base_places [$inst getName]]
+    if {$place eq ""} {
+      error "no base place for [$inst getName]"
+    }
+    lassign $place - - x y orientation
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst {*}[lmap value [concat $block_halo $block_halo] {expr {round($value * $dbu)}}]
@@ -56,45 +73,60 @@ repair_tie_fanout [join $tie_low /]
 
 source $::env(FLOW_DIR)/top/pdn.tcl
 
-# Load and store bits run straight up from under the slice pins that take them, those of
-# the column's north slice two tracks east of the south slice's
-foreach inst $slices {
-  regexp {([0-9]+)$} [$inst getName] -> index
-  set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
-  set shift [expr {($index % 2) * 0.128}]
-  foreach {slice_pin top_pin} {iss_ld_data ld_data sto_data st_data} {
-    for {set bit 0} {$bit < 64} {incr bit} {
-      set pin_box [[$slice findMTerm "$slice_pin\[$bit\]"] getBBox]
-      set x [expr {$x0 + $shift + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-      place_pin -pin_name "$top_pin\[[expr {64 * $index + $bit}]\]" -layer $vertical_pin_layer \
-        -location [list $x 0] -force_to_die_boundary
+if {$base_floorplan ne ""} {
+  foreach pin $base_pins {
+    lassign $pin name layer x y
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "the base's pin $name is not a port of this netlist"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  set ports [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}}]
+  if {[llength $base_pins] != [llength $ports]} {
+    error "[llength $ports] ports against [llength $base_pins] base pins"
+  }
+  puts "Pins: [llength $base_pins] at the base's places"
+} else {
+  # Load and store bits run straight up from under the slice pins that take them, those of
+  # the column's north slice two tracks east of the south slice's
+  foreach inst $slices {
+    regexp {([0-9]+)$} [$inst getName] -> index
+    set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set shift [expr {($index % 2) * 0.128}]
+    foreach {slice_pin top_pin} {iss_ld_data ld_data sto_data st_data} {
+      for {set bit 0} {$bit < 64} {incr bit} {
+        set pin_box [[$slice findMTerm "$slice_pin\[$bit\]"] getBBox]
+        set x [expr {$x0 + $shift + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        place_pin -pin_name "$top_pin\[[expr {64 * $index + $bit}]\]" -layer $vertical_pin_layer \
+          -location [list $x 0] -force_to_die_boundary
+      }
     }
   }
-}
-set middle [expr {$die_width / 2}]
-place_pin_groups bottom $vertical_pin_layer {handshake {ld_valid ld_ready st_valid st_ready}} \
-  [expr {$middle - 4}] [expr {$middle + 4}] {}
+  set middle [expr {$die_width / 2}]
+  place_pin_groups bottom $vertical_pin_layer {handshake {ld_valid ld_ready st_valid st_ready}} \
+    [expr {$middle - 4}] [expr {$middle + 4}] {}
 
-# Front end, ring and test pins north about the middle, where the spine's control sits;
-# each column's scan pins above that column
-place_pin_groups top $vertical_pin_layer $north_groups [expr {$middle - 60}] [expr {$middle + 60}] {}
-for {set column 0} {$column < $slice_columns} {incr column} {
-  set x [expr {$core_margin + $edge_column + $column * ($slice_width + $channel)}]
-  set chains {}
-  for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
-    lappend chains "$scan_in_port\\\[$chain\\\]" "$scan_out_port\\\[$chain\\\]"
+  # Front end, ring and test pins north about the middle, where the spine's control sits;
+  # each column's scan pins above that column
+  place_pin_groups top $vertical_pin_layer $north_groups [expr {$middle - 60}] [expr {$middle + 60}] {}
+  for {set column 0} {$column < $slice_columns} {incr column} {
+    set x [expr {$core_margin + $edge_column + $column * ($slice_width + $channel)}]
+    set chains {}
+    for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
+      lappend chains "$scan_in_port\\\[$chain\\\]" "$scan_out_port\\\[$chain\\\]"
+    }
+    if {$column == $slice_columns / 2 - 1} {
+      lappend chains "$scan_in_port\\\[16\\\]" "$scan_out_port\\\[16\\\]"
+    }
+    place_pin_groups top $vertical_pin_layer [list scan $chains] [expr {$x + 10}] [expr {$x + 30}] {}
   }
-  if {$column == $slice_columns / 2 - 1} {
-    lappend chains "$scan_in_port\\\[16\\\]" "$scan_out_port\\\[16\\\]"
-  }
-  place_pin_groups top $vertical_pin_layer [list scan $chains] [expr {$x + 10}] [expr {$x + 30}] {}
-}
 
-# Pass-through bits enter and leave at the same height
-set from [expr {$core_margin + 1}]
-set to [expr {$die_height - $core_margin - 1}]
-place_pin_groups left $horizontal_pin_layer {pass {pt_in*}} $from $to {}
-place_pin_groups right $horizontal_pin_layer {pass {pt_out*}} $from $to {}
+  # Pass-through bits enter and leave at the same height
+  set from [expr {$core_margin + 1}]
+  set to [expr {$die_height - $core_margin - 1}]
+  place_pin_groups left $horizontal_pin_layer {pass {pt_in*}} $from $to {}
+  place_pin_groups right $horizontal_pin_layer {pass {pt_out*}} $from $to {}
+}
 
 # Pass-through bits, each in the rows at the height of its pins: the first stage in the west
 # column, the inverter between the stages in the middle channel, the second stage and the
