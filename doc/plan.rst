@@ -302,9 +302,24 @@ square. With a 0.54 um margin, rounded up to the 2.16 um step on which rows,
 tracks and sites all repeat (so the eight placed copies line up with the top's
 grid), the die is 90.72 um square.
 
+The requirements estimate about 23,100 cells per base slice (25,000 with the
+final revision's 8%), about 13,000 at the top and about 213,000 placed cells
+for the unit. The base slice, with its function complete, synthesizes to 14,647,
+16,480 and 18,228 cells at ``OQ_DEPTH`` 4, 8 and 12, and the top to 13,423. No
+depth in the accepted range reaches the slice's estimate, and no cells are
+added to reach it, so we plan with the measured size: about 18,200 base cells
+per slice at ``OQ_DEPTH`` 12, the depth nearest the estimate, and 13,400 at the
+top. ``make check-targets`` reports the placed cells of the whole unit (eight
+slices and the top, with taps, buffers and the clock trees, without fill)
+against the estimate of 213,000.
+
 The three macros stand flush with the north edge at the east end of each third
 of the core, so each west pin edge faces a logic channel of about 20 um that
-runs down to the lanes. Their halo is 1.08 um in x and 0.54 um in y. The 191
+runs down to the lanes. Their halo is 0.54 um on every side. A macro's west
+edge lies midway between two straps, so a strap column stands 1.08 um west of
+it, and the rails of the rows beside the macro run past that column and take
+its vias. With a halo of 1.08 um the rails ended on the strap's centre line, lost
+those vias and were fed from 4.32 um further out. The 191
 pins are M5 shapes on the south edge, grouped from west to east as the top
 drives them: issue bus and reset, load data, clock, store data, flags, reports
 and scan.

@@ -159,8 +159,13 @@ slice-picture: $(SLICE_DIR)/4_stitch.png $(SLICE_DIR)/6_final.png
 	magick $< -colors 16 PNG8:runs/slice_place.png
 	magick $(SLICE_DIR)/6_final.png -colors 16 PNG8:runs/slice_route.png
 
+# On a revision of the base floorplan (SLICE_BASE_FLOORPLAN) the check also compares outline,
+# pins and macro places with the base, at CHECK_UTILIZATION; CHECK_DB_OVERRIDE checks another database
+CHECK_UTILIZATION ?=
+CHECK_DB_OVERRIDE ?=
+
 check-floorplan: $(SLICE_DIR)/4_stitch.odb
-	env $(slice_env) CHECK_DB=$(SLICE_DIR)/4_stitch.odb \
+	env $(slice_env) CHECK_DB=$(or $(CHECK_DB_OVERRIDE),$(SLICE_DIR)/4_stitch.odb) CHECK_UTILIZATION=$(CHECK_UTILIZATION) \
 		$(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 # Top, with the slices as blocks from the placed slice's abstract
@@ -189,7 +194,7 @@ top-picture: $(TOP_DIR)/4_stitch.png
 	magick $< -colors 16 PNG8:runs/top_place.png
 
 check-floorplan-top: $(TOP_DIR)/4_stitch.odb
-	env $(top_env) CHECK_DB=$(TOP_DIR)/4_stitch.odb \
+	env $(top_env) CHECK_DB=$(or $(CHECK_DB_OVERRIDE),$(TOP_DIR)/4_stitch.odb) \
 		$(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 # The check must fail on a slice with a pin off its edge and a mirrored macro

@@ -97,6 +97,11 @@ set checks {
   source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
   set platform_dir $::env(PLATFORM_DIR)
 
+  # A revision on the base floorplan has a utilization target of its own
+  if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+    set target_utilization $::env(CHECK_UTILIZATION)
+  }
+
   if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
     read_db $::env(CHECK_DB)
   } else {
@@ -222,6 +227,53 @@ set checks {
       set widest [expr {max($widest, [lindex $columns $index] - [lindex $columns [expr {$index - 1}]] - $width)}]
     }
     result channels [expr {$widest <= $channel_max}] [format "widest channel between columns %.2f um, limit %.0f" $widest $channel_max]
+  }
+
+  # A revision on the base floorplan: outline, every macro or block and every pin where the base has them
+  if {[info exists ::env(BASE_FLOORPLAN)] && $::env(BASE_FLOORPLAN) ne ""} {
+    source $::env(BASE_FLOORPLAN)
+    set moved {}
+    set outline [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+    foreach value $outline base $base_die {
+      if {abs($value - $base) > 0.0005} {
+        lappend moved "die $outline, base $base_die"
+        break
+      }
+    }
+    foreach place $base_places {
+      lassign $place name master x y orientation
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend moved "$name missing"
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      if {abs([microns $inst_x] - $x) > 0.0005 || abs([microns $inst_y] - $y) > 0.0005 || [$inst getOrient] ne $orientation} {
+        lappend moved [format "%s at (%.3f, %.3f) %s, base (%.3f, %.3f) %s" $name [microns $inst_x] [microns $inst_y] [$inst getOrient] $x $y $orientation]
+      }
+    }
+    set blocks [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 1 : [continue]}}]]
+    if {$blocks != [llength $base_places]} {
+      lappend moved "$blocks blocks, base [llength $base_places]"
+    }
+    result base_places [expr {[llength $moved] == 0}] \
+      [expr {[llength $moved] ? [join [lrange $moved 0 3] "; "] : "outline and [llength $base_places] blocks as in the base"}]
+    set moved {}
+    foreach pin $base_pins {
+      lassign $pin name layer x y
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend moved "$name missing"
+        continue
+      }
+      set box [$bterm getBBox]
+      set centre [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+      if {abs([lindex $centre 0] - $x) > 0.0005 || abs([lindex $centre 1] - $y) > 0.0005 || $layer ni [pin_layers $bterm]} {
+        lappend moved "$name at $centre on [pin_layers $bterm], base ($x, $y) on $layer"
+      }
+    }
+    result base_pins [expr {[llength $moved] == 0}] \
+      [expr {[llength $moved] ? "[llength $moved] moved: [join [lrange $moved 0 3] {; }]" : "[llength $base_pins] pins as in the base"}]
   }
 
   # Pins: each on its planned edge and layer

@@ -18,13 +18,15 @@ CHANNEL_MAX_UM = 12.0
 SLVT_MAX = 0.32
 IR_DROP_TOTAL_PCT = 3.0
 IR_DROP_SHARES_PCT = {"slice": 0.5, "top": 2.5}
+UNIT_CELLS_ESTIMATE = 213000
 
 LAYOUT_TARGETS = ["slice_utilization", "top_outline", "top_channels", "slvt_slice", "slvt_top", "slvt_unit"]
 results = {}
 
 
 def report(status, name, detail, source):
-    results[name] = status
+    if status != "INFO":
+        results[name] = status
     print(f"{status} {name}: {detail} [{source}]")
 
 
@@ -167,9 +169,10 @@ def check_layout(args, masters, site):
     else:
         path, design = designs["scan"]
         share, area, core_area, unplaced = utilization(design, masters, site)
-        status = "PASS" if abs(share - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE and unplaced == 0 else "FAIL"
+        target = args.slice_utilization
+        status = "PASS" if abs(share - target) <= UTILIZATION_TOLERANCE and unplaced == 0 else "FAIL"
         report(status, "slice_utilization", f"{100 * share:.1f}% ({area:.0f} of {core_area:.0f} um2, cells, taps and macros), "
-               f"target {100 * SLICE_UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}" + (f", {unplaced} unplaced" if unplaced else ""),
+               f"target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}" + (f", {unplaced} unplaced" if unplaced else ""),
                describe(path))
 
     # Top outline and channels between slice columns
@@ -228,6 +231,20 @@ def check_layout(args, masters, site):
                f"{designs['top'][0]} and {designs['slice'][0]}")
     else:
         report("FAIL", "slvt_unit", "needs both levels", f"{args.top_dir} and {args.slice_dir}")
+
+    # Placed cells of the whole unit, taps, buffers and the clock tree in, fill and decap out: an
+    # estimate of the specification, so reported, not judged
+    placed = {}
+    for level in ("slice", "top"):
+        if designs[level] is not None:
+            placed[level] = sum(1 for _, master, _, _, _ in designs[level][1]["components"]
+                                if masters.get(master, {"class": ""})["class"].startswith("CORE")
+                                and not physical_only(master, masters[master]))
+    if len(placed) == 2:
+        copies = sum(1 for component in designs["top"][1]["components"] if component[1] == args.slice_master)
+        report("INFO", "unit_placed_cells", f"{placed['top'] + copies * placed['slice']} ({placed['top']} top and "
+               f"{copies} x {placed['slice']} slice), estimate about {UNIT_CELLS_ESTIMATE}",
+               f"{designs['top'][0]} and {designs['slice'][0]}")
 
 
 # Static drop of both levels from their sign-off reports, which add up at the slice's cells
@@ -371,6 +388,8 @@ def main():
     parser.add_argument("--top-def", help="top DEF in place of the newest stage")
     parser.add_argument("--scan-def", help="placed scan-inserted slice DEF for the utilization")
     parser.add_argument("--slice-master", default="vfpu_slice")
+    parser.add_argument("--slice-utilization", type=float, default=SLICE_UTILIZATION,
+                        help="target of the placed scan-inserted slice; the final revision's is its own")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
 

@@ -49,9 +49,10 @@ four-state-fault:
 # Targets of the placed or routed levels and of the sign-off reports
 SLICE_SIGNOFF_RUN ?= vfpu_slice.full
 TOP_SIGNOFF_RUN ?= vfpu.full
+TARGET_ARGS ?=
 check_targets = python3 scripts/check_targets.py --slice-dir $(PNR_DIR)/vfpu_slice --top-dir $(PNR_DIR)/vfpu \
 	--signoff-dir $(BUILD)/signoff --slice-run $(SLICE_SIGNOFF_RUN) --top-run $(TOP_SIGNOFF_RUN) \
-	--flat-dir $(PNR_DIR)/flat --platform $(PLATFORM_DIR)
+	--flat-dir $(PNR_DIR)/flat --platform $(PLATFORM_DIR) $(TARGET_ARGS)
 
 check-targets:
 	mkdir -p $(CHECKS_DIR)

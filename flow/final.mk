@@ -1,0 +1,49 @@
+# Final revision layout: the base's scripts on the final slice netlist, on the base floorplan. The
+# slice takes its outline, pins and register-file places from the base slice's database, the top
+# its outline, pins and slice places from the base top's; everything else is placed, clocked and
+# routed afresh. The top's netlist is the base's, since only the slice's RTL changes.
+
+FINAL_PNR_DIR := $(BUILD)/pnr/final
+FINAL_SLICE_FLOORPLAN := $(FINAL_PNR_DIR)/base_slice_floorplan.tcl
+FINAL_TOP_FLOORPLAN := $(FINAL_PNR_DIR)/base_top_floorplan.tcl
+FINAL_TOP_NETLIST := $(FINAL_PNR_DIR)/vfpu_netlist.v
+final_flow = $(MAKE) --no-print-directory PNR_DIR=$(FINAL_PNR_DIR) SLICE_NETLIST=$(FINAL_SYNTH_SLICE)/netlist.v \
+	TOP_NETLIST=$(FINAL_TOP_NETLIST) SLICE_BASE_FLOORPLAN=$(FINAL_SLICE_FLOORPLAN) TOP_BASE_FLOORPLAN=$(FINAL_TOP_FLOORPLAN)
+
+.PHONY: final-layout-slice final-layout-top final-check-floorplan final-check-floorplan-fault
+
+$(FINAL_SLICE_FLOORPLAN): $(PNR_DIR)/vfpu_slice/1_floorplan.odb flow/common/base_floorplan.tcl
+	mkdir -p $(@D)
+	env BASE_DB=$< BASE_FLOORPLAN=$@ $(OPENROAD_EXE) -no_init -exit flow/common/base_floorplan.tcl
+
+$(FINAL_TOP_FLOORPLAN): $(PNR_DIR)/vfpu/1_floorplan.odb flow/common/base_floorplan.tcl
+	mkdir -p $(@D)
+	env BASE_DB=$< BASE_FLOORPLAN=$@ $(OPENROAD_EXE) -no_init -exit flow/common/base_floorplan.tcl
+
+# A copy, so that no rule of the final's make rebuilds the base's netlist against the final views
+$(FINAL_TOP_NETLIST): $(SYNTH_TOP)/netlist.v
+	mkdir -p $(@D)
+	cp $< $@
+
+final-layout-slice: final-synth $(FINAL_SLICE_FLOORPLAN)
+	$(final_flow) gds-slice views-slice
+
+final-layout-top: final-layout-slice $(FINAL_TOP_FLOORPLAN) $(FINAL_TOP_NETLIST)
+	$(final_flow) gds-top
+
+# Outline, pins and register-file places of the placed final slice against the base, at the
+# final utilization target
+FINAL_UTILIZATION := 0.54
+
+final-check-floorplan: $(FINAL_SLICE_FLOORPLAN) $(FINAL_TOP_FLOORPLAN)
+	$(final_flow) check-floorplan CHECK_UTILIZATION=$(FINAL_UTILIZATION)
+	$(final_flow) check-floorplan-top
+
+# The comparison must fail on a final slice with one register file moved a strap step west
+final-check-floorplan-fault: $(FINAL_SLICE_FLOORPLAN)
+	env GOOD_DB=$(FINAL_PNR_DIR)/vfpu_slice/4_stitch.odb BAD_DB=$(FINAL_PNR_DIR)/vfpu_slice/moved_macro.odb \
+		$(OPENROAD_EXE) -no_init -exit tests/faults/slice_moved_macro.tcl
+	$(final_flow) check-floorplan CHECK_UTILIZATION=$(FINAL_UTILIZATION) CHECK_DB_OVERRIDE=$(FINAL_PNR_DIR)/vfpu_slice/moved_macro.odb > $(FINAL_PNR_DIR)/check_moved_macro.txt; \
+		status=$$?; cat $(FINAL_PNR_DIR)/check_moved_macro.txt; test $$status -ne 0
+	grep -q "^FAIL base_places" $(FINAL_PNR_DIR)/check_moved_macro.txt
+	@echo "the floorplan check failed on the moved register file, as it must"
