@@ -33,7 +33,7 @@ include tools/layout.mk
 -include flow/flow.mk
 include tools/tools.mk
 include scripts/checks.mk
-include eco/final.mk
+-include eco/final.mk
 include flow/final.mk
 
 synth-slice: $(SYNTH_SLICE)/netlist.v
