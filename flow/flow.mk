@@ -334,3 +334,6 @@ slack-top: $(TOP_DIR)/6_final.def
 	signoff run signoff/vfpu.toml -j $(THREADS) --only slack,electrical --out $(SIGNOFF_OUT)/vfpu.slack
 
 .PHONY: top-route-picture slack-top power-sources-top check-power-sources-top
+
+# Hand-off views of a revision
+include $(FLOW_DIR)/handoff.mk

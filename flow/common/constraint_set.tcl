@@ -8,9 +8,10 @@ proc ports_by_name {ports} {
   return [lsort -dictionary -stride 2 $named]
 }
 
-# Clocks, the arrival at each input, the required time at each output and the worst slacks, one
-# line each, in ps. Reconvergence credit is off for all but the last line, because a port delay
-# resolved from a reference pin can no longer share a clock path with the register at the far end.
+# Clocks, the arrival at each input, the required time at each output, and each endpoint's
+# required time, arrival and slack, one line each, in ps. Reconvergence credit is off for all but
+# the last line, because a port delay resolved from a reference pin no longer shares a clock path
+# with the register at the far end.
 proc write_constraint_set {file} {
   sta::set_crpr_enabled 0
   set channel [open $file w]
@@ -27,6 +28,21 @@ proc write_constraint_set {file} {
         puts $channel "$direction $name $line"
       }
     }
+  }
+  foreach side {max min} {
+    with_output_to_variable text [list report_checks -path_delay $side -format end -group_path_count 10000000 \
+      -endpoint_path_count 1 -digits 4]
+    set group ""
+    set endpoints {}
+    foreach line [split $text "\n"] {
+      if {[regexp {group (\S+)\s*$} $line -> group]} {
+        continue
+      }
+      if {[regexp {^(\S+) \(\S+\)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> pin required arrival slack]} {
+        lappend endpoints "endpoint $side $group $pin $required $arrival $slack"
+      }
+    }
+    puts $channel [join [lsort $endpoints] "\n"]
   }
   puts $channel [format "slack setup %.4f hold %.4f" [expr {1e12 * [sta::worst_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
