@@ -83,8 +83,11 @@ First round
      - serious
      - For a subnormal input the assist pre-normalizes the operand and
        indexes its own seed tables with the corrected exponent and parity.
-     - Not built yet: the final revision's cases against the reference
-       model.
+     - ``tests/cases`` estimate_specials (``0x00600000`` and its negative
+       in every lane, flush-to-zero off and on) and estimate_subnormal (both
+       in the two lanes of a slice, among other assisted ops) in the final
+       revision's ``test=cases``. The model's estimate check
+       (``make -C model check-estimates``) holds it as a hand-derived case.
    * - 7
      - 106 mW at TT over 350 x 176 um: fed by one point per bump on a 50 um
        pitch, the top alone drops 2.9%, against a 2% share.

@@ -319,8 +319,11 @@ rounding mode of ``CTRL``.
        estimate of ``a``
      - A
 
-The scoreboard waits only for the sources that an op reads. A reserved opcode
-writes the default NaN to every enabled lane of ``dst`` and raises NV in each.
+The scoreboard waits only for the sources that an op reads. In the base
+revision opcodes 14 and 15 are reserved: whatever the operand, ``CTRL.rm`` and
+``CTRL.ftz``, they write the default NaN to every enabled lane of ``dst`` and
+raise NV in each. The final revision computes the estimates described in
+section Estimate ops.
 
 Arithmetic rules
 ~~~~~~~~~~~~~~~~
@@ -334,17 +337,20 @@ Arithmetic rules
      - Every NaN result is the default NaN ``0x7FC00000``. Payloads are not
        propagated.
    * - NV
-     - A signaling NaN operand of an arithmetic op or of ``FCMPEQ``, any NaN
-       operand of ``FCMPLT`` or ``FCMPLE``, ``inf * 0`` in any multiply
-       (also when ``c`` is a quiet NaN), ``inf - inf`` in an add, a NaN or an
-       out-of-range operand of ``FCVTWS``, and every lane of a reserved op.
+     - A signaling NaN operand of an arithmetic op, an estimate or
+       ``FCMPEQ``, any NaN operand of ``FCMPLT`` or ``FCMPLE``, ``inf * 0``
+       in any multiply (also when ``c`` is a quiet NaN), ``inf - inf`` in an
+       add, a NaN or an out-of-range operand of ``FCVTWS``, a negative
+       operand of ``FRSQRTE`` other than ``-0``, and every lane of opcodes
+       14 and 15 in the base revision.
    * - DZ
      - Never raised in the base revision. The final revision raises it for
        ``FRECPE`` and ``FRSQRTE`` of a zero.
    * - OF, NX on overflow
      - As IEEE 754: the rounded result with unbounded exponent exceeds the
        largest finite number. The result is infinity or the largest finite
-       number, as the rounding mode directs.
+       number, as the rounding mode directs. ``FRECPE`` overflows by the
+       rule of section Estimate ops.
    * - UF
      - Tininess is detected after rounding. UF is raised when the result is
        tiny and inexact, or when flush-to-zero replaces a result by zero.
@@ -364,7 +370,8 @@ With ``CTRL.ftz`` set, every subnormal binary32 operand reads as a zero of the
 same sign (the integer operand of ``FCVTSW`` is not flushed), and raises no flag by itself. A
 nonzero result of an arithmetic op whose exact value lies below ``2^-126`` in
 magnitude (tininess before rounding, in this mode alone) is replaced by a zero
-of the same sign, with UF and NX raised. No op is then replayed.
+of the same sign, with UF and NX raised. So is a subnormal result of
+``FRECPE``. No op is then replayed.
 
 Rounding modes
 ~~~~~~~~~~~~~~
@@ -392,6 +399,181 @@ as it issues. A ring write to ``CTRL`` applies to every op that issues after
 the write has been acknowledged inside the core, and to none that issued
 before it.
 
+Estimate ops
+~~~~~~~~~~~~
+
+In the final revision ``FRECPE`` and ``FRSQRTE`` return estimates of ``1/a``
+and ``1/sqrt(a)`` with an 8-bit significand, read from two seed tables of 128
+entries of 7 bits. Each lane is one binary32 element, and only source A is
+read. We write a finite nonzero operand as ``(-1)^s * 1.f * 2^(E-127)``. The
+tables are indexed from the normalized fraction ``f'`` and exponent ``E'``:
+
+* a normal operand has ``f' = f`` and ``E' = E``;
+* a subnormal operand (``E = 0``, ``f != 0``, flush-to-zero off) with ``lz``
+  leading zeros in its 23-bit ``f`` has ``f' = (f << (lz + 1)) mod 2^23`` and
+  ``E' = -lz``, so that ``1.f' * 2^(E'-127)`` is exactly the operand. ``E'``
+  then lies from -22 to 0.
+
+A table is never indexed by the raw fraction of a subnormal operand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finite nonzero operand
+     - ``FRECPE``
+     - ``FRSQRTE`` (positive operands)
+   * - Table index ``i``
+     - ``f'[22:16]``
+     - ``{E'[0], f'[22:17]}``, with ``E'`` in two's complement
+   * - Result sign
+     - ``s``
+     - 0
+   * - Result exponent field
+     - ``253 - E'``
+     - ``(380 - E') >> 1``, between 63 and 201
+   * - Result fraction
+     - ``{T_rec[i], 16'b0}``
+     - ``{T_rsq[i], 16'b0}``
+
+Each entry is the significand of the estimate at the middle of its interval,
+less one, in units of 2^-7, rounded to nearest even:
+
+* ``T_rec[i] = min(127, round(128 * (2 / (1 + (i + 0.5) / 128) - 1)))``;
+* ``T_rsq[i] = min(127, round(128 * (2 / sqrt(m) - 1)))`` with
+  ``j = i[5:0]``, ``m = 1 + (j + 0.5) / 64`` when ``i[6]`` is 1 (the
+  unbiased exponent is even) and ``m = 2 * (1 + (j + 0.5) / 64)`` when
+  ``i[6]`` is 0.
+
+No entry's value is a tie, and none reaches 128, so the clamp never acts. The ends of
+the tables are ``T_rec[0] = 127``, ``T_rec[127] = 0``, ``T_rsq[0] = 52``,
+``T_rsq[63] = 0``, ``T_rsq[64] = 127`` and ``T_rsq[127] = 53``. The entries
+are generated from these formulas by ``model/gen_seed_tables.c``.
+
+Two results fall outside the normal range, both of ``FRECPE``. An operand
+below 2^-128 in magnitude (a subnormal with ``lz`` of 2 or more) overflows. An
+operand of 2^126 or more (``E`` of 253 or 254) gives a subnormal result. Its
+fraction field is the 24-bit significand ``{1, T_rec[i], 16'b0}`` shifted
+right by ``E - 252`` places (one or two), and its exponent field is zero. No
+bit is lost in that shift. ``FRSQRTE`` never overflows or underflows.
+
+.. list-table:: ``FRECPE``
+   :header-rows: 1
+
+   * - Operand ``a``
+     - Result
+     - Flags
+   * - ±0, or a subnormal with flush-to-zero on
+     - ±inf
+     - DZ
+   * - ±inf
+     - ±0
+     - none
+   * - quiet NaN of either sign
+     - ``0x7FC00000``
+     - none
+   * - signaling NaN of either sign
+     - ``0x7FC00000``
+     - NV
+   * - subnormal below 2^-128 in magnitude, flush-to-zero off
+     - overflow result of ``CTRL.rm`` (table below)
+     - OF, NX
+   * - from 2^-128 to below 2^126 in magnitude (a subnormal only with
+       flush-to-zero off)
+     - normal estimate
+     - none
+   * - ``E`` of 253 or 254, flush-to-zero off
+     - subnormal estimate
+     - none
+   * - ``E`` of 253 or 254, flush-to-zero on
+     - ±0
+     - UF, NX
+
+.. list-table:: ``FRECPE`` overflow
+   :header-rows: 1
+
+   * - ``CTRL.rm``
+     - Positive operand
+     - Negative operand
+   * - RNE, RMM, 5 to 7
+     - ``0x7F800000``
+     - ``0xFF800000``
+   * - RTZ
+     - ``0x7F7FFFFF``
+     - ``0xFF7FFFFF``
+   * - RDN
+     - ``0x7F7FFFFF``
+     - ``0xFF800000``
+   * - RUP
+     - ``0x7F800000``
+     - ``0xFF7FFFFF``
+
+.. list-table:: ``FRSQRTE``
+   :header-rows: 1
+
+   * - Operand ``a``
+     - Result
+     - Flags
+   * - +0, or a positive subnormal with flush-to-zero on
+     - +inf
+     - DZ
+   * - -0, or a negative subnormal with flush-to-zero on
+     - -inf
+     - DZ
+   * - +inf
+     - +0
+     - none
+   * - quiet NaN of either sign
+     - ``0x7FC00000``
+     - none
+   * - signaling NaN of either sign
+     - ``0x7FC00000``
+     - NV
+   * - -inf, a negative normal, or a negative subnormal with flush-to-zero off
+     - ``0x7FC00000``
+     - NV
+   * - positive normal, or positive subnormal with flush-to-zero off
+     - estimate
+     - none
+
+An estimate is not a rounded result. ``CTRL.rm`` acts only on the overflow of
+``FRECPE``, and NX and UF are raised only where a result is replaced (the
+overflow and the flush). Flags reach ``cpl_flags`` and ``XFLAGS`` as for every
+op.
+
+For example, ``FRECPE`` of ``0x3F800000`` (1.0) is ``0x3F7F0000``
+(0.99609375), ``FRSQRTE`` of ``0x40000000`` (2.0) is ``0x3F340000``
+(0.703125), and ``FRECPE`` of ``0x7F7FFFFF`` is ``0x00200000`` (2^-128).
+
+Estimate accuracy
+~~~~~~~~~~~~~~~~~
+
+Over every binary32 operand whose estimate is finite and nonzero, with
+flush-to-zero off, the relative error against ``1/a`` and ``1/sqrt(a)``
+computed in binary64 is at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Largest relative error
+     - Where it occurs
+     - Limit checked
+   * - ``FRECPE``
+     - 5.5847e-3 = 2^-7.484
+     - normalized significand 1.9140625 (``T_rec[117] = 5``), first at
+       ``0x003D4000``
+     - 2^-7.4
+   * - ``FRSQRTE``
+     - 6.2835e-3 = 2^-7.314
+     - normalized significand 1.09375 with an odd unbiased exponent
+       (``T_rsq[6] = 44``), first at ``0x00000046``
+     - 2^-7.3
+
+``make -C model check-estimates`` measures these figures over all 2^32
+operands and fails when an error exceeds its limit. A subnormal result of
+``FRECPE`` has the same relative error as a normal one, because its shift is
+exact, and flush-to-zero only takes operands out of the set.
+
 Timing of an op
 ---------------
 
@@ -405,7 +587,16 @@ nothing but these rules completes nine cycles after it issues.
 Completions leave in program order, one per cycle at most. A store completes at
 the earliest in the cycle after its data is taken on the store port, and never
 before an older op. A load completes after its
-register is written. A reserved op completes like an arithmetic op.
+register is written. Opcodes 14 and 15 complete like an arithmetic op in both
+revisions.
+
+In the final revision an estimate lane takes the slice's assist when
+flush-to-zero is off and its operand is subnormal (either op, either sign),
+or, for ``FRECPE``, when its operand has ``E`` of 253 or 254. The op is then
+replayed exactly as an FMA-class op with a subnormal operand: the slice's
+replay flag rises, the op is written late and in program order, and
+``REPLAYk`` counts the cycles. Zeros, infinities and NaNs never take the
+assist, and with flush-to-zero on no estimate does.
 
 Loads and stores
 ----------------

@@ -437,12 +437,74 @@ and of the unit.
 Final revision
 --------------
 
-The final revision adds ``FRECPE`` and ``FRSQRTE`` on opcodes 14 and 15, with
-7-bit seed tables in each lane, on the same schedule. For a subnormal input the
-lane hands the operand to the assist, which pre-normalizes it and indexes its
-own copy of the seed tables with the exponent and its parity corrected by the
-leading-zero count. A table indexed by the raw fraction would be wrong: for
-x = 1.5 x 2^-127 the raw fraction indexes 1.75 and gives 0.571 x 2^126 in place
-of 1.333 x 2^126. Only the slice's RTL changes, as a patch on a copy of the
-frozen base. The final slice is rebuilt on the base outline, pins and macro
-placement, and the final top keeps the base outline, pins and slice placement.
+The final revision adds ``FRECPE`` and ``FRSQRTE`` on opcodes 14 and 15. They
+give 8-bit estimates of ``1/a`` and ``1/sqrt(a)``, good to about 2^-7.3, which
+software refines with one or two Newton-Raphson steps of FMAs. Each estimate
+is a table lookup and an exponent subtraction, so it fits the FMA pipeline
+without a stage of its own. Their full rules, results and flags are in the
+interface specification, sections Estimate ops and Estimate accuracy. The
+base revision keeps these opcodes reserved (default NaN and NV), and the
+final one is built from the same floorplan.
+
+Each lane holds its own copy of both 128-entry seed tables as a small ROM. A
+lane with a normal operand and a normal result finishes the estimate within
+the FMA's stages and writes it on the FMA schedule, at the end of A+8 with
+completion at A+10. The tables are not typed in by hand. The reference model
+computes them from their formulas in integer arithmetic, and its generator
+``model/gen_seed_tables.c`` writes the Verilog include for the RTL from the
+same code.
+
+Two kinds of lane cannot finish in the lane, and with flush-to-zero off they
+go to the slice's assist exactly as an FMA lane with a subnormal operand does:
+a subnormal operand of either op, and an ``FRECPE`` operand with an exponent
+field of 253 or 254, whose result is subnormal. The assist already has what
+these need. Its leading-zero count and left shift normalize the operand, it
+indexes its own copy of the tables with the corrected exponent and fraction,
+its right shift places a subnormal result, and it applies the overflow rule
+of the rounding mode. The replay flag, the ordering queue and the issue rules
+work as for FMAs, so a slice whose two lanes both need the assist serves them
+in turn, and a run of such ops fills the queue as subnormal FMAs do. With
+flush-to-zero on, a subnormal operand reads as zero and a subnormal result is
+flushed in the lane, and nothing is replayed. Only the slice's RTL changes,
+as a patch on a copy of the frozen base. The top already decodes opcodes 14
+and 15 as reading source A alone.
+
+Normalization matters for every subnormal operand, and the design review
+found the trap (review finding 6). Take x = 1.5 x 2^-127, encoded as
+``0x00600000``. Its stored fraction ``0x600000`` reads as 1.75 if the lane
+treats it like a normal number, but the value is 0.75 x 2^-126:
+
+.. list-table:: ``FRECPE`` of ``0x00600000``
+   :header-rows: 1
+
+   * - Step
+     - Normalized first, as specified
+     - Raw fraction, as in the faulty reading
+   * - Significand and exponent field
+     - lz = 0, so 1.5 (``f'`` = ``0x400000``) with ``E'`` = 0
+     - 1.75 (``f`` = ``0x600000``) with ``E`` read as 1
+   * - Table index
+     - ``f'[22:16]`` = 64
+     - ``f[22:16]`` = 96
+   * - Entry
+     - ``T_rec[64]`` = 42
+     - ``T_rec[96]`` = 18
+   * - Exponent field of the result
+     - 253 - 0 = 253
+     - 253 - 1 = 252
+   * - Result
+     - ``0x7EAA0000`` = 1.328125 x 2^126
+     - ``0x7E120000`` = 0.570 x 2^126
+   * - Error against 1/x = 1.3333 x 2^126
+     - 0.4%
+     - 57%
+
+``FRSQRTE`` of the same operand uses index ``{0, 32}``, because ``E'`` = 0 is
+even, and gives ``0x5F130000`` = 1.1484 x 2^63 against 1.1547 x 2^63. The
+reference model checks this operand among its hand-derived cases. The
+testbench case estimate_specials runs it and its negative in every lane with
+flush-to-zero off and on, and estimate_subnormal runs both in the two lanes of
+a slice, next to other ops that need the assist.
+
+The final slice is rebuilt on the base outline, pins and macro placement, and
+the final top keeps the base outline, pins and slice placement.

@@ -47,6 +47,7 @@ typedef struct {
     long drain_count;
     long tiny_lanes;
     int noise;
+    int revision;
 } machine_t;
 
 static const char *output_folder;
@@ -360,6 +361,16 @@ static int is_subnormal(uint32_t bits)
     return (bits & 0x7F800000u) == 0 && (bits & 0x007FFFFFu) != 0;
 }
 
+/* FRECPE and FRSQRTE lanes that the assist finishes */
+static int estimate_assisted(int opcode, uint32_t a, int ftz)
+{
+    uint32_t exponent = (a >> 23) & 0xFF;
+
+    if (ftz)
+        return 0;
+    return is_subnormal(a) || (opcode == VFPU_FRECPE && (exponent == 253 || exponent == 254));
+}
+
 /* Lane ops: dst = op(a, b, c) on the enabled lanes */
 static void op(machine_t *m, int opcode, int dst, int src_a, int src_b, int src_c, uint32_t mask)
 {
@@ -392,12 +403,12 @@ static void op(machine_t *m, int opcode, int dst, int src_a, int src_b, int src_
 
         if (!((mask >> lane) & 1))
             continue;
-        result.lane[lane] = vfpu_ref_lane(opcode, a, b, c, rm, ftz, 0, &lane_flags);
-        if (lane_flags & VFPU_REF_UNSPECIFIED)
-            fail("the model has no definition for an op in ", m->path);
+        result.lane[lane] = vfpu_ref_lane(opcode, a, b, c, rm, ftz, m->revision, &lane_flags);
         flags |= lane_flags;
         if (opcode <= VFPU_FMUL && (is_subnormal(a) || is_subnormal(b) || is_subnormal(c)
                                     || is_subnormal(result.lane[lane]) || (lane_flags & VFPU_UF)))
+            m->tiny_lanes++;
+        if (opcode >= VFPU_FRECPE && m->revision == VFPU_FINAL && estimate_assisted(opcode, a, ftz))
             m->tiny_lanes++;
     }
 
@@ -466,7 +477,7 @@ static void finish_case(machine_t *m)
     fclose(m->loads);
     fclose(m->completions);
     fclose(m->stores);
-    printf("%-16s %5ld ops %4ld loads %4ld stores %3ld ring accesses %3ld drains %5ld subnormal lanes\n",
+    printf("%-18s %5ld ops %4ld loads %4ld stores %3ld ring accesses %3ld drains %5ld subnormal lanes\n",
            m->path, m->ops, m->load_count, m->store_count, m->ring_count, m->drain_count, m->tiny_lanes);
     if (m->ops > 3000)
         fail("too many ops in ", m->path);
@@ -909,14 +920,15 @@ static vector_t half_of(const uint32_t *values, int half, int rotation)
     return v;
 }
 
-static void case_specials(void)
+static void case_specials(const char *name, int revision)
 {
     static const int pair_ops[6] = { VFPU_FADD, VFPU_FSUB, VFPU_FMUL, VFPU_FCMPEQ, VFPU_FCMPLT, VFPU_FCMPLE };
     machine_t m;
     vector_t v;
     int reg, rotation, half_a, half_b, index, mode, ftz, group, s;
 
-    begin_case(&m, "specials", 2);
+    begin_case(&m, name, 2);
+    m.revision = revision;
 
     /* r0, r1: corner values; r2..r33: their rotations */
     for (half_a = 0; half_a < 2; half_a++) {
@@ -999,7 +1011,7 @@ static void case_specials(void)
         }
     }
 
-    /* Reserved opcodes with full and partial masks */
+    /* FRECPE and FRSQRTE with full and partial masks */
     set_mode(&m, VFPU_RNE, 0);
     op(&m, VFPU_FRECPE, 56, 0, 0, 0, FULL_MASK);
     op(&m, VFPU_FRSQRTE, 57, 1, 0, 0, 0x00F0);
@@ -1589,14 +1601,15 @@ static void case_convert_compare(void)
     finish_case(&m);
 }
 
-/* Reserved opcodes among ordinary ops */
-static void case_reserved(void)
+/* FRECPE and FRSQRTE among ordinary ops */
+static void case_reserved(const char *name, int revision)
 {
     static const unsigned masks[6] = { 0x1F, 0x0F, 0x00, 0x1E, 0x10, 0x0E };
     machine_t m;
     int reg, block, step;
 
-    begin_case(&m, "reserved", 6);
+    begin_case(&m, name, 6);
+    m.revision = revision;
     m.noise = 1;
     for (reg = 0; reg < REGISTERS; reg++) {
         vector_t v = vector_of(special_value);
@@ -1862,6 +1875,472 @@ static void case_loadstore(void)
     finish_case(&m);
 }
 
+/* FRECPE and FRSQRTE of the final revision */
+static const uint32_t estimate_corners[2][LANES] = {
+    {
+        0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC12345,
+        0x7F800001, 0xFFBFFFFF, 0x00600000, 0x80600000, 0x00000001, 0x807FFFFF,
+        0x801FFFFF, 0x803FFFFF, 0x00200000, 0x80800000
+    },
+    {
+        0x7F7FFFFF, 0xFF000000, 0x7E800000, 0xFEFFFFFF, 0x7E7FFFFF, 0x3F800000,
+        0xBF800000, 0x40800000, 0x3F7FFFFF, 0x40000000, 0x00800000, 0x3FFFFFFF,
+        0xC0490FDB, 0x5F800000, 0x20000000, 0x80000001
+    }
+};
+
+static void estimate_pair(machine_t *m, int first, int dst, uint32_t mask)
+{
+    op(m, VFPU_FRECPE, dst, first, 0, 0, mask);
+    store(m, dst);
+    op(m, VFPU_FRSQRTE, dst + 1, first, 0, 0, mask);
+    store(m, dst + 1);
+}
+
+static void case_estimate_specials(void)
+{
+    static const unsigned masks[4] = { 0x1F, 0x00, 0x17, 0x0D };
+    machine_t m;
+    vector_t v;
+    int reg, rm, ftz, half, lane, opcode;
+
+    begin_case(&m, "estimate_specials", 9);
+    m.revision = VFPU_FINAL;
+    m.noise = 1;
+
+    /* r0, r1: corner values; r2..r33: their rotations, each corner in every lane */
+    for (half = 0; half < 2; half++) {
+        for (lane = 0; lane < LANES; lane++)
+            v.lane[lane] = estimate_corners[half][lane];
+        load(&m, half, FULL_MASK, &v);
+    }
+    for (reg = 2; reg < 34; reg++) {
+        for (lane = 0; lane < LANES; lane++) {
+            int corner = (reg - 2 + lane) % 32;
+
+            v.lane[lane] = estimate_corners[corner / 16][corner % 16];
+        }
+        load(&m, reg, FULL_MASK, &v);
+    }
+    for (reg = 34; reg < REGISTERS; reg++) {
+        v = vector_of(special_value);
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    /*
+     * Both corner sets in every CTRL.rm value, and the overflow lanes alone.
+     * With flush-to-zero nothing can overflow, so two modes are enough there.
+     */
+    for (ftz = 0; ftz < 2; ftz++) {
+        for (rm = 0; rm < (ftz ? 2 : 8); rm++) {
+            if (rm % 2 == 0)
+                ring_write(&m, XMASK, masks[(rm / 2 + ftz) % 4]);
+            set_mode(&m, rm, ftz);
+            estimate_pair(&m, 0, 34, FULL_MASK);
+            estimate_pair(&m, 1, 36, FULL_MASK);
+            op(&m, VFPU_FRECPE, 38, 0, 0, 0, 0x1400);
+            store(&m, 38);
+        }
+        ring_read(&m, XFLAGS);
+        ring_write(&m, XFLAGS, 0x1F);
+    }
+    ring_write(&m, XMASK, 0x1F);
+
+    /*
+     * One lane at a time, because the completion ORs the flags of every lane
+     * and one lane's missing flag would not show
+     */
+    for (ftz = 0; ftz < 2; ftz++) {
+        set_mode(&m, VFPU_RNE, ftz);
+        for (opcode = VFPU_FRECPE; opcode <= VFPU_FRSQRTE; opcode++) {
+            for (half = 0; half < 2; half++) {
+                int dst = 40 + 4 * ftz + 2 * (opcode - VFPU_FRECPE) + half;
+
+                for (lane = 0; lane < LANES; lane++)
+                    op(&m, opcode, dst, half, 0, 0, 1u << lane);
+                store(&m, dst);
+            }
+        }
+    }
+
+    /* Every corner in every lane, the root estimate overwriting its operand */
+    set_mode(&m, VFPU_RNE, 0);
+    for (reg = 2; reg < 34; reg++) {
+        op(&m, VFPU_FRECPE, 48 + reg % 8, reg, 0, 0, FULL_MASK);
+        store(&m, 48 + reg % 8);
+        op(&m, VFPU_FRSQRTE, reg, reg, 0, 0, FULL_MASK);
+    }
+
+    /* Partial and empty masks */
+    op(&m, VFPU_FRECPE, 56, 0, 0, 0, 0);
+    op(&m, VFPU_FRSQRTE, 57, 1, 0, 0, 0x00F0);
+    op(&m, VFPU_FRECPE, 0, 0, 0, 0, 0x0F0F);
+    op(&m, VFPU_FRSQRTE, 0, 0, 0, 0, 0xC003);
+    finish_case(&m);
+}
+
+/*
+ * A value whose normalized fraction is fraction (23 bits), with leading zeros
+ * of a subnormal encoding, or the given biased exponent when leading is negative
+ */
+static uint32_t with_fraction(uint32_t sign, int exponent, int leading, uint32_t fraction)
+{
+    if (leading < 0)
+        return sign | ((uint32_t)exponent << 23) | (fraction & 0x7FFFFFu);
+    return sign | (0x400000u >> leading) | ((fraction & 0x7FFFFFu) >> (leading + 1));
+}
+
+static uint32_t low_bits(int set, int width)
+{
+    uint32_t all = (1u << width) - 1;
+
+    if (set == 0)
+        return 0;
+    if (set == 1)
+        return all;
+    return random_fraction() & all;
+}
+
+/*
+ * Operand for table entry index. Sets 0 to 2 take the lane path with the low
+ * fraction bits clear, set and random. Set 3 reaches the entry through the
+ * assist from a subnormal operand. Set 4 does so from an operand of FRECPE
+ * with a subnormal result, and for FRSQRTE from subnormals with up to 22
+ * leading zeros, which may shift low index bits out.
+ */
+static uint32_t table_operand(int opcode, int set, int index, int lane)
+{
+    uint32_t sign = opcode == VFPU_FRECPE ? random_sign() : 0;
+    uint32_t low, exponent;
+    int parity, leading;
+
+    if (opcode == VFPU_FRECPE) {
+        low = low_bits(set % 3, 16);
+        if (set < 3) {
+            exponent = 1 + random_below(252);
+            return with_fraction(sign, (int)exponent, -1, ((uint32_t)index << 16) | low);
+        }
+        if (set == 3)
+            return with_fraction(sign, 0, lane % 2, ((uint32_t)index << 16) | low);
+        exponent = 253 + random_below(2);
+        return with_fraction(sign, (int)exponent, -1, ((uint32_t)index << 16) | low);
+    }
+
+    parity = index >> 6;
+    low = low_bits(set % 3, 17);
+    if (set < 3) {
+        exponent = 2 * (1 + random_below(126)) - (uint32_t)parity;
+        return with_fraction(0, (int)exponent, -1, ((uint32_t)(index & 63) << 17) | low);
+    }
+    if (set == 3)
+        leading = parity + 2 * (int)random_below(8);
+    else
+        leading = (int)random_below(23);
+    return with_fraction(0, 0, leading, ((uint32_t)(index & 63) << 17) | low);
+}
+
+#define TABLE_VECTORS 80
+
+/*
+ * Every entry of both tables in the lanes, three times in lanes five apart,
+ * and through the assist
+ */
+static void case_estimate_tables(void)
+{
+    static vector_t operands[TABLE_VECTORS];
+    static int opcodes[TABLE_VECTORS];
+    machine_t m;
+    int count = 0;
+    int opcode, set, row, lane, slot, k;
+
+    begin_case(&m, "estimate_tables", 10);
+    m.revision = VFPU_FINAL;
+    m.noise = 1;
+
+    for (set = 0; set < 5; set++) {
+        for (opcode = VFPU_FRECPE; opcode <= VFPU_FRSQRTE; opcode++) {
+            for (row = 0; row < 8; row++) {
+                for (lane = 0; lane < LANES; lane++) {
+                    int index = 16 * row + (lane + 5 * set) % LANES;
+
+                    operands[count].lane[lane] = table_operand(opcode, set, index, lane);
+                }
+                opcodes[count] = opcode;
+                count++;
+            }
+        }
+    }
+
+    /* r0..r31: operands, r32..r63: estimates */
+    for (slot = 0; slot < 32; slot++)
+        load(&m, slot, FULL_MASK, &operands[slot]);
+    for (slot = 32; slot < REGISTERS; slot++) {
+        vector_t v = vector_of(special_value);
+
+        load(&m, slot, FULL_MASK, &v);
+    }
+
+    for (k = 0; k < TABLE_VECTORS; k++) {
+        slot = k % 32;
+        if (k % 16 == 0)
+            set_mode(&m, (int)random_below(8), 0);
+        if (k >= 32)
+            load(&m, slot, FULL_MASK, &operands[k]);
+        op(&m, opcodes[k], 32 + slot, slot, 0, 0, FULL_MASK);
+        if (k + 32 < TABLE_VECTORS)
+            store(&m, 32 + slot);
+    }
+    finish_case(&m);
+}
+
+/* Subnormal operands and results of the estimates, alone and with the FMA's */
+enum {
+    E_SUB, E_POS_SUB, E_BIG, E_TINY, E_EDGE, E_ONE, E_SAFE, E_MIXED, E_SMALL, E_SMALL2, E_HALF
+};
+
+static const template_t estimate_assist_templates[10] = {
+    { VFPU_FRECPE, E_SUB, 0, 0 },
+    { VFPU_FRECPE, E_BIG, 0, 0 },
+    { VFPU_FRSQRTE, E_POS_SUB, 0, 0 },
+    { VFPU_FRSQRTE, E_SUB, 0, 0 },
+    { VFPU_FRECPE, E_TINY, 0, 0 },
+    { VFPU_FRECPE, E_EDGE, 0, 0 },
+    { VFPU_FRSQRTE, E_EDGE, 0, 0 },
+    { VFPU_FMUL, E_SMALL, E_SMALL2, 0 },
+    { VFPU_FRECPE, E_MIXED, 0, 0 },
+    { VFPU_FRSQRTE, E_MIXED, 0, 0 }
+};
+
+static const template_t estimate_fillers[6] = {
+    { VFPU_FRECPE, E_SAFE, 0, 0 },
+    { VFPU_FRSQRTE, E_SAFE, 0, 0 },
+    { VFPU_FADD, E_SAFE, E_ONE, 0 },
+    { VFPU_FMUL, E_SAFE, E_HALF, 0 },
+    { VFPU_FMADD, E_SAFE, E_HALF, E_ONE },
+    { VFPU_FCMPLT, E_SUB, E_ONE, 0 }
+};
+
+static void estimate_filler(machine_t *m, int count)
+{
+    int i;
+
+    for (i = 0; i < count; i++) {
+        const template_t *t = &estimate_fillers[random_below(6)];
+
+        apply_template(m, t, 56 + (int)random_below(8), FULL_MASK);
+    }
+}
+
+static void load_estimate_data(machine_t *m)
+{
+    vector_t data[11];
+    int lane, reg;
+
+    for (lane = 0; lane < LANES; lane++) {
+        int leading = (int)random_below(23);
+        uint32_t sign = random_sign();
+
+        data[E_SUB].lane[lane] = subnormal_value();
+        data[E_POS_SUB].lane[lane] = with_fraction(0, 0, leading, random_fraction());
+        data[E_BIG].lane[lane] = sign | normal(253, 254);
+        data[E_TINY].lane[lane] = random_sign();
+        data[E_TINY].lane[lane] |= 1 + random_below(0x1FFFFF);
+        if (lane % 4 < 2)
+            data[E_EDGE].lane[lane] = lane % 2 ? 0x80600000u : 0x00600000u;
+        else
+            data[E_EDGE].lane[lane] = with_fraction(sign, 0, lane % 2, random_fraction());
+        data[E_ONE].lane[lane] = normal(126, 127);
+        data[E_SAFE].lane[lane] = signed_normal(100, 150);
+        data[E_MIXED].lane[lane] = lane % 2 ? signed_normal(120, 135) : subnormal_value();
+        data[E_SMALL].lane[lane] = signed_normal(55, 60);
+        data[E_SMALL2].lane[lane] = normal(55, 62);
+        data[E_HALF].lane[lane] = 0x3F000000u;
+    }
+    for (reg = 0; reg < 11; reg++)
+        load(m, reg, FULL_MASK, &data[reg]);
+    for (reg = 11; reg < REGISTERS; reg++) {
+        vector_t v = vector_of(random_below(2) ? subnormal_value : special_value);
+
+        load(m, reg, FULL_MASK, &v);
+    }
+}
+
+/* Overflow and subnormal results of FRECPE in every CTRL.rm value, each stored at once */
+static void estimate_rounding(machine_t *m, int ftz)
+{
+    int rm;
+
+    for (rm = 0; rm < 8; rm++) {
+        set_mode(m, rm, ftz);
+        op(m, VFPU_FRECPE, 40 + rm % 4, E_TINY, 0, 0, FULL_MASK);
+        store(m, 40 + rm % 4);
+        op(m, VFPU_FRECPE, 44 + rm % 4, E_BIG, 0, 0, FULL_MASK);
+        store(m, 44 + rm % 4);
+    }
+}
+
+static void case_estimate_subnormal(void)
+{
+    machine_t m;
+    int index, pattern, i, gap, run;
+
+    begin_case(&m, "estimate_subnormal", 11);
+    m.revision = VFPU_FINAL;
+    load_estimate_data(&m);
+
+    /* Single ops in six lane patterns, some followed by a dependent */
+    for (index = 0; index < 10; index++) {
+        for (pattern = 0; pattern < 12; pattern += 2) {
+            drain(&m);
+            apply_template(&m, &estimate_assist_templates[index], 16 + index, lane_patterns[pattern]);
+            if (pattern % 4 == 0)
+                op(&m, VFPU_FMUL, 26 + index, 16 + index, E_ONE, 0, FULL_MASK);
+        }
+    }
+
+    /* Back to back in both lanes of one slice, and across slices */
+    for (i = 0; i < 16; i++) {
+        uint32_t mask = i % 4 == 3 ? FULL_MASK : 0x0003u << (2 * random_below(8));
+        const template_t *first = &estimate_assist_templates[random_below(10)];
+        const template_t *second = &estimate_assist_templates[random_below(10)];
+
+        drain(&m);
+        apply_template(&m, first, 16, mask);
+        apply_template(&m, second, 17, mask);
+        if (i % 3 == 0)
+            op(&m, VFPU_FRECPE, 18, 16, 0, 0, mask);
+        else if (i % 3 == 1)
+            apply_template(&m, &estimate_assist_templates[random_below(10)], 18, mask);
+        else
+            store(&m, 17);
+    }
+
+    /* Runs into one slice's ordering queue, FMA and estimate assists mixed */
+    for (run = 0; run < 2; run++) {
+        uint32_t mask = run ? 0x0100u : 0x0003u << 6;
+
+        drain(&m);
+        for (i = 0; i < 24; i++) {
+            int dst = 16 + (i % 12);
+
+            if (i % 4 == 3)
+                apply_template(&m, &estimate_fillers[random_below(6)], dst, FULL_MASK);
+            else
+                apply_template(&m, &estimate_assist_templates[(i + 3 * run) % 10], dst, mask);
+        }
+        store(&m, 16 + 23 % 12);
+    }
+
+    /* Two assisted ops and their dependents, eight ops between them in all */
+    for (gap = 0; gap <= 8; gap += 2) {
+        int spacing = 8 - gap;
+        uint32_t mask = lane_patterns[(5 + gap) % 12];
+
+        drain(&m);
+        apply_template(&m, &estimate_assist_templates[gap % 10], 30, mask);
+        estimate_filler(&m, gap);
+        apply_template(&m, &estimate_assist_templates[(gap + 3) % 10], 31, gap % 4 ? mask : FULL_MASK);
+        estimate_filler(&m, spacing);
+        op(&m, VFPU_FRSQRTE, 32, 30, 0, 0, mask);
+        op(&m, VFPU_FMADD, 33, 31, E_HALF, 30, FULL_MASK);
+        op(&m, VFPU_FRECPE, 34, 31, 0, 0, FULL_MASK);
+        store(&m, 34);
+    }
+
+    estimate_rounding(&m, 0);
+
+    /* The same operands with flush-to-zero */
+    set_mode(&m, VFPU_RNE, 1);
+    for (index = 0; index < 10; index++)
+        for (pattern = 0; pattern < 3; pattern++)
+            apply_template(&m, &estimate_assist_templates[index], 16 + index, lane_patterns[8 + pattern]);
+    estimate_rounding(&m, 1);
+    set_mode(&m, VFPU_RNE, 0);
+    finish_case(&m);
+}
+
+/* Estimates among FMAs at full rate, with Newton-Raphson steps on them */
+static uint32_t positive_tame(void)
+{
+    return normal(100, 150);
+}
+
+static void case_estimate_mixed(void)
+{
+    static const int modes[4][2] = { { 0, 0 }, { 2, 0 }, { 3, 1 }, { 4, 0 } };
+    machine_t m;
+    vector_t v;
+    int reg, block, chain, step, lane;
+
+    begin_case(&m, "estimate_mixed", 12);
+    m.revision = VFPU_FINAL;
+    m.noise = 1;
+
+    /* r0..r7 tame, r8 one, r9 one half, r10 one and a half, r11..r15 positive, r16..r23 special */
+    for (reg = 0; reg < REGISTERS; reg++) {
+        if (reg < 8) {
+            v = vector_of(tame_value);
+        } else if (reg < 11) {
+            for (lane = 0; lane < LANES; lane++)
+                v.lane[lane] = reg == 8 ? 0x3F800000u : reg == 9 ? 0x3F000000u : 0x3FC00000u;
+        } else if (reg < 16) {
+            v = vector_of(positive_tame);
+        } else if (reg < 20) {
+            v = vector_of(special_value);
+        } else if (reg < 24) {
+            v = vector_of(subnormal_value);
+        } else {
+            v = vector_of(special_value);
+        }
+        load(&m, reg, FULL_MASK, &v);
+    }
+
+    for (block = 0; block < 4; block++) {
+        set_mode(&m, modes[block][0], modes[block][1]);
+        if (block == 2)
+            ring_write(&m, XMASK, 0x0E);
+
+        /*
+         * Six chains side by side, so that no dependent comes closer than six
+         * ops to its producer, the shortest distance at which it issues
+         * without a wait
+         */
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FRECPE, 24 + chain, chain + block % 3, 0, 0, FULL_MASK);
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FNMSUB, 30 + chain, chain + block % 3, 24 + chain, 8, FULL_MASK);
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FMADD, 36 + chain, 24 + chain, 30 + chain, 24 + chain, FULL_MASK);
+
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FRSQRTE, 24 + chain, 11 + (chain + block) % 5, 0, 0, FULL_MASK);
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FMUL, 30 + chain, 11 + (chain + block) % 5, 9, 0, FULL_MASK);
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FMUL, 42 + chain, 24 + chain, 24 + chain, 0, FULL_MASK);
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FNMSUB, 30 + chain, 30 + chain, 42 + chain, 10, FULL_MASK);
+        for (chain = 0; chain < 6; chain++)
+            op(&m, VFPU_FMUL, 42 + chain, 24 + chain, 30 + chain, 0, random_below(4) ? FULL_MASK : random_mask());
+        for (chain = 0; chain < 6; chain += 2)
+            store(&m, 36 + chain);
+
+        /* Random traffic, estimates reading FMA results and the reverse */
+        for (step = 0; step < 30; step++) {
+            int dst = 48 + (int)random_below(16);
+            int choice = (int)random_below(3);
+            uint32_t mask = random_below(4) ? FULL_MASK : random_mask();
+
+            if (choice == 0)
+                op_drawn(&m, VFPU_FRECPE + (int)random_below(2), dst, 16, 48, 0, 1, 0, 1, mask);
+            else
+                op_drawn(&m, random_arithmetic_opcode(), dst, 0, 64, 0, 24, 0, 48, mask);
+        }
+        ring_read(&m, XFLAGS);
+    }
+    finish_case(&m);
+}
+
 int main(int argc, char **argv)
 {
     if (argc != 2) {
@@ -1871,12 +2350,19 @@ int main(int argc, char **argv)
     output_folder = argv[1];
 
     case_arith();
-    case_specials();
+    case_specials("specials", VFPU_BASE);
     subnormal_program("subnormal", 0);
     subnormal_program("ftz", 1);
     case_convert_compare();
-    case_reserved();
+    case_reserved("reserved", VFPU_BASE);
     case_dependency();
     case_loadstore();
+
+    case_specials("specials_final", VFPU_FINAL);
+    case_reserved("reserved_final", VFPU_FINAL);
+    case_estimate_specials();
+    case_estimate_tables();
+    case_estimate_subnormal();
+    case_estimate_mixed();
     return 0;
 }

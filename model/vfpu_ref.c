@@ -453,6 +453,142 @@ static uint32_t convert_from_integer(uint32_t a_bits, int rm, uint32_t *flags)
     return round_pack(sign, &n, rm, 0, flags);
 }
 
+/* Seed tables */
+static uint8_t reciprocal_table[VFPU_SEED_ENTRIES];
+static uint8_t root_table[VFPU_SEED_ENTRIES];
+static int tables_ready;
+
+/*
+ * Entry i of the reciprocal table is 128 * (2 / (1 + (2i + 1) / 256) - 1)
+ * = 128 * (255 - 2i) / (257 + 2i), and of the root table sqrt(N / D) - 128
+ * with D = 129 + 2j and N = 2^23 for an even unbiased exponent, 2^22 for an
+ * odd one. Both are rounded to nearest in integers. D is odd, so neither can
+ * be a tie.
+ */
+static void fill_tables(void)
+{
+    int i;
+
+    for (i = 0; i < VFPU_SEED_ENTRIES; i++) {
+        uint32_t numerator = 128u * (255u - 2u * (uint32_t)i);
+        uint32_t denominator = 257u + 2u * (uint32_t)i;
+        uint32_t quotient = numerator / denominator;
+
+        if (2u * (numerator % denominator) > denominator)
+            quotient++;
+        reciprocal_table[i] = (uint8_t)(quotient > 127 ? 127 : quotient);
+    }
+
+    for (i = 0; i < VFPU_SEED_ENTRIES; i++) {
+        uint64_t scaled = 4ull << (i >= 64 ? 23 : 22);
+        uint64_t denominator = 129u + 2u * (uint64_t)(i & 63);
+        uint64_t nearest = 128;
+
+        /* largest k with (k - 1/2)^2 <= N / D */
+        while ((2 * nearest + 1) * (2 * nearest + 1) * denominator <= scaled)
+            nearest++;
+        root_table[i] = (uint8_t)(nearest - 128 > 127 ? 127 : nearest - 128);
+    }
+    tables_ready = 1;
+}
+
+void vfpu_ref_seed_tables(uint8_t reciprocal[VFPU_SEED_ENTRIES], uint8_t root[VFPU_SEED_ENTRIES])
+{
+    int i;
+
+    if (!tables_ready)
+        fill_tables();
+    for (i = 0; i < VFPU_SEED_ENTRIES; i++) {
+        reciprocal[i] = reciprocal_table[i];
+        root[i] = root_table[i];
+    }
+}
+
+/* Estimates */
+
+/* A finite nonzero operand as 1.fraction * 2^(exponent - 127), subnormals shifted up */
+static void normalize(uint32_t bits, uint32_t *fraction, int *exponent)
+{
+    int leading = 0;
+
+    *fraction = bits & 0x7FFFFFu;
+    *exponent = (int)((bits >> 23) & 0xFF);
+    if (*exponent != 0)
+        return;
+    while (!((*fraction << leading) & 0x400000u))
+        leading++;
+    *fraction = (*fraction << (leading + 1)) & 0x7FFFFFu;
+    *exponent = -leading;
+}
+
+static uint32_t reciprocal_estimate(uint32_t bits, int rm, int ftz, uint32_t *flags)
+{
+    operand_t operand = unpack(bits, ftz);
+    uint32_t sign_bit = bits & 0x80000000u;
+    uint32_t fraction, seed;
+    int exponent;
+
+    switch (operand.kind) {
+    case SNAN:
+        *flags |= VFPU_NV;
+        return VFPU_DEFAULT_NAN;
+    case QNAN:
+        return VFPU_DEFAULT_NAN;
+    case ZERO:
+        *flags |= VFPU_DZ;
+        return sign_bit | 0x7F800000u;
+    case INF:
+        return sign_bit;
+    default:
+        break;
+    }
+
+    if (!tables_ready)
+        fill_tables();
+    normalize(bits, &fraction, &exponent);
+    seed = reciprocal_table[fraction >> 16];
+    exponent = 253 - exponent;
+    if (exponent >= 255) {
+        *flags |= VFPU_OF | VFPU_NX;
+        return overflow_result(operand.sign, rm);
+    }
+    if (exponent >= 1)
+        return sign_bit | ((uint32_t)exponent << 23) | (seed << 16);
+    if (ftz) {
+        *flags |= VFPU_UF | VFPU_NX;
+        return sign_bit;
+    }
+
+    /* one or two places, only zeros shifted out */
+    return sign_bit | ((0x800000u | (seed << 16)) >> (1 - exponent));
+}
+
+static uint32_t root_estimate(uint32_t bits, int ftz, uint32_t *flags)
+{
+    operand_t operand = unpack(bits, ftz);
+    uint32_t fraction, index;
+    int exponent;
+
+    if (operand.kind == QNAN)
+        return VFPU_DEFAULT_NAN;
+    if (operand.kind == ZERO) {
+        *flags |= VFPU_DZ;
+        return (bits & 0x80000000u) | 0x7F800000u;
+    }
+    if (operand.kind == SNAN || operand.sign) {
+        *flags |= VFPU_NV;
+        return VFPU_DEFAULT_NAN;
+    }
+    if (operand.kind == INF)
+        return 0;
+
+    if (!tables_ready)
+        fill_tables();
+    normalize(bits, &fraction, &exponent);
+    index = (((uint32_t)exponent & 1u) << 6) | (fraction >> 17);
+    return ((uint32_t)((380 - exponent) >> 1) << 23) | ((uint32_t)root_table[index] << 16);
+}
+
 uint32_t vfpu_ref_lane(int opcode, uint32_t a, uint32_t b, uint32_t c,
                        int rm, int ftz, int final_revision, uint32_t *flags)
 {
@@ -483,10 +619,14 @@ uint32_t vfpu_ref_lane(int opcode, uint32_t a, uint32_t b, uint32_t c,
     case VFPU_STORE:
         return 0;
     default:
-        /* The estimate tables of the final revision are not yet specified */
+        break;
+    }
+
+    if (final_revision != VFPU_FINAL) {
         *flags = VFPU_NV;
-        if (final_revision)
-            *flags |= VFPU_REF_UNSPECIFIED;
         return VFPU_DEFAULT_NAN;
     }
+    if ((opcode & 15) == VFPU_FRECPE)
+        return reciprocal_estimate(a, rm, ftz, flags);
+    return root_estimate(a, ftz, flags);
 }

@@ -36,21 +36,28 @@
 #define VFPU_UF 0x02u
 #define VFPU_NX 0x01u
 
-/*
- * Set in *flags, above the five exception flags, when the model has no
- * definition for the op. This is the case for FRECPE and FRSQRTE in the final
- * revision, whose seed tables are not yet specified. The lane then returns the
- * default NaN with NV, as in the base revision, and the caller must reject it.
- */
-#define VFPU_REF_UNSPECIFIED 0x100u
-
 #define VFPU_DEFAULT_NAN 0x7FC00000u
+
+/* Revisions */
+#define VFPU_BASE  0
+#define VFPU_FINAL 1
+
+#define VFPU_SEED_ENTRIES 128
 
 /*
  * Result of one lane. LOAD and STORE are not lane ops and give 0 with no
- * flags. The lane mask is applied by the caller.
+ * flags. The lane mask is applied by the caller. FRECPE and FRSQRTE give the
+ * default NaN with NV unless final_revision is VFPU_FINAL.
  */
 uint32_t vfpu_ref_lane(int opcode, uint32_t a, uint32_t b, uint32_t c,
                        int rm, int ftz, int final_revision, uint32_t *flags);
+
+/*
+ * Seed tables of FRECPE (index f[22:16]) and FRSQRTE (index {exponent[0],
+ * f[22:17]}), of the normalized operand. The model fills its own copy on
+ * first use, so a caller that runs the lane in several threads calls this
+ * once before they start.
+ */
+void vfpu_ref_seed_tables(uint8_t reciprocal[VFPU_SEED_ENTRIES], uint8_t root[VFPU_SEED_ENTRIES]);
 
 #endif
