@@ -20,3 +20,5 @@ d05477f,vfpu,top-first-route,6_final,+183.5,0,+2.7,10 edges at global route,0,33
 92987b8,vfpu,top-m8-5p4,6_final,+136.5,0,+10.7,2 edges at global route,0,3647.7,M8 straps every 5.4 um
 92987b8,vfpu,top-m8-5p4,signoff,+140.0,0,+8.9,0,404 M4.W.3,3427.9,"SIGNOFF OPEN: 28 checks pass, drc M4.W.3 pending (tool:); IR 1.60% VDD, 1.54% VSS; runs/top_signoff.rst"
 92987b8,vfpu,top-m8-5p4,flat timing,+89.0,0,+7.9,-,-,-,"flag loops +531.9 (full) and +575.2 (replay) to the issue register at SS; port-register skew 25.0 SS / 20.2 FF; runs/flat_timing.txt"
+9cd783d,vfpu_slice,slice-halo-1p08-rebuilt,signoff ir,-,-,-,-,-,-,"layout of the old grid rebuilt in a separate checkout for the drop map; VSS 0.825 mV worst beside u_regfile_a; runs/slice_grid_macro_rows.rst"
+0f79b01,vfpu_slice,make-signoff-1,signoff,+94.8,0,+7.8,0,0,3615.9 (54.3%),"SIGNOFF PASS; macro halo 0.54 um; IR 0.333% VDD; 23.5 mW; runs/slice_grid_macro_rows.rst"

@@ -24,15 +24,15 @@ vfpu_slice,bench_fma_latency_cycles,10
 vfpu_slice,bench_fma_per_cycle,1
 vfpu_slice,bench_fma_start_ns,130.5
 vfpu_slice,bench_full_stall_cycles,660
-vfpu_slice,cell_area_um2,3621.63
+vfpu_slice,cell_area_um2,3615.9
 vfpu_slice,core_area_um2,8035.33
 vfpu_slice,die_area_um2,8230.12
 vfpu_slice,excepted_endpoints,0
 vfpu_slice,exceptions,2
-vfpu_slice,hold_slack_ns,0.007683
+vfpu_slice,hold_slack_ns,0.007808
 vfpu_slice,period_ns,1.176
-vfpu_slice,power_mw,23.546
-vfpu_slice,setup_slack_ns,0.095739
+vfpu_slice,power_mw,23.5171
+vfpu_slice,setup_slack_ns,0.09481
 vfpu_slice,synth_cells,18225
 vfpu_slice,timed_endpoints,19362
-vfpu_slice,wire_length_um,154134
+vfpu_slice,wire_length_um,155868
