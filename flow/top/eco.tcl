@@ -17,13 +17,18 @@ read_constraints 1
 report_stage 6_4_eco_before
 set setup_slack [worst_slack_but_scan_out]
 set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
-puts [format "ECO: setup %.1f ps (scan_out aside), hold %.1f ps on extracted wires" $setup_slack $hold_slack]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limit_violations [regexp -all {VIOLATED} $limits]
+puts [format "ECO: setup %.1f ps (scan_out aside), hold %.1f ps, %d slew or capacitance violations on extracted wires" \
+  $setup_slack $hold_slack $limit_violations]
 
+# Slew and capacitance are repaired with a margin, since sign-off's extraction read up to 20 ps
+# more slew than this one at the ends of the pass-through bus's 180 um halves
 set violations 0
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_top_timing
+  repair_top_timing {-slew_margin 15 -cap_margin 15}
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer \

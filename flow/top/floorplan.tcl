@@ -202,6 +202,10 @@ foreach bterm [$block getBTerms] {
   $west swapMaster [[ord::get_db] findMaster $pass_flop]
   $middle swapMaster [[ord::get_db] findMaster $pass_repeater]
 
+  # Repair upsized the inverter for its own half and loaded the west stage's half past the
+  # slew limit (CKINVDCx16 took 0.39 ns at its input at SS), so the inverter keeps its size
+  $middle setDoNotTouch 1
+
   set box [$bterm getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   place_near $west west_rows $core_margin $y

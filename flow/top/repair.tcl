@@ -1,8 +1,8 @@
 # Setup and hold repair of the top at both corners, used behind the tree, on global routes and
 # in the ECO
 
-proc repair_top_timing {} {
-  repair_design
+proc repair_top_timing {{design_options {}}} {
+  repair_design {*}$design_options
   repair_timing -setup -setup_margin $::setup_margin
   set hold_cells [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
   unset_dont_use $hold_cells

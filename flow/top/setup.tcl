@@ -48,6 +48,10 @@ set pass_channel 2
 set pass_flop DFFHQNx3_ASAP7_75t_L
 set pass_repeater INVx4_ASAP7_75t_L
 
+# The west stage drives its half alone, and sign-off's extraction read up to 0.39 ns of slew at
+# the inverter with the twin of pass_flop, so the scan swap gives it the strongest scan flop
+set long_wire_flops {u_pt_west.q* SDFHx4_ASAP7_75t_L}
+
 # Supplies: M5 straps over the top's own rows as in the slice, an M8 and M9 mesh over all
 set strap_layer M5
 set strap_width 0.216
