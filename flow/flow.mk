@@ -42,8 +42,10 @@ slice_env = $(flow_env) LEVEL=slice DESIGN_NAME=vfpu_slice NETLIST=$(SLICE_NETLI
 	RESULTS_DIR=$(SLICE_DIR) REPORTS_DIR=$(SLICE_DIR)/reports \
 	MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
 
+SLICE_POWER_MW ?=
+
 top_env = $(flow_env) LEVEL=top DESIGN_NAME=vfpu NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-	BASE_FLOORPLAN=$(TOP_BASE_FLOORPLAN) \
+	BASE_FLOORPLAN=$(TOP_BASE_FLOORPLAN) SLICE_POWER_MW=$(SLICE_POWER_MW) \
 	RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SLICE_DIR=$(SLICE_DIR) \
 	MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)" MACRO_LIBS="$(MACRO_LIBS) $(SLICE_LIB_SLOW)"
 
@@ -317,13 +319,15 @@ top-route-picture: $(TOP_DIR)/6_final.png
 	magick $< -resize 1000x -colors 16 PNG8:runs/top_route.png
 
 # Feed points of the bumps for sign-off's drop analysis, from the routed top's straps
+POWER_SOURCES ?= signoff/vfpu.power.toml
+
 power-sources-top: $(TOP_DIR)/6_final.odb
-	cp $(TOP_DIR)/reports/6_final.power_sources.toml signoff/vfpu.power.toml
+	cp $(TOP_DIR)/reports/6_final.power_sources.toml $(POWER_SOURCES)
 
 # The committed feed points must be those of the routed top
 check-power-sources-top: $(TOP_DIR)/6_final.odb
-	cmp $(TOP_DIR)/reports/6_final.power_sources.toml signoff/vfpu.power.toml || \
-		{ echo "signoff/vfpu.power.toml differs from the routed top's bumps: make power-sources-top"; exit 1; }
+	cmp $(TOP_DIR)/reports/6_final.power_sources.toml $(POWER_SOURCES) || \
+		{ echo "$(POWER_SOURCES) differs from the routed top's bumps: make power-sources-top"; exit 1; }
 
 # Sign-off of the routed top, once the slice's own whole run has passed through. Whole runs wait
 # for each other on the lock; slack-top checks timing alone, for use between layouts.

@@ -76,8 +76,9 @@ set bump_layer M9
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Power of each slice (mW), as the slice's own sign-off run measured it with the workload, for
-# the flow's own drop analysis and for sign-off's, which takes a block's power from this figure
-set slice_power_mw 23.5
+# the flow's own drop analysis and for sign-off's, which takes a block's power from this figure.
+# A revision's slice gives its own figure (SLICE_POWER_MW).
+set slice_power_mw [expr {[info exists ::env(SLICE_POWER_MW)] && $::env(SLICE_POWER_MW) ne "" ? $::env(SLICE_POWER_MW) : 23.5}]
 
 # Pins
 set vertical_pin_layer M7
