@@ -188,3 +188,83 @@ Second round
        before the reset, before ``ld_ready`` rises again.
      - ``test=reset_core`` (a reset between a load op and its data, with
        the load/store model cancelling that transfer).
+
+Final revision
+--------------
+
+The sections of the specification on ``FRECPE`` and ``FRSQRTE`` were reviewed
+before their RTL by a reviewer who had no part in them and was given only the
+requirements and the specification. The reviewer recomputed both seed tables,
+the worked examples, the edge operands and the accuracy figures from the
+stated formulas and found them right. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - ``FRECPE`` of ``0x00000001`` in RTZ gives ``0x7F7FFFFF`` with OF and
+       NX, a finite nonzero estimate whose relative error is about 1, against
+       the stated bound of 2^-7.48 over every finite nonzero estimate.
+     - moderate
+     - The bound covers estimates that are neither overflow nor flushed
+       results, and does not depend on ``CTRL.rm``.
+     - ``make -C model check-estimates`` (every operand, every mode; the
+       bound over the estimates, the overflow and flush rules checked apart)
+   * - 18
+     - ``FRSQRTE`` of ``0xFFC00000`` (negative quiet NaN) gives the default
+       NaN with no flag by its table, but the NV rule named every negative
+       operand other than ``-0``. ``0x80000001`` with flush-to-zero on gives
+       ``-inf`` and DZ, and the same rule also asked for NV.
+     - moderate
+     - The NV rule names a negative nonzero number (finite or ``-inf``,
+       after flush-to-zero) as the operand of ``FRSQRTE``.
+     - ``make -C model check-estimates`` (every operand, flush on and off);
+       ``tests/cases`` estimate_specials
+   * - 19
+     - One ``FRECPE`` with lane 0 = ``0x00600000`` on an idle unit: the
+       specification gives no write or completion cycle and no value of
+       ``REPLAY0`` for it, only that the op is written late.
+     - moderate
+     - None yet. The interface specification gives no assist latency for an
+       FMA lane either, so a replayed op's write cycle and ``REPLAYk`` are
+       bounded by the replay rules, not stated. The bench checks program
+       order, results and flags of replayed estimates, not their cycles.
+     - bench ``test=cases`` estimate_subnormal (results, flags and order);
+       open as a weakness of the specification
+   * - 20
+     - ``FRECPE`` with mask bit 0 clear and lane 0 = ``0x00600000``: the
+       rule read as if the disabled lane took the assist and raised the
+       replay flag.
+     - moderate
+     - Only an enabled lane is handed to the assist.
+     - ``tests/cases`` estimate_specials (partial and empty masks)
+   * - 21
+     - Base revision, opcode 14 with a subnormal operand: the text did not
+       say whether the slice replays.
+     - minor
+     - In the base revision opcodes 14 and 15 never take the assist.
+     - ``tests/cases`` reserved (base bench)
+   * - 22
+     - The plan's hand-over to the assist carried no op kind and no
+       operand, yet an ``FRECPE`` with a normal operand of exponent 253 must
+       still be looked up in the table; the plan said the assist already had
+       all it needed.
+     - minor
+     - The hand-over carries the op kind and the operand's fields, and the
+       plan names the op kind and the assist's tables as new logic.
+     - ``tests/cases`` estimate_subnormal, estimate_tables (every entry
+       through the assist)
+   * - 23
+     - ``FRSQRTE`` with both lanes of slice 0 subnormal: the plan said both
+       that an entry holds both lanes and that a second subnormal lane waits
+       in its own entry, so the queue's filling, and ``full``, were unclear.
+     - minor
+     - An op takes one entry however many of its lanes are pending, and
+       the assist serves the lower lane first within an entry.
+     - ``tests/cases`` estimate_subnormal (both lanes back to back)

@@ -341,8 +341,9 @@ Arithmetic rules
        ``FCMPEQ``, any NaN operand of ``FCMPLT`` or ``FCMPLE``, ``inf * 0``
        in any multiply (also when ``c`` is a quiet NaN), ``inf - inf`` in an
        add, a NaN or an out-of-range operand of ``FCVTWS``, a negative
-       operand of ``FRSQRTE`` other than ``-0``, and every lane of opcodes
-       14 and 15 in the base revision.
+       nonzero number (finite or ``-inf``, after flush-to-zero) as the
+       operand of ``FRSQRTE``, and every lane of opcodes 14 and 15 in the
+       base revision.
    * - DZ
      - Never raised in the base revision. The final revision raises it for
        ``FRECPE`` and ``FRSQRTE`` of a zero.
@@ -547,9 +548,10 @@ For example, ``FRECPE`` of ``0x3F800000`` (1.0) is ``0x3F7F0000``
 Estimate accuracy
 ~~~~~~~~~~~~~~~~~
 
-Over every binary32 operand whose estimate is finite and nonzero, with
-flush-to-zero off, the relative error against ``1/a`` and ``1/sqrt(a)``
-computed in binary64 is at most:
+Over every binary32 operand whose estimate is finite and nonzero and is
+neither an overflow result nor a flushed one, the relative error against
+``1/a`` and ``1/sqrt(a)`` computed in binary64 is at most the figures below.
+They do not depend on ``CTRL.rm``, which acts only on overflow.
 
 .. list-table::
    :header-rows: 1
@@ -590,13 +592,14 @@ before an older op. A load completes after its
 register is written. Opcodes 14 and 15 complete like an arithmetic op in both
 revisions.
 
-In the final revision an estimate lane takes the slice's assist when
+In the final revision an enabled estimate lane takes the slice's assist when
 flush-to-zero is off and its operand is subnormal (either op, either sign),
 or, for ``FRECPE``, when its operand has ``E`` of 253 or 254. The op is then
 replayed exactly as an FMA-class op with a subnormal operand: the slice's
 replay flag rises, the op is written late and in program order, and
 ``REPLAYk`` counts the cycles. Zeros, infinities and NaNs never take the
-assist, and with flush-to-zero on no estimate does.
+assist, a lane that the mask disables never does, and with flush-to-zero on no
+estimate does. In the base revision opcodes 14 and 15 never take the assist.
 
 Loads and stores
 ----------------

@@ -131,8 +131,9 @@ Meanwhile the other lane, the other slices and the ops behind keep going. Their
 results reach W on schedule and wait in the slice's ordering queue behind the
 delayed op, so every register is still written in program order. An entry of
 the queue holds, for each lane, either the packed result and its flags, or a
-pending bit with the lane's wide intermediate. A second subnormal lane or op
-waits in its own entry, and the assist always serves the oldest pending lane.
+pending bit with the lane's wide intermediate. An op takes one entry, however
+many of its lanes are pending, and the assist always serves the oldest pending
+lane (the lower lane first within an entry).
 The head of the queue writes the macros as soon as neither of its lanes is
 pending, one write per cycle. When the queue is empty and nothing at W needs the
 assist, W writes the macros directly.
@@ -457,13 +458,18 @@ same code.
 Two kinds of lane cannot finish in the lane, and with flush-to-zero off they
 go to the slice's assist exactly as an FMA lane with a subnormal operand does:
 a subnormal operand of either op, and an ``FRECPE`` operand with an exponent
-field of 253 or 254, whose result is subnormal. The assist already has what
-these need. Its leading-zero count and left shift normalize the operand, it
-indexes its own copy of the tables with the corrected exponent and fraction,
-its right shift places a subnormal result, and it applies the overflow rule
-of the rounding mode. The replay flag, the ordering queue and the issue rules
-work as for FMAs, so a slice whose two lanes both need the assist serves them
-in turn, and a run of such ops fills the queue as subnormal FMAs do. With
+field of 253 or 254, whose result is subnormal. Only an enabled lane is
+handed over, and in the base revision opcodes 14 and 15 never take the assist.
+The hand-over carries the op's kind (FMA class, ``FRECPE`` or ``FRSQRTE``) and,
+for an estimate, the operand's sign, exponent and fraction in the fields of the
+wide intermediate. The assist's leading-zero count and left shift normalize
+the operand, a copy of the tables of its own is indexed with the corrected
+exponent and fraction, its right shift places a subnormal result, and it
+applies the overflow rule of the rounding mode. The op kind and the tables are
+the assist's new logic. The replay flag, the ordering queue and the issue rules
+work as for FMAs. An op takes one queue entry whether one or both of its lanes
+are pending, and the assist serves the older entry first and, within an entry,
+the lower lane, so a run of such ops fills the queue as subnormal FMAs do. With
 flush-to-zero on, a subnormal operand reads as zero and a subnormal result is
 flushed in the lane, and nothing is replayed. Only the slice's RTL changes,
 as a patch on a copy of the frozen base. The top already decodes opcodes 14

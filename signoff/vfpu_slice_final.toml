@@ -1,0 +1,63 @@
+# Final revision of the slice: the base's settings on the patched copy of the sources
+include = "signoff/vfpu_slice.limits.toml"
+design = "designs/vfpu_slice_final.json"
+
+[files]
+synth = "build/final/synth/vfpu_slice/netlist.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vfpu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfpu_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Port budgets of the slice, shared out from the top's floorplan
+[[timing.port]]
+name = ["iss_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["replay", "full"]
+modes = ["func"]
+output_ns = [0.0, 0.950]
+
+[[timing.port]]
+name = ["rpt_*", "sto_*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each scan chain ends in a lockup latch, so the next chain can take its last bit on the following edge"
