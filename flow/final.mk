@@ -7,10 +7,13 @@ FINAL_PNR_DIR := $(BUILD)/pnr/final
 FINAL_SLICE_FLOORPLAN := $(FINAL_PNR_DIR)/base_slice_floorplan.tcl
 FINAL_TOP_FLOORPLAN := $(FINAL_PNR_DIR)/base_top_floorplan.tcl
 FINAL_TOP_NETLIST := $(FINAL_PNR_DIR)/vfpu_netlist.v
+# The final slice's power at TT from its own sign-off run, for the top's drop analysis
+FINAL_SLICE_POWER_MW := 23.6
 final_flow = $(MAKE) --no-print-directory PNR_DIR=$(FINAL_PNR_DIR) SLICE_NETLIST=$(FINAL_SYNTH_SLICE)/netlist.v \
-	TOP_NETLIST=$(FINAL_TOP_NETLIST) SLICE_BASE_FLOORPLAN=$(FINAL_SLICE_FLOORPLAN) TOP_BASE_FLOORPLAN=$(FINAL_TOP_FLOORPLAN)
+	TOP_NETLIST=$(FINAL_TOP_NETLIST) SLICE_BASE_FLOORPLAN=$(FINAL_SLICE_FLOORPLAN) TOP_BASE_FLOORPLAN=$(FINAL_TOP_FLOORPLAN) \
+	SLICE_POWER_MW=$(FINAL_SLICE_POWER_MW) POWER_SOURCES=signoff/vfpu_final.power.toml
 
-.PHONY: final-layout-slice final-layout-top final-check-floorplan final-check-floorplan-fault
+.PHONY: final-layout-slice final-layout-top final-check-floorplan final-check-floorplan-fault final-power-sources final-check-power-sources
 
 $(FINAL_SLICE_FLOORPLAN): $(PNR_DIR)/vfpu_slice/1_floorplan.odb flow/common/base_floorplan.tcl
 	mkdir -p $(@D)
@@ -47,3 +50,10 @@ final-check-floorplan-fault: $(FINAL_SLICE_FLOORPLAN)
 		status=$$?; cat $(FINAL_PNR_DIR)/check_moved_macro.txt; test $$status -ne 0
 	grep -q "^FAIL base_places" $(FINAL_PNR_DIR)/check_moved_macro.txt
 	@echo "the floorplan check failed on the moved register file, as it must"
+
+# Feed points of the final top for sign-off, and their check against the routed top
+final-power-sources:
+	$(final_flow) power-sources-top
+
+final-check-power-sources:
+	$(final_flow) check-power-sources-top

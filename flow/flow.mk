@@ -102,7 +102,8 @@ $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_2_route.odb $(SLICE_SETTINGS) $(FLOW_DI
 	$(call run_stage,$(slice_built_env) ECO_PARASITICS=$(ECO_PARASITICS),$<,$(FLOW_DIR)/slice/eco.tcl,$(SLICE_DIR)/logs/6_final.log)
 
 # GDS: the kit's cell layouts merged into the routed DEF. The register file has no layout of its
-# own and stays an empty cell.
+# own, so its cell holds its LEF pins on their metal, as sign-off reads a black box; the wires and
+# vias of every level above then land on metal in the top's GDS too.
 SLICE_GDS := $(SLICE_DIR)/6_final.gds
 KIT_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -113,7 +114,7 @@ gds-slice: $(SLICE_GDS)
 $(SLICE_GDS): $(SLICE_DIR)/6_final.odb $(FLOW_DIR)/common/gds.py
 	$(GDS_EXE) $(FLOW_DIR)/common/gds.py --def $(SLICE_DIR)/6_final.def --top vfpu_slice \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) \
-		--empty 'fakeregfile_.*' --out $@ > $(SLICE_DIR)/logs/6_gds.log 2>&1 || { cat $(SLICE_DIR)/logs/6_gds.log; exit 1; }
+		--abstract 'fakeregfile_.*' --out $@ > $(SLICE_DIR)/logs/6_gds.log 2>&1 || { cat $(SLICE_DIR)/logs/6_gds.log; exit 1; }
 	tail -n 2 $(SLICE_DIR)/logs/6_gds.log
 
 # Views for the top: LEF and one timing view a corner, each corner in a session of its own and
@@ -306,7 +307,7 @@ gds-top: $(TOP_GDS)
 $(TOP_GDS): $(TOP_DIR)/6_final.def $(SLICE_GDS) $(FLOW_DIR)/common/gds.py
 	$(GDS_EXE) $(FLOW_DIR)/common/gds.py --def $(TOP_DIR)/6_final.def --top vfpu \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(abspath $(KIT_LEFS) $(MACRO_LEFS) $(SLICE_LEF)) --gds $(KIT_GDS) $(SLICE_GDS) \
-		--empty 'fakeregfile_.*' --out $@ > $(TOP_DIR)/logs/6_gds.log 2>&1 || { cat $(TOP_DIR)/logs/6_gds.log; exit 1; }
+		--abstract 'fakeregfile_.*' --out $@ > $(TOP_DIR)/logs/6_gds.log 2>&1 || { cat $(TOP_DIR)/logs/6_gds.log; exit 1; }
 	tail -n 2 $(TOP_DIR)/logs/6_gds.log
 
 # Picture of the routed top for the run records: cells, and the wires of M4 to M7

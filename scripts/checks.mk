@@ -34,10 +34,12 @@ scan-shift-fault:
 
 # Four-state run of the RTL from reset
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
-four_state = python3 scripts/four_state/run.py --design designs/vfpu.json --simulate "$(call sim_four_state,four_state_tb)"
+FOUR_STATE_DESIGN ?= designs/vfpu.json
+FOUR_STATE_RUN ?= rtl
+four_state = python3 scripts/four_state/run.py --design $(FOUR_STATE_DESIGN) --simulate "$(call sim_four_state,four_state_tb)"
 
 four-state:
-	$(four_state) --out $(FOUR_STATE_DIR)/rtl
+	$(four_state) --out $(FOUR_STATE_DIR)/$(FOUR_STATE_RUN)
 
 # The run must fail when a valid bit of the store buffer has no reset
 four-state-fault:

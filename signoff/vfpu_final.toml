@@ -1,5 +1,5 @@
 # Final revision of the unit: the base's settings on the patched copy of the sources
-include = ["signoff/vfpu.limits.toml", "signoff/vfpu.power.toml"]
+include = ["signoff/vfpu.limits.toml", "signoff/vfpu_final.power.toml"]
 design = "designs/vfpu_final.json"
 
 # where the slice's views are read from
@@ -7,7 +7,16 @@ design = "designs/vfpu_final.json"
 slice_views = "build/pnr/final/vfpu_slice"
 
 [files]
-synth = "build/final/synth/vfpu/netlist.v"
+synth = "build/pnr/final/vfpu_netlist.v"
+def = "build/pnr/final/vfpu/6_final.def"
+gds = "build/pnr/final/vfpu/6_final.gds"
+
+# Outline, pins and their order are the base top's; the slices' places are compared with the
+# base's by make final-check-floorplan
+[frozen]
+start = "build/pnr/vfpu/6_final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the final revision keeps the base unit's outline and pins, so the DSP's floorplan stands"
 
 [[mode]]
 name = "func"

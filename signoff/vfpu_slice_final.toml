@@ -4,6 +4,15 @@ design = "designs/vfpu_slice_final.json"
 
 [files]
 synth = "build/final/synth/vfpu_slice/netlist.v"
+def = "build/pnr/final/vfpu_slice/6_final.def"
+gds = "build/pnr/final/vfpu_slice/6_final.gds"
+
+# Outline, pins and their order are the base slice's; the register files' places are compared
+# with the base's by make final-check-floorplan
+[frozen]
+start = "build/pnr/vfpu_slice/6_final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the final revision keeps the base slice's outline and pins, so the top's floorplan stands"
 
 [[mode]]
 name = "func"

@@ -13,6 +13,7 @@ parser.add_argument("--tech", required=True, help="the platform's KLayout techno
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--empty", default="", help="cells that have no layout, as a regular expression")
+parser.add_argument("--abstract", default="", help="cells without a layout that take their LEF pins, as a regular expression")
 parser.add_argument("--pin-datatype", type=int, default=251)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -24,6 +25,7 @@ technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
 
 layout = db.Layout()
 layout.read(args.def_file, options)
@@ -31,10 +33,16 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"no cell {args.top} in {args.def_file}")
 
-# Cells as the LEF drew them give way to the kit's layouts; vias stay
+# Cells as the LEF drew them give way to the kit's layouts; vias stay, and so do the pins of a
+# macro that has no layout, so that the wires and vias of every level above land on metal
+abstract = re.compile(args.abstract) if args.abstract else None
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
-        cell.clear()
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA"):
+        continue
+    if abstract and abstract.fullmatch(cell.name):
+        print(f"{cell.name} has no layout and keeps its LEF pins")
+        continue
+    cell.clear()
 for path in args.gds:
     layout.read(path)
 
@@ -63,10 +71,11 @@ for index in stream.layer_indexes():
     info = stream.get_info(index)
     if info.datatype == args.pin_datatype:
         drawn = stream.layer(info.layer, 0)
-        for shape in stream_top.shapes(index).each():
-            if shape.is_box() or shape.is_polygon() or shape.is_path():
-                stream_top.shapes(drawn).insert(shape)
-                pins += 1
+        for cell in [stream_top] + [cell for cell in stream.each_cell() if abstract and abstract.fullmatch(cell.name)]:
+            for shape in cell.shapes(index).each():
+                if shape.is_box() or shape.is_polygon() or shape.is_path():
+                    cell.shapes(drawn).insert(shape)
+                    pins += 1
 print(f"{pins} pin shapes drawn on their metal")
 
 stream.write(args.out)
