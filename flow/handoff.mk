@@ -85,7 +85,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 define handoff_unit_rules
 $(HANDOFF_DIR)/lib/vfpu.$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_DIR)/lef/vfpu.lef) &: $(call handoff_inputs,vfpu,$(1)) \
 		$(HANDOFF_DIR)/spef/vfpu.$(1).spef constraints/vfpu.func.sdc $(FLOW_DIR)/top/unit_views.tcl
-	mkdir -p $(HANDOFF_DIR)/lef
+	mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib
 	$$(call run_handoff,$$(call handoff_env,vfpu,$(1)) SDC_FILE=constraints/vfpu.func.sdc PORT_DRIVERS=0 \
 		UNIT_LIB=$(HANDOFF_DIR)/lib/vfpu.$(1).lib UNIT_LEF=$(if $(filter SS,$(1)),$(HANDOFF_DIR)/lef/vfpu.lef),$(handoff_layout_vfpu)/6_final.odb,$(FLOW_DIR)/top/unit_views.tcl,$(HANDOFF_DIR)/logs/vfpu.$(1).views.log)
 endef
