@@ -128,3 +128,32 @@ four-state run of the final RTL passes. Flat timing of the final top with its
 slices: setup +88.4 ps and hold +8.1 ps overall in the functional mode, hold
 +8.1 ps in shift mode, and the port registers of both levels lie within 26.6 ps
 at SS and 21.8 ps at FF (target 30 ps).
+
+Mutants of the new logic
+------------------------
+
+The final revision's whole runs and CI draw mutants over the patched copy.
+Every mutant that landed in the new logic during the bench work was caught (a
+table bit, ``estimate_of_zero``, ``assist_estimate``, ``op_reciprocal``,
+``op_root``). The final top's whole run left one control survivor in a line
+that the patch changed::
+
+    vfpu_fma_lane.v:248: '(kind_e1 == KIND_ARITH) | (kind_e1 == KIND_INT)' stuck at 1 in
+    '(kind_e1 == KIND_ARITH) | (kind_e1 == KIND_INT) | (kind_e1 == KIND_ESTIMATE)', in u_slice4.u_lane0.datapath_e1
+
+``datapath_e1`` is only the enable of the E2 data registers' clock gate, so the
+mutant clocks those registers in every cycle and changes no result, flag or
+cycle at any port. No test can tell it apart; it is listed here as an
+equivalent survivor, and the check's bar (at least 19 of 20 control mutants)
+is met.
+
+The final top
+-------------
+
+``SIGNOFF PASS vfpu_final``: 30 checks pass, ``frozen`` among them (outline,
+pins and pin order against the base top's routed DEF). Setup +216.6 ps at SS,
+hold +10.1 ps at FF, drop 1.61%, 196.4 mW with each slice at its own 23.6 mW
+(``signoff/vfpu_final.power.toml``). ``make check-targets`` on the final
+levels passes 9 of its 10 targets; the tenth is the slice's utilization above.
+The unit places 231,310 cells (top 28,166 and eight slices of 25,393, fill
+left out), against the requirements' estimate of about 213,000.

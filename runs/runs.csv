@@ -22,3 +22,12 @@ d05477f,vfpu,top-first-route,6_final,+183.5,0,+2.7,10 edges at global route,0,33
 92987b8,vfpu,top-m8-5p4,flat timing,+89.0,0,+7.9,-,-,-,"flag loops +531.9 (full) and +575.2 (replay) to the issue register at SS; port-register skew 25.0 SS / 20.2 FF; runs/flat_timing.txt"
 9cd783d,vfpu_slice,slice-halo-1p08-rebuilt,signoff ir,-,-,-,-,-,-,"layout of the old grid rebuilt in a separate checkout for the drop map; VSS 0.825 mV worst beside u_regfile_a; runs/slice_grid_macro_rows.rst"
 0f79b01,vfpu_slice,make-signoff-1,signoff,+94.8,0,+7.8,0,0,3615.9 (54.3%),"SIGNOFF PASS; macro halo 0.54 um; IR 0.333% VDD; 23.5 mW; runs/slice_grid_macro_rows.rst"
+0f79b01,vfpu,make-signoff-1,signoff,+150.9,0,+4.5,0,398 M4.W.3,3631.6,"SIGNOFF FAIL: electrical (20 pins over 0.32 ns slew at SS, pass-through middle inverters), drc M4.W.3 open; make signoff stopped here; runs/make_signoff.rst"
+a64549b,vfpu,top-pass-through-drive,6_final,+166.2,0,+8.4,-,0,-,"west stage SDFHx4, middle inverter dont touch, ECO repairs slew; flow's limits report empty"
+a64549b,vfpu,top-rebuilt-slice,signoff,+168.4,0,+8.4,0,398 M4.W.3,3447.0,"SIGNOFF FAIL: levels only (the slice's GDS rebuilt after its own run); electrical passes"
+e55c3d3,vfpu_slice,slice-abstract-pins,signoff,+94.8,0,+7.8,0,0,3615.9 (54.3%),"SIGNOFF PASS; register files' LEF pins drawn in the GDS; IR 0.333%"
+e55c3d3,vfpu,top-abstract-pins,signoff,+168.4,0,+8.4,0,0,3447.0,"SIGNOFF PASS (29 checks); M4.W.3 gone; IR 1.60%; 195.6 mW"
+e55c3d3,vfpu,top-abstract-pins,flat timing,+76.7,0,+4.9,-,-,-,"flag loops +484.5 (replay) and +568.7 (full) at SS; port-register skew 32.8 SS (over 30) / 24.9 FF"
+e55c3d3,vfpu_slice_final,final-slice,signoff,+92.1,0,+4.2,0,0,3753.7 (56.0%),"SIGNOFF PASS (29 checks, frozen among them); 23.63 mW; runs/final_revision.rst"
+e55c3d3,vfpu_final,final-top,flat timing,+88.4,0,+8.1,-,-,-,"flag loops +430.2 (replay) and +496.0 (full) at SS; port-register skew 26.6 SS / 21.8 FF"
+e55c3d3,vfpu_final,final-top,signoff,+216.6,0,+10.1,0,0,3365.3,"SIGNOFF PASS (30 checks, frozen among them); IR 1.61%; 196.4 mW; runs/final_revision.rst"

@@ -5,19 +5,38 @@ vfpu,bench_fma_latency_cycles,10
 vfpu,bench_fma_per_cycle,1
 vfpu,bench_fma_start_ns,130.5
 vfpu,bench_full_stall_cycles,660
-vfpu,cell_area_um2,3427.92
+vfpu,cell_area_um2,3447.05
 vfpu,core_area_um2,83766.2
 vfpu,die_area_um2,86444.2
 vfpu,excepted_endpoints,1092
 vfpu,exceptions,16
-vfpu,hold_slack_ns,0.008902
+vfpu,hold_slack_ns,0.008438
 vfpu,max_delays_ns,11.176
 vfpu,period_ns,1.176
-vfpu,power_mw,195.412
-vfpu,setup_slack_ns,0.140016
-vfpu,synth_cells,13415
+vfpu,power_mw,195.599
+vfpu,setup_slack_ns,0.16838
+vfpu,synth_cells,13403
 vfpu,timed_endpoints,24784
-vfpu,wire_length_um,529558
+vfpu,wire_length_um,527160
+vfpu_final,bench_cycles,1296
+vfpu_final,bench_fma_end_ns,1326.5
+vfpu_final,bench_fma_latency_cycles,10
+vfpu_final,bench_fma_per_cycle,1
+vfpu_final,bench_fma_start_ns,130.5
+vfpu_final,bench_full_stall_cycles,660
+vfpu_final,cell_area_um2,3365.33
+vfpu_final,core_area_um2,83766.2
+vfpu_final,die_area_um2,86444.2
+vfpu_final,excepted_endpoints,1092
+vfpu_final,exceptions,16
+vfpu_final,hold_slack_ns,0.010109
+vfpu_final,max_delays_ns,11.176
+vfpu_final,period_ns,1.176
+vfpu_final,power_mw,196.387
+vfpu_final,setup_slack_ns,0.216617
+vfpu_final,synth_cells,13403
+vfpu_final,timed_endpoints,24784
+vfpu_final,wire_length_um,529418
 vfpu_slice,bench_cycles,1296
 vfpu_slice,bench_fma_end_ns,1326.5
 vfpu_slice,bench_fma_latency_cycles,10
@@ -36,3 +55,21 @@ vfpu_slice,setup_slack_ns,0.09481
 vfpu_slice,synth_cells,18225
 vfpu_slice,timed_endpoints,19362
 vfpu_slice,wire_length_um,155868
+vfpu_slice_final,bench_cycles,1296
+vfpu_slice_final,bench_fma_end_ns,1326.5
+vfpu_slice_final,bench_fma_latency_cycles,10
+vfpu_slice_final,bench_fma_per_cycle,1
+vfpu_slice_final,bench_fma_start_ns,130.5
+vfpu_slice_final,bench_full_stall_cycles,660
+vfpu_slice_final,cell_area_um2,3753.65
+vfpu_slice_final,core_area_um2,8035.33
+vfpu_slice_final,die_area_um2,8230.12
+vfpu_slice_final,excepted_endpoints,0
+vfpu_slice_final,exceptions,2
+vfpu_slice_final,hold_slack_ns,0.004203
+vfpu_slice_final,period_ns,1.176
+vfpu_slice_final,power_mw,23.634
+vfpu_slice_final,setup_slack_ns,0.092118
+vfpu_slice_final,synth_cells,19230
+vfpu_slice_final,timed_endpoints,19608
+vfpu_slice_final,wire_length_um,156815

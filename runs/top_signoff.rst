@@ -192,3 +192,53 @@ The pending list was written while the run on 2017ca0 was under way, so that
 run ends with SIGNOFF FAIL rather than reading its rows. The route picture
 in ``runs/`` is of the layout of 48fe76b, whose cells and wires on M4 to M7 are
 the same.
+
+Whole runs on the layouts of a64549b and e55c3d3
+------------------------------------------------
+
+The first ``make signoff`` run (``runs/make_signoff.rst``) failed the top's
+electrical check on slew at the pass-through bus's middle inverters. With the
+west stage on SDFHx4, the middle inverter kept at INVx4 and an ECO that also
+repairs slew, the next whole run (``a64549b``) passed electrical and failed
+only ``levels``, because the slice's GDS had been rebuilt after the slice's own
+run. The M4.W.3 markers were still there (398).
+
+From ``e55c3d3`` the GDS merge draws each register file's LEF pins on their
+metal, as sign-off fills a black box. The slice's whole run passed again on
+its new GDS, and then the top's::
+
+    PASS  electrical   13 of 13 items passed, 253 s
+    PASS  slack        36 of 36 items passed, 256 s
+    PASS  ir           2 of 2 items passed, 1016 s
+            note: static, with ideal supplies: VDD at the 216 points of power.sources; VSS at the 192 points of power.sources
+    PASS  drc          3 of 3 items passed, 3317 s
+            note: the deck ran on 177 of the die's 882 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS vfpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 92987b8
+     - e55c3d3
+   * - Setup at SS
+     - +140.0 ps
+     - +168.4 ps
+   * - Hold at FF
+     - +8.9 ps
+     - +8.4 ps
+   * - Drop, VDD
+     - 1.60%
+     - 1.60%
+   * - Power at TT
+     - 195.4 mW
+     - 195.6 mW
+   * - DRC
+     - 404 M4.W.3 (pending as a fault of the tool)
+     - none
+
+The row for M4.W.3 is gone from ``signoff/pending``. ``make drc-macro-rails``
+stays in ``make signoff`` and finds no marker to place. The top's netlist for
+these runs was resynthesized against the slice's new views (13,403 cells by
+sign-off's count).

@@ -5,58 +5,84 @@ decoded IEEE 754 binary32 vector ops (FMA, add, multiply, compare, convert) on
 16 lanes, two in each of eight identical slice partitions (`vfpu_slice`, three
 64x64 register-file macros each) under a top (`vfpu`), in ASAP7 at 850 MHz.
 
-![Placed top level: eight slices in two mirrored rows about the spine](runs/top_place.png)
+![Routed unit: eight slices in two mirrored rows about the spine, wires of M4 to M7](runs/top_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers
-and arithmetic rules in [doc/interface.rst](doc/interface.rst) and the review
-of the plan in [doc/design_review.rst](doc/design_review.rst).
+and arithmetic rules in [doc/interface.rst](doc/interface.rst), the review of
+the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for the
+team that places the unit in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL of the base revision is frozen at
-commit `48fe76b` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The slice passes
-its whole sign-off run on that RTL (`SIGNOFF PASS vfpu_slice`, layout of commit
-`d05477f`). The top's whole run on the layout of commit `92987b8` passes every
-check but one DRC rule (M4.W.3), which the run sees only at the top, on the
-slice's vias to its register files' rails, and which is listed as a fault of
-the tool in [signoff/pending](signoff/pending); `make drc-macro-rails` stands
-in for it. See [runs/top_signoff.rst](runs/top_signoff.rst). Synthesis figures come from the
-CI run of commit `9dd0c25` (top resynthesized at `48fe76b`), routed and sign-off
-figures from the runs in [runs/runs.csv](runs/runs.csv) and
-[runs/signoff.csv](runs/signoff.csv).
+The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
+`final`, which adds the `FRECPE` and `FRSQRTE` estimates as a patch in
+[eco/](eco/README.rst) on the frozen base (RTL freeze at `48fe76b`,
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The final is laid out on the base's
+floorplan and keeps its outline, pins, slice places and register-file places.
 
-| Target | Required | Measured | Source |
-| --- | --- | --- | --- |
-| FMA throughput, normal operands | 1 per cycle | 1.000 | bench `test=workload` |
-| FMA latency, acceptance to completion | at most 12 cycles | 10 | bench `test=workload` |
-| Bench | all runs pass | 12 of 12, both levels, RTL and final netlists | whole sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | passed, both levels | whole sign-off runs |
-| Coverage (lines, branches) | 90% | slice 100% and 100%, top passed | whole sign-off runs, CI since the freeze |
-| Slice size | about 23,100 cells (base) | 18,228 at OQ_DEPTH 12, the nearest depth: **missed** | synthesis at SS |
-| Top size | about 13,000 cells | 13,423 | synthesis at SS, `48fe76b` |
-| Slice outline | square, 50% utilization | 90.72 um square, 50.2% | `make check-targets` |
-| Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | `make check-targets` |
-| Channels between slice columns | at most 12 um | 10.8 um | `make check-targets` |
-| Slice setup at SS / hold at FF | met, 5% OCV | +95.7 ps / +7.7 ps | slice sign-off |
-| Top setup at SS / hold at FF | met, 5% OCV | +140.0 ps / +8.9 ps | top sign-off, `92987b8` |
-| Flag loops, flat across levels | one cycle | replay +575.2 ps, full +531.9 ps to the issue register at SS | `make flat-timing` ([runs/flat_timing.txt](runs/flat_timing.txt)) |
-| Hold across and inside the levels, flat | met | +25.9 ps SS, +7.9 ps FF | `make flat-timing` |
-| Clock skew at port registers across levels | at most 30 ps (slice input budget) | 25.0 ps SS, 20.2 ps FF over 3,340 registers | `make flat-timing`, `make check-targets` |
-| SLVT share | at most 32% | 0.4% of the unit's routed cells | `make check-targets` |
-| Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | `make check-floorplan`, sign-off routing |
-| Static IR drop, slice | 0.5% | 0.333% VDD, 0.27% VSS | slice sign-off |
-| Static IR drop, top | 2.5% | 1.60% VDD, 1.54% VSS | top sign-off, `92987b8` |
-| Static IR drop, unit | 3% | 1.93% (slice 0.33% plus top 1.60%) | `make check-targets`, `92987b8` |
-| Scan | 8 chains a slice, 17 at the top | every chain shifts on the routed netlists, 41,490 flops at the top | `make scan-shift SCAN_STAGE=6_final` |
-| Four-state run after reset | no unknown control output | passed | `make four-state` |
-| Protocol models | no error, under 5 minutes | pipeline at depth 4 and 8, messages: no error | `make model` |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top: **open** (drc M4.W.3, a fault of the tool) | `signoff run` |
+Every level of both revisions passes its whole sign-off run on the sources of
+commit `e55c3d3`: `SIGNOFF PASS vfpu_slice`, `SIGNOFF PASS vfpu`,
+`SIGNOFF PASS vfpu_slice_final` and `SIGNOFF PASS vfpu_final`. The design is still **not signed
+off**, for three reasons:
+
+- The project's own target check fails on the base: the port registers of
+  both levels are clocked within 32.8 ps of each other at SS, against the 30 ps
+  that the slice's input budget leaves (the final revision meets it at
+  26.6 ps). Every path across the boundary meets setup and hold in flat timing.
+- The final slice places at 51.7% of its core, not near 54%: the drop adds
+  3.0% of synthesized area where the requirements estimated 8%, and no cells
+  are added to reach a size.
+- The levels were signed off step by step in this session. One `make signoff`
+  from a clean checkout on one commit, which is the project's definition of
+  sign-off and the release run, has not yet run to its end: its first run (at
+  `0f79b01`) stopped at the top's sign-off on a slew failure that was then
+  fixed ([runs/make_signoff.rst](runs/make_signoff.rst)).
+
+Both misses stand in [signoff/pending](signoff/pending) with their causes. The
+top's DRC rule M4.W.3, listed before as a fault of the tool, is closed: the
+GDS merge now draws each register file's LEF pins on their metal, as sign-off
+does for a black box, and the top's deck no longer finds a marker.
+
+Figures below come from the whole sign-off runs of commit `e55c3d3` (rows in
+[runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv)) and
+from the own checks run on the same layouts.
+
+| Target | Required | Base | Final | Source |
+| --- | --- | --- | --- | --- |
+| FMA throughput, normal operands | 1 per cycle | 1.000 | 1.000 | bench `test=workload` |
+| FMA latency, acceptance to completion | at most 12 cycles | 10 | 10 | bench `test=workload` |
+| Bench, mutants, coverage | all pass | pass on both levels | pass on both levels | whole sign-off runs |
+| Estimate accuracy | stated bound | opcodes reserved (default NaN, NV) | FRECPE 2^-7.48, FRSQRTE 2^-7.31 over every input | `make -C model check-estimates` |
+| Slice size | about 23,100 cells (25,000 final) | 18,228 at OQ_DEPTH 12: **missed**, planned size corrected | 19,233 | synthesis at SS |
+| Top size | about 13,000 cells | 13,403 | the base's netlist | sign-off `synth_cells` |
+| Unit, placed cells | about 213,000 | 221,233 (top 29,129 and 8 x 24,013) | 231,310 (top 28,166 and 8 x 25,393) | `make check-targets` |
+| Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% | the base's, 51.7%: **missed** | `make check-targets`, `make final-check-floorplan` |
+| Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | `make check-targets`, sign-off `frozen` |
+| Channels between slice columns | at most 12 um | 10.8 um | 10.8 um | `make check-targets` |
+| Slice setup at SS / hold at FF | met, 5% OCV | +94.8 ps / +7.8 ps | +92.1 ps / +4.2 ps | slice sign-off |
+| Top setup at SS / hold at FF | met, 5% OCV | +168.4 ps / +8.4 ps | +216.6 ps / +10.1 ps | top sign-off |
+| Flag loops, flat across levels | one cycle | replay +484.5 ps, full +568.7 ps at SS | replay +430.2 ps, full +496.0 ps | `make flat-timing` |
+| Flat timing, both modes | met | worst +4.9 ps (hold) | worst +8.1 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
+| Port-register skew across levels | at most 30 ps | 32.8 ps SS, 24.9 ps FF: **missed** | 26.6 ps SS, 21.8 ps FF | `make flat-timing`, `make check-targets` |
+| SLVT share | at most 32% | 0.3% of the unit's cells | 0.4% | `make check-targets` |
+| Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | as set | `make check-floorplan`, sign-off routing |
+| Static IR drop | slice 0.5%, top 2.5%, unit 3% | 0.333%, 1.60%, 1.93% | 0.332%, 1.61%, 1.94% | sign-off, `make check-targets` |
+| Power at TT | | slice 23.52 mW, top 195.6 mW | slice 23.63 mW, top 196.4 mW | sign-off |
+| Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice, all shift | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
+| Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
+| Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
+| DRC windows | | slice: 67 of 100 over three seeds, none failing; top: TOP_DRC_WINDOWS | | `signoff run --only drc --seed N`, `scripts/drc_windows.py` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` |
+
+The drop's growth per slice against the base, placed cells of the unit and the
+final revision's own checks are in [runs/final_revision.rst](runs/final_revision.rst).
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | Verilog of both levels, one module per file |
+| `eco/` | the final revision: patches to the slice's RTL and the testbench, the seed-table generator and their make file |
 | `tb/` | self-checking testbench of the top, and simulation models of the kit's clock gate and of the register-file macro |
 | `model/` | reference model of the lane ops (C), its host check, the testbench's case generator, and the Murphi models of the issue protocol (`model/murphi`) |
 | `tests/cases/` | generated testbench programs and expected results; `tests/faults/` holds the deliberate faults that each own check must catch; `tests/unit/lane` the lane's unit test |
@@ -75,12 +101,23 @@ CI runs on every landing, is
 
     make ci
 
-It runs the testbench, mutants and coverage of both levels through `signoff`,
-the four-state run and its fault, takes the slice through synthesis and global
-placement, proves the placed netlist equal
-to the RTL, runs `signoff run --early` on both levels and holds the placed
-slice to its floorplan and scan targets. Other targets: `make model` (the
-reference model's host check and the Murphi models, outside CI),
-`make place-slice place-top`, `make flat-timing`, `make scan-shift`,
-`make four-state`, `make check-targets`, `make drc-macro-rails` (the stand-in
-for the DRC rule that the top's run cannot judge).
+It runs the testbench, mutants and coverage of both levels of both revisions
+through `signoff`, the four-state run and its fault, takes the slice through
+synthesis and global placement, proves the placed netlist equal to the RTL,
+runs `signoff run --early` on both levels and holds the placed slice to its
+floorplan and scan targets.
+
+`make signoff` builds every level of both revisions from the sources to GDS,
+runs `signoff run` on each and then the own checks: the scan shift of every
+chain, the four-state run, flat timing in both modes, `make check-targets` and
+`make drc-macro-rails`. It stops at the first failing step and logs each step's
+wall time in `build/signoff_steps.txt`. `make handoff` builds the hand-off views
+of the base (GDS, scan netlists, SPEF and SDC of both levels at SS, TT and FF,
+and the unit's LEF and Liberty) into `build/handoff/base`, and
+`make handoff PNR_DIR=build/pnr/final` those of the final into
+`build/handoff/final`. Other targets: `make model` (the reference model's
+checks and the Murphi models, outside CI), `make final-src` (the patched copy
+of the final revision), `make final-layout-slice final-layout-top`,
+`make final-check-floorplan` and its fault, `make flat-timing`,
+`make scan-shift`, `make four-state` and `make check-targets`, each with a
+fault target that shows it failing.
