@@ -68,9 +68,9 @@ model:
 ci:
 	bash .ci/run
 
-# Sign-off of the unit: every level built from the sources to GDS, the sign-off command on the
-# slice and then the top, and the project's own checks on the routed levels. Thread counts are
-# pinned so that a run repeats; the first failing step stops it.
+# Sign-off of the unit: every level of both revisions built from the sources to GDS, the sign-off
+# command on each slice and then its top, and the project's own checks on the routed levels, the
+# target checks last. Thread counts are pinned so that a run repeats; the first failing step stops it.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
 signoff_make = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS)
@@ -89,24 +89,24 @@ signoff:
 	$(call signoff_step,top layout,$(signoff_make) gds-top)
 	$(call signoff_step,top power sources,$(signoff_make) check-power-sources-top)
 	$(call signoff_step,top sign-off,$(call signoff_level,vfpu,vfpu.full,PASS|OPEN))
-	$(call signoff_step,scan shift,$(signoff_make) scan-shift SCAN_STAGE=6_final)
-	$(call signoff_step,four-state,$(signoff_make) four-state)
-	$(call signoff_step,flat timing func,$(signoff_make) flat-timing)
-	$(call signoff_step,flat timing shift,$(signoff_make) flat-timing-shift)
-	$(call signoff_step,targets,$(signoff_make) check-targets)
-	$(call signoff_step,drc rail vias,$(signoff_make) drc-macro-rails)
 	$(call signoff_step,final slice layout,$(signoff_make) final-layout-slice)
 	$(call signoff_step,final slice sign-off,$(call signoff_level,vfpu_slice_final,vfpu_slice_final.full,PASS))
 	$(call signoff_step,final top layout,$(signoff_make) final-layout-top)
 	$(call signoff_step,final floorplan against the base,$(signoff_make) final-check-floorplan)
 	$(call signoff_step,final top power sources,$(signoff_make) final-check-power-sources)
 	$(call signoff_step,final top sign-off,$(call signoff_level,vfpu_final,vfpu_final.full,PASS|OPEN))
+	$(call signoff_step,scan shift,$(signoff_make) scan-shift SCAN_STAGE=6_final)
+	$(call signoff_step,four-state,$(signoff_make) four-state)
+	$(call signoff_step,flat timing func,$(signoff_make) flat-timing)
+	$(call signoff_step,flat timing shift,$(signoff_make) flat-timing-shift)
+	$(call signoff_step,drc rail vias,$(signoff_make) drc-macro-rails)
 	$(call signoff_step,final scan shift,$(signoff_make) scan-shift SCAN_STAGE=6_final PNR_DIR=$(BUILD)/pnr/final SCAN_DIR=$(BUILD)/checks/final/scan_shift)
 	$(call signoff_step,final four-state,$(signoff_make) final-src four-state FOUR_STATE_DESIGN=designs/vfpu_final.json FOUR_STATE_RUN=final)
 	$(call signoff_step,final flat timing func,$(signoff_make) flat-timing PNR_DIR=$(BUILD)/pnr/final)
 	$(call signoff_step,final flat timing shift,$(signoff_make) flat-timing-shift PNR_DIR=$(BUILD)/pnr/final)
-	$(call signoff_step,final targets,$(signoff_make) check-targets $(final_targets))
 	$(call signoff_step,final drc rail vias,$(signoff_make) drc-macro-rails PNR_DIR=$(BUILD)/pnr/final TOP_SIGNOFF_RUN=vfpu_final.full)
+	$(call signoff_step,targets,$(signoff_make) check-targets)
+	$(call signoff_step,final targets,$(signoff_make) check-targets $(final_targets))
 	@echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
 
 # Targets of the final revision: its own layouts and runs, and its own utilization target

@@ -4,8 +4,9 @@ make signoff
 ``make signoff`` builds both levels from the sources to GDS, runs the sign-off
 command on the slice and then on the top, and then the project's own checks:
 the scan shift of every chain, the four-state run, flat timing at SS and FF in
-both modes, ``make check-targets`` and ``make drc-macro-rails``. Since commit
-``e55c3d3`` the final revision's levels and checks follow the base's. It stops
+both modes, ``make check-targets`` and ``make drc-macro-rails``. The final revision's levels follow the base's, and
+the target checks of both revisions come last, so that a missed target does
+not keep the other revision from being built and signed off. It stops
 at the first failing step and names it; ``build/signoff_steps.txt`` keeps the
 wall time of each step. Threads are pinned at 8.
 
