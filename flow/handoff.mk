@@ -120,7 +120,7 @@ the slices' own views.
 
 | File | Corner | View and how it was made |
 | --- | --- | --- |
-| gds/vfpu.gds | | Merged layout of the unit, a copy of the top's 6_final.gds. The cell vfpu_slice holds the slices' own layout. The register files stand as empty cells. |
+| gds/vfpu.gds | | Merged layout of the unit, a copy of the top's 6_final.gds. The cell vfpu_slice holds the slices' own layout. The register files have no layout of their own: their cells hold their LEF pins on metal, which the DSP replaces with the real macro. |
 | netlist/vfpu.v | | Scan-inserted netlist of the top as routed (6_final.v). Slices are instances of vfpu_slice. Fill and tap cells are included. |
 | netlist/vfpu_slice.v | | Scan-inserted netlist of the slice as routed (6_final.v). |
 | spef/LEVEL.CORNER.spef | SS, TT, FF | Parasitics of each routed level on its own, extracted from the routed database with the kit's extraction rules, one corner a session. The kit has one set of rules for every corner, and the files differ only in rounding and in how a few nets are split into nodes. |
