@@ -76,3 +76,53 @@ flagged. Since ``e55c3d3`` the GDS merge draws a register file's LEF pins on
 their metal in its cell, as sign-off does for a black box, so the top's deck
 sees the same rails as the slice's. See the top's record for the run that
 judged it.
+
+The levels on the sources of ``e55c3d3``, step by step
+------------------------------------------------------
+
+After the fixes the steps of ``make signoff`` were run one at a time, on the
+same build folder, with the two top runs side by side (7 and 6 threads) and so
+slower than alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - base slice layout (8 threads)
+     - 109 s
+     - done (first run; GDS redrawn at ``e55c3d3``)
+   * - base slice sign-off
+     - 18 min
+     - ``SIGNOFF PASS vfpu_slice``, 28 checks
+   * - base top layout (8 threads)
+     - 4 min
+     - done, the flow's limits report empty
+   * - base top sign-off
+     - 55 min
+     - ``SIGNOFF PASS vfpu``, 29 checks
+   * - final slice layout (4 threads)
+     - 3 min
+     - done on the base floorplan
+   * - final slice sign-off
+     - 18 min
+     - ``SIGNOFF PASS vfpu_slice_final``, 29 checks
+   * - final top layout (4 threads)
+     - 6 min
+     - done on the base floorplan
+   * - final top sign-off
+     - 65 min
+     - ``SIGNOFF PASS vfpu_final``, 30 checks
+   * - own checks, both revisions
+     - 10 min
+     - scan shift, four-state, flat timing in both modes, drc rail vias: pass
+   * - ``make check-targets``, base
+     - 1 min
+     - 9 of 10: clock_across_levels 32.8 ps at SS against 30 (pending)
+   * - ``make check-targets``, final
+     - 1 min
+     - 9 of 10: slice_utilization 51.7% against 54% (pending)
+
+A whole ``make signoff`` from a clean checkout on one commit, which would stop
+at the base's target step, has not been run since these fixes.
