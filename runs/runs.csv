@@ -31,3 +31,5 @@ e55c3d3,vfpu,top-abstract-pins,flat timing,+76.7,0,+4.9,-,-,-,"flag loops +484.5
 e55c3d3,vfpu_slice_final,final-slice,signoff,+92.1,0,+4.2,0,0,3753.7 (56.0%),"SIGNOFF PASS (29 checks, frozen among them); 23.63 mW; runs/final_revision.rst"
 e55c3d3,vfpu_final,final-top,flat timing,+88.4,0,+8.1,-,-,-,"flag loops +430.2 (replay) and +496.0 (full) at SS; port-register skew 26.6 SS / 21.8 FF"
 e55c3d3,vfpu_final,final-top,signoff,+216.6,0,+10.1,0,0,3365.3,"SIGNOFF PASS (30 checks, frozen among them); IR 1.61%; 196.4 mW; runs/final_revision.rst"
+e55c3d3,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3: 67 of 100 windows in all, none failing; runs/drc_coverage.rst"
+e55c3d3,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3: 338 of 882 windows in all, none failing, no M4.W.3; runs/drc_coverage.rst"

@@ -1,0 +1,55 @@
+DRC coverage
+============
+
+Sign-off's DRC check runs the kit's deck on a sample of windows: 36 of the
+slice's 100 and 177 of the top's 882. On the closed base layouts (sources of
+``e55c3d3``) the check was run twice more on each level with other seeds
+(``signoff run --only drc --seed N``, each with its own ``--out``), and
+``scripts/drc_windows.py`` placed every window by the extent of its vias and
+counted the distinct ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Windows
+     - Not seen before
+     - Judged markers
+   * - slice
+     - whole run
+     - 36
+     - 36
+     - none
+   * - slice
+     - seed 2
+     - 36
+     - 21
+     - none
+   * - slice
+     - seed 3
+     - 36
+     - 10
+     - none
+   * - top
+     - whole run
+     - 177
+     - 177
+     - none
+   * - top
+     - seed 2
+     - 177
+     - 97
+     - none
+   * - top
+     - seed 3
+     - 177
+     - 64
+     - none
+
+In all, 67 of the slice's 100 windows and 338 of the top's 882 were checked,
+and none has a marker of a rule that stock blocks keep clean (the markers of
+the rules that stock blocks also break, about 14,000 a slice sample and
+140,000 a top sample, are not judged by the check). No M4.W.3 marker appears
+at the top in any of the three samples. The final revision's levels were
+checked once each, in their whole runs.

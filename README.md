@@ -71,7 +71,7 @@ from the own checks run on the same layouts.
 | Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice, all shift | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
 | Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows | | slice: 67 of 100 over three seeds, none failing; top: TOP_DRC_WINDOWS | | `signoff run --only drc --seed N`, `scripts/drc_windows.py` |
+| DRC windows sampled | | slice 67 of 100, top 338 of 882, over three seeds; none failing ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | one sample a level, none failing | `signoff run --only drc --seed N`, `scripts/drc_windows.py` |
 | Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` |
 
 The drop's growth per slice against the base, placed cells of the unit and the
