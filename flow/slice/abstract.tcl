@@ -27,6 +27,25 @@ if {[info exists ::env(WRITE_LEF)] && $::env(WRITE_LEF)} {
 if {$::env(CLOCK_TREE_BUILT)} {
   set channel [open $reports_dir/insertion_$corner.txt w]
   puts $channel [format "clk_core %s mean_register_arrival_ps %.1f" $corner [mean_clock_arrival clk_core $corner]]
+  # The slice's port registers (the same cells as flat timing's slice port registers): the
+  # earliest, mean and latest clock arrival, which the top's ECO balances its own against
+  set arrivals {}
+  set scene [[lindex [sta::scenes] 0] name]
+  foreach cell [get_cells {s0_* replay$* full$* rpt_* sto_*}] {
+    set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    with_output_to_variable text [list report_arrival -scene $scene $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2.0}]
+  }
+  set arrivals [lsort -real $arrivals]
+  set total 0.0
+  foreach value $arrivals {
+    set total [expr {$total + $value}]
+  }
+  puts $channel [format "clk_core %s port_register_arrival_ps %.1f %.1f %.1f %d" $corner [lindex $arrivals 0] \
+    [expr {$total / [llength $arrivals]}] [lindex $arrivals end] [llength $arrivals]]
   close $channel
   report_clock_latency >> $reports_dir/insertion_$corner.txt
   puts [exec cat $reports_dir/insertion_$corner.txt]

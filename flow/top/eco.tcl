@@ -15,6 +15,11 @@ set insertion [dict create slow [slice_insertion $::env(SLICE_LIB_SLOW)] fast [s
 read_extracted_parasitics $results_dir/6_4_eco.spef
 read_constraints 1
 report_stage 6_4_eco_before
+
+# The tree was balanced on estimated wires; on extracted ones the slices' clock pins came up to
+# 16 ps later than the top's registers, which is more than the span of the port registers of
+# both levels allows. Its branches are resized here, and the nets they touch are routed again.
+set balanced [balance_slice_clocks $::env(SLICE_DIR)/reports $clock_buffers]
 set setup_slack [worst_slack_but_scan_out]
 set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
@@ -25,7 +30,7 @@ puts [format "ECO: setup %.1f ps (scan_out aside), hold %.1f ps, %d slew or capa
 # Slew and capacitance are repaired with a margin, since sign-off's extraction read up to 20 ps
 # more slew than this one at the ends of the pass-through bus's 180 um halves
 set violations 0
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0} {
+if {$balanced > 0 || $setup_slack < 0 || $hold_slack < 0 || $limit_violations > 0} {
   remove_fillers
   global_route -start_incremental
   repair_top_timing {-slew_margin 15 -cap_margin 15}
