@@ -385,7 +385,12 @@ because the 1,320 paths from the top's registers into the slices would
 otherwise need thousands of hold buffers at FF, and the flag loops would lose
 the same time. The clock arc of the slice's timing view is not the figure to
 balance to: it gives the latest sink, a register file's read clock, and a tree
-built to it missed setup by 604 ps.
+built to it missed setup by 604 ps. The tree is built on estimated wires; on the extracted
+wires of the routed top, the ECO stage resizes the first buffer of the
+branches that feed only slices or only the top's port registers until the port
+registers of both levels lie within the 30 ps that the slice's input budget
+leaves, counting the slew at each slice's clock pin, which adds about 7 ps
+inside the slice at SS.
 
 Two points came out of the Murphi models. The top's logic must stay in reset
 for at least two ``clk_core`` cycles, because the slices register the reset

@@ -86,3 +86,56 @@ The insertion comes from the slice's own report of its mean register arrival.
 The interface registers alone (S0 capture, the flags, the report and store
 outputs) could sit a few ps off that mean, and flat timing is the check for
 that. Every rebuild of the slice's views needs the top's tree built again.
+
+Balance across the levels in the ECO stage (``5e37b13``)
+--------------------------------------------------------
+
+The tree above is balanced on estimated wires. On the extracted wires of the
+routed base top (sources of ``e55c3d3``) the slices' clock pins came 7.6 to
+16.0 ps after the top's mean register, and flat timing put the port registers
+of both levels 32.8 ps apart at SS, against the 30 ps of the target. Two causes
+show in the tree: the eastern level-2 branch and one slice leaf are
+``BUFx6f`` where their western twins are ``BUFx12f``, which the estimate
+balanced and the extraction did not, and the slew at a slice's clock pin (26 to
+29 ps at SS) adds 7 ps inside the slice, which the slice's report of its mean
+arrival, taken at no slew, does not hold.
+
+Since ``5e37b13`` the slice's insertion report also gives its port registers'
+earliest, mean and latest arrival (184.4, 197.9 and 206.7 ps at SS; 111.9,
+120.9 and 127.2 ps at FF, 172 registers), and the top's ECO stage
+(``balance_slice_clocks`` in ``flow/top/clock.tcl``) estimates the span that
+flat timing measures: each slice's pin arrival plus that range, moved by the
+view's clock tree path table at the pin's slew, against the top's own port
+registers where they are. It resizes the first buffer of each branch that feeds
+only slices or only top port registers, among the tree's buffers, one at a
+time while the worst corner's span falls; the nets it touches are routed again
+with the rest of the ECO.
+
+.. list-table:: Base top, ECO stage log (run in ``make signoff`` at ``5e37b13``; the same on a copy of the ``e55c3d3`` layout)
+   :header-rows: 1
+
+   * - Step
+     - Span SS (ps)
+     - Span FF (ps)
+   * - before
+     - 32.9
+     - 25.1
+   * - ``clkbuf_leaf_2`` ``BUFx6f`` to ``BUFx12f`` (slices 4 and 5)
+     - 29.3
+     - 24.8
+   * - ``clkbuf_3_0_0`` ``BUFx12f`` to ``BUFx6f`` (west top registers)
+     - 27.9
+     - 24.5
+   * - ``clkbuf_leaf_0`` ``BUFx6f`` to ``BUFx8`` (slices 0 and 1)
+     - 25.5
+     - 26.3
+   * - ``clkbuf_3_0_0`` ``BUFx6f`` to ``BUFx8``
+     - 25.8
+     - 26.2
+
+Flat timing on the copy of the ``e55c3d3`` layout after this stage measured
+358.5 to 384.4 ps at SS (25.9 ps) and 209.0 to 235.1 ps at FF (26.1 ps), within
+0.1 ps of the estimate; the worst flat hold rose from +4.9 to +6.3 ps. On the
+final top of ``e55c3d3`` the same estimate gave 26.5 and 21.8 ps before (flat
+timing had measured 26.6 and 21.8) and 22.2 and 16.8 ps after two resizes.
+
