@@ -100,17 +100,17 @@ signoff:
 	$(call signoff_step,flat timing func,$(signoff_make) flat-timing)
 	$(call signoff_step,flat timing shift,$(signoff_make) flat-timing-shift)
 	$(call signoff_step,drc rail vias,$(signoff_make) drc-macro-rails)
-	$(call signoff_step,final scan shift,$(signoff_make) scan-shift SCAN_STAGE=6_final PNR_DIR=$(BUILD)/pnr/final SCAN_DIR=$(BUILD)/checks/final/scan_shift)
+	$(call signoff_step,final scan shift,$(signoff_make) $(final_vars) scan-shift SCAN_STAGE=6_final SCAN_DIR=$(BUILD)/checks/final/scan_shift)
 	$(call signoff_step,final four-state,$(signoff_make) final-src four-state FOUR_STATE_DESIGN=designs/vfpu_final.json FOUR_STATE_RUN=final)
-	$(call signoff_step,final flat timing func,$(signoff_make) flat-timing PNR_DIR=$(BUILD)/pnr/final)
-	$(call signoff_step,final flat timing shift,$(signoff_make) flat-timing-shift PNR_DIR=$(BUILD)/pnr/final)
-	$(call signoff_step,final drc rail vias,$(signoff_make) drc-macro-rails PNR_DIR=$(BUILD)/pnr/final TOP_SIGNOFF_RUN=vfpu_final.full)
+	$(call signoff_step,final flat timing func,$(signoff_make) $(final_vars) flat-timing)
+	$(call signoff_step,final flat timing shift,$(signoff_make) $(final_vars) flat-timing-shift)
+	$(call signoff_step,final drc rail vias,$(signoff_make) $(final_vars) drc-macro-rails TOP_SIGNOFF_RUN=vfpu_final.full)
 	$(call signoff_step,targets,$(signoff_make) check-targets)
 	$(call signoff_step,final targets,$(signoff_make) check-targets $(final_targets))
 	@echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
 
 # Targets of the final revision: its own layouts and runs, and its own utilization target
-final_targets = PNR_DIR=$(BUILD)/pnr/final SLICE_SIGNOFF_RUN=vfpu_slice_final.full TOP_SIGNOFF_RUN=vfpu_final.full \
+final_targets = $(final_vars) SLICE_SIGNOFF_RUN=vfpu_slice_final.full TOP_SIGNOFF_RUN=vfpu_final.full \
 	CHECKS_DIR=$(BUILD)/checks/final TARGET_ARGS="--slice-utilization 0.54"
 
 clean::

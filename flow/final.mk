@@ -1,7 +1,8 @@
 # Final revision layout: the base's scripts on the final slice netlist, on the base floorplan. The
 # slice takes its outline, pins and register-file places from the base slice's database, the top
 # its outline, pins and slice places from the base top's; everything else is placed, clocked and
-# routed afresh. The top's netlist is the base's, since only the slice's RTL changes.
+# routed afresh. The top's RTL is the base's, since only the slice's RTL changes; it is synthesized
+# against the final slice's views in a folder of its own.
 
 FINAL_PNR_DIR := $(BUILD)/pnr/final
 FINAL_SLICE_FLOORPLAN := $(FINAL_PNR_DIR)/base_slice_floorplan.tcl
@@ -9,24 +10,38 @@ FINAL_TOP_FLOORPLAN := $(FINAL_PNR_DIR)/base_top_floorplan.tcl
 FINAL_TOP_NETLIST := $(FINAL_PNR_DIR)/vfpu_netlist.v
 # The final slice's power at TT from its own sign-off run, for the top's drop analysis
 FINAL_SLICE_POWER_MW := 23.6
-final_flow = $(MAKE) --no-print-directory PNR_DIR=$(FINAL_PNR_DIR) SLICE_NETLIST=$(FINAL_SYNTH_SLICE)/netlist.v \
+FINAL_SYNTH_TOP := $(BUILD)/final/synth/vfpu
+# Every make of the final revision's layouts and checks runs with these, so that none of its
+# rules points at the base's netlists or rebuilds them against the final slice's views
+final_vars = PNR_DIR=$(FINAL_PNR_DIR) SLICE_NETLIST=$(FINAL_SYNTH_SLICE)/netlist.v \
 	TOP_NETLIST=$(FINAL_TOP_NETLIST) SLICE_BASE_FLOORPLAN=$(FINAL_SLICE_FLOORPLAN) TOP_BASE_FLOORPLAN=$(FINAL_TOP_FLOORPLAN) \
 	SLICE_POWER_MW=$(FINAL_SLICE_POWER_MW) POWER_SOURCES=signoff/vfpu_final.power.toml
+final_flow = $(MAKE) --no-print-directory $(final_vars)
 
 .PHONY: final-layout-slice final-layout-top final-check-floorplan final-check-floorplan-fault final-power-sources final-check-power-sources
 
+# The inputs that the final's layouts take from the base are made only by the base's make: inside
+# the final's (PNR_DIR at the final's folder) these rules would point at the final's own databases.
+# Each is replaced only when its content changes, so that a rebuilt but equal base rebuilds no
+# layout of the final.
+ifneq ($(PNR_DIR),$(FINAL_PNR_DIR))
 $(FINAL_SLICE_FLOORPLAN): $(PNR_DIR)/vfpu_slice/1_floorplan.odb flow/common/base_floorplan.tcl
 	mkdir -p $(@D)
-	env BASE_DB=$< BASE_FLOORPLAN=$@ $(OPENROAD_EXE) -no_init -exit flow/common/base_floorplan.tcl
+	env BASE_DB=$< BASE_FLOORPLAN=$@.new $(OPENROAD_EXE) -no_init -exit flow/common/base_floorplan.tcl
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FINAL_TOP_FLOORPLAN): $(PNR_DIR)/vfpu/1_floorplan.odb flow/common/base_floorplan.tcl
 	mkdir -p $(@D)
-	env BASE_DB=$< BASE_FLOORPLAN=$@ $(OPENROAD_EXE) -no_init -exit flow/common/base_floorplan.tcl
+	env BASE_DB=$< BASE_FLOORPLAN=$@.new $(OPENROAD_EXE) -no_init -exit flow/common/base_floorplan.tcl
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# A copy, so that no rule of the final's make rebuilds the base's netlist against the final views
-$(FINAL_TOP_NETLIST): $(SYNTH_TOP)/netlist.v
+# The top's RTL synthesized against the final slice's views into its own folder, and copied only
+# when its content changes, so that an unchanged netlist rebuilds no layout
+$(FINAL_TOP_NETLIST): final-layout-slice FORCE
+	$(final_flow) SYNTH_TOP=$(FINAL_SYNTH_TOP) synth-top
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $(FINAL_SYNTH_TOP)/netlist.v $@ || cp $(FINAL_SYNTH_TOP)/netlist.v $@
+endif
 
 final-layout-slice: final-synth $(FINAL_SLICE_FLOORPLAN)
 	$(final_flow) gds-slice views-slice
