@@ -12,12 +12,13 @@ the behaviour at every port are given in the interface specification
 place, feed, clock and test the block.
 
 Unless a table says otherwise, figures are those of the base revision. They
-come from the whole sign-off runs of ``e55c3d3``, whose reports are
+come from the whole sign-off runs of the release run, ``make signoff`` at
+``5e37b13`` from a clean checkout, whose reports are
 ``build/signoff/vfpu_slice.full/report.json`` and
 ``build/signoff/vfpu.full/report.json`` (both ``SIGNOFF PASS``), and from the
 hand-off views in ``build/handoff/base``, which ``make handoff`` built from the
 same layouts. The hand-off GDS is the file that the top's sign-off checked
-(sha256 ``274b69894e5a``). The final revision's figures are given in the
+(sha256 ``f0aa8bb232f1``). The final revision's figures are given in the
 section Revisions. The unit is not yet signed off, for the reasons in the last
 section.
 
@@ -320,7 +321,7 @@ its own side of each output.
 The functional mode holds ``test_mode`` and ``scan_en`` low. The budgets of the
 functional ports are the specification's, and those of the test ports were
 chosen for the unit. The top's sign-off, which checks these budgets with every
-other path, closed at +168.4 ps of setup slack at SS and at +10.3 ps and
+other path, closed at +171.0 ps of setup slack at SS and at +18.8 ps and
 +8.4 ps of hold at SS and FF.
 
 Where the clock arrives
@@ -343,20 +344,20 @@ in ps, the arcs at 20 ps of transition at the pin.
      - FF
      - Source
    * - ``clk_core``, reference register, early to late
-     - 334.6 to 389.9
-     - 247.5 to 285.7
-     - 198.3 to 227.4
+     - 345.3 to 400.5
+     - 254.5 to 292.9
+     - 202.9 to 232.5
      - ``build/handoff/base/logs/vfpu.func.*.sdc.log``
    * - ``clk_core``, reference register, mean
-     - 362.3
-     - 266.6
-     - 212.9
+     - 372.9
+     - 273.7
+     - 217.7
      - the same
    * - ``clk_core``, mean of the top's registers, by which the reference
        register is chosen
-     - 369.6
-     - 273.0
-     - 218.4
+     - 380.0
+     - 279.7
+     - 223.0
      - top's sign-off (``clock_arrival_clk_core_func_*``)
    * - ``clk_core``, clock tree path arcs, min to max
      - 291.4 to 389.9
@@ -467,7 +468,7 @@ full load takes 2,586 shift cycles, 25.9 us at the shift rate.
 In the shift mode (``constraints/vfpu.shift.sdc``) the tester runs both clocks
 at 100 MHz with no fixed phase between them, ``test_mode`` and ``scan_en`` are
 high, and every port has 3 ns of the 10 ns period outside the unit, inputs and
-outputs alike. The top's sign-off met the shift mode with +1,734 ps of setup
+outputs alike. The top's sign-off met the shift mode with +1,747 ps of setup
 at SS and +8.4 ps of hold at FF. Only the functional and shift modes are
 constrained and signed off, and no capture mode with ``test_mode`` high was
 timed at speed.
@@ -481,7 +482,7 @@ slice's M5 pins and at the top's feed points. The 3% static limit of the unit
 is shared out as 0.5% inside a slice and 2.5% at the top, because the drops of
 the two levels add (the specification, section Supplies).
 
-.. list-table:: Power and static drop (whole sign-off runs of ``e55c3d3``)
+.. list-table:: Power and static drop (whole sign-off runs of the release run at ``5e37b13``)
    :header-rows: 1
 
    * - Level
@@ -653,17 +654,17 @@ What differs is the following.
      - +94.8 ps, +7.8 ps
      - +92.1 ps, +4.2 ps
    * - Top, functional mode, setup at SS, hold at SS and FF
-     - +168.4 ps, +10.3 ps, +8.4 ps
-     - +216.6 ps, +19.8 ps, +10.1 ps
+     - +171.0 ps, +18.8 ps, +8.4 ps
+     - +214.7 ps, +17.5 ps, +10.4 ps
    * - Top, shift mode, setup at SS, hold at FF
-     - +1,734 ps, +8.4 ps
-     - +1,752 ps, +10.1 ps
+     - +1,747 ps, +8.4 ps
+     - +1,761 ps, +10.4 ps
    * - Both levels flat, functional mode, setup, hold
-     - +76.7 ps, +4.9 ps
-     - +88.4 ps, +8.1 ps
+     - +76.7 ps, +6.3 ps
+     - +88.4 ps, +6.0 ps
    * - Port registers of both levels, spread at SS, FF
-     - 32.8 ps, 24.9 ps
-     - 26.6 ps, 21.8 ps
+     - 25.9 ps, 26.1 ps
+     - 22.5 ps, 16.7 ps
    * - Power at TT, slice
      - 23.52 mW
      - 23.63 mW
@@ -677,7 +678,7 @@ What differs is the following.
      - 0.285%, 1.545%, 1.83%
      - 0.272%, 1.551%, 1.82%
 
-The final's figures come from its whole sign-off runs of ``e55c3d3``
+The final's figures come from its whole sign-off runs in the release run
 (``build/signoff/vfpu_slice_final.full`` and
 ``build/signoff/vfpu_final.full``) and from flat timing of the same layouts
 (``build/pnr/final/flat``), the base's from the runs and files named above.
@@ -693,29 +694,29 @@ draws about 281 mA.
      - FF
      - Source
    * - ``clk_core``, reference register, early to late
-     - 307.3 to 357.9
-     - 228.6 to 264.3
-     - 184.7 to 211.4
+     - 313.9 to 365.9
+     - 233.0 to 270.1
+     - 187.0 to 216.9
      - ``build/handoff/final/logs/vfpu.func.*.sdc.log``
    * - ``clk_core``, reference register, mean
-     - 332.6
-     - 246.4
-     - 198.1
+     - 339.9
+     - 251.5
+     - 201.9
      - the same
    * - ``clk_core``, mean of the top's registers
-     - 337.8
-     - 251.2
-     - 202.6
+     - 345.2
+     - 256.4
+     - 206.5
      - final top's sign-off
    * - ``clk_core``, clock tree path arcs, min to max
-     - 264.7 to 348.6
-     - 206.7 to 262.7
-     - 173.0 to 214.8
+     - 264.5 to 347.8
+     - 206.4 to 262.0
+     - 172.7 to 214.3
      - ``build/handoff/final/lib/vfpu.*.lib``
    * - ``clk_core``, port registers of both levels, min to max (mean)
-     - 325.8 to 352.4 (338.5)
+     - 332.8 to 355.3 (342.7)
      - not measured
-     - 189.3 to 211.1 (201.5)
+     - 193.9 to 210.6 (203.5)
      - ``build/pnr/final/flat/clock_levels.txt``
    * - ``clk_ring``, reference register, mean
      - 175.8
@@ -723,22 +724,23 @@ draws about 281 mA.
      - 104.6
      - ``build/handoff/final/logs/vfpu.func.*.sdc.log``
    * - ``clk_ring``, clock tree path arcs, min to max
-     - 139.6 to 153.5
+     - 139.6 to 153.4
      - 107.5 to 118.0
      - 88.0 to 96.9
      - ``build/handoff/final/lib/vfpu.*.lib``
 
-The final's ``clk_core`` reference arrives 30 ps earlier than the base's at SS
-and 15 ps earlier at FF, and its ``clk_ring`` reference 28 ps later at SS, so a
+The final's ``clk_core`` reference arrives 33 ps earlier than the base's at SS
+and 16 ps earlier at FF, and its ``clk_ring`` reference 28 ps later at SS, so a
 clock tree balanced for one revision does not suit the other. In the final the
-``max_clock_tree_path`` arc lies 16 to 17 ps after the reference mean at
-every corner.
+``max_clock_tree_path`` arc lies 8 to 12 ps after the reference mean, the more
+the faster the corner.
 
 What is not signed off
 ----------------------
 
-Every level of both revisions passes its whole sign-off run on the sources of
-``e55c3d3``.
+The release run, ``make signoff`` at ``5e37b13`` from a clean checkout with
+an empty build folder, built both revisions from their sources and ran every
+step to the last. Every level of both revisions passes its whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -768,27 +770,23 @@ the register files' M4 rails under the slice's M4-M5 vias, and neither top run
 has an M4.W.3 marker. The deck checks a sample of windows, 177 of the top's 882
 and 36 of the slice's 100, and ``signoff run --only drc --seed N`` draws others.
 
-The unit is still not signed off, for three reasons.
+The base revision is signed off: both levels give ``SIGNOFF PASS`` and every
+own check passes, the targets among them (``make check-targets``: 10 of 10;
+the port registers of both levels lie within 25.9 ps at SS and 26.1 ps at FF
+since the ECO stage balances the clock across the levels on extracted wires).
 
-* The port registers of both levels of the base lie 32.8 ps apart at SS
-  (355.2 to 388.0 ps), against the 30 ps that the slice's input budget leaves,
-  so ``make check-targets`` fails on the base. The top's tree reaches the
-  slices' clock pins 7.6 to 16.0 ps after its own mean register, and each
-  slice's port registers span 22.4 ps inside the slice. Every path across the
-  boundary still meets setup and hold in flat timing (hold +8.3 ps at FF). The
-  final meets the target at 26.6 ps.
+The final revision is not, for one reason.
+
 * The final slice places at 51.7% of its core, against about 54% in the
-  specification. The estimates add 3.0% of synthesized area where about 8%
-  was expected, and no cells are added to reach a size.
-* ``make signoff`` has not yet run to its end from a clean checkout on one
-  commit. The levels above were laid out and signed off one by one on the
-  sources of ``e55c3d3``. The scan shift and flat timing in both modes passed
-  on the same layouts of both revisions, and the four-state run on the RTL of
-  both. The later commits up to ``a120012`` add the final top's feed points
-  (``signoff/vfpu_final.power.toml``, which its run read) and otherwise
-  change records, pictures, a folder rule of ``make handoff`` and the order
-  of the steps of ``make signoff``. The first whole run, at ``0f79b01``,
-  stopped at the top's sign-off on the slew failure that has since been fixed
-  (``runs/make_signoff.rst``).
+  specification, so its target check fails (the last step of
+  ``make signoff``). The estimates add 3.0% of synthesized area where about 8%
+  was expected, and no cells are added to reach a size. Both final levels give
+  ``SIGNOFF PASS`` and every other own check passes.
 
-The first two items stand in ``signoff/pending`` with their causes.
+The miss stands in ``signoff/pending`` with its cause. In the release run the
+final's steps synthesized the top against the final slice's views into the
+base's synthesis folder, so that later steps synthesized it again and rebuilt
+layouts of both tops between their sign-off and the own checks; every
+rebuilt layout had the same components and nets as the one signed off, and the
+make files were fixed after the release (``b3f9e04``), but no whole run has
+been made on the fix (``runs/make_signoff.rst``).

@@ -8,16 +8,17 @@ is synthesized from that copy and laid out by the base's scripts on the base's
 floorplan: outline, pins and the three register files' places are read from
 the base slice's database (``flow/common/base_floorplan.tcl``), and everything
 else is placed, clocked and routed afresh. The final top keeps the base top's
-netlist, outline, pins and slice places the same way and reads the final
-slice's views.
+RTL, outline, pins and slice places the same way; its RTL is synthesized
+against the final slice's views, which it reads.
 
 Growth per slice
 ----------------
 
 Synthesis figures are the synthesis summaries, the scan-inserted figures come
 from the placed and stitched DEF (``4_stitch``), and the rest from each slice's
-whole sign-off run. Both runs were made on the sources of commit ``e55c3d3``
-(make signoff's steps, run one by one). The table is written by
+whole sign-off run. Both runs are those of the release run, ``make signoff`` at
+``5e37b13`` from a clean checkout (both slices' routed DEFs have the same components as those
+of ``e55c3d3``). The table is written by
 ``scripts/growth_report.py``.
 
 
@@ -25,8 +26,8 @@ whole sign-off run. Both runs were made on the sources of commit ``e55c3d3``
    :header-rows: 1
 
    * - Per slice
-     - Base (sign-off of e55c3d3)
-     - Final (sign-off of e55c3d3)
+     - Base (release run, 5e37b13)
+     - Final (release run, 5e37b13)
      - Growth
      - Unit, base (8 slices)
      - Unit, final (8 slices)

@@ -124,5 +124,117 @@ slower than alone.
      - 1 min
      - 9 of 10: slice_utilization 51.7% against 54% (pending)
 
-A whole ``make signoff`` from a clean checkout on one commit, which would stop
-at the base's target step, has not been run since these fixes.
+A whole ``make signoff`` from a clean checkout on one commit followed: the
+release run below.
+
+Release run: commit ``5e37b13``
+-------------------------------
+
+A clean clone of ``5e37b13`` with its build folder empty, ``make signoff`` at 8
+threads, started 03:42 and ended 06:12 UTC (2 h 30 min). Every step ran; the
+last, the final revision's target check, failed on its listed miss, so the
+run's log ends ``make signoff: step 'final targets' failed``. The steps' wall
+times are those of ``build/signoff_steps.txt``; the sign-off verdicts and
+figures are in ``runs/signoff_excerpts.txt``, flat timing in
+``runs/flat_timing.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - slice layout (synthesis to GDS and views)
+     - 180 s
+     - done
+   * - slice sign-off
+     - 1,047 s
+     - ``SIGNOFF PASS vfpu_slice``, 28 checks: +94.8 ps SS, +7.8 ps FF,
+       drop 0.333%, 23.52 mW
+   * - top layout
+     - 169 s
+     - done; the ECO stage resized three clock buffers (span of the port
+       registers estimated 32.9 to 25.8 ps at SS)
+   * - top power sources
+     - 1 s
+     - the committed feed points equal the routed top's
+   * - top sign-off
+     - 2,793 s
+     - ``SIGNOFF PASS vfpu``, 29 checks: +171.0 ps SS, +8.4 ps FF, drop
+       1.60%, 195.6 mW
+   * - final slice layout
+     - 115 s
+     - done on the base floorplan
+   * - final slice sign-off
+     - 862 s
+     - ``SIGNOFF PASS vfpu_slice_final``, 29 checks (``frozen`` among them):
+       +92.1 ps, +4.2 ps, 0.332%, 23.63 mW
+   * - final top layout
+     - 145 s
+     - done; the ECO stage resized two clock buffers (26.5 to 22.2 ps)
+   * - final floorplan against the base
+     - 42 s
+     - pass (see below for what it rebuilt)
+   * - final top power sources
+     - 88 s
+     - pass
+   * - final top sign-off
+     - 3,020 s
+     - ``SIGNOFF PASS vfpu_final``, 30 checks (``frozen`` among them):
+       +214.7 ps, +10.4 ps, 1.61%, 196.4 mW
+   * - scan shift, four-state, flat timing in both modes, drc rail vias (base)
+     - 235 s
+     - pass: 17 top chains (41,490 flops) and 8 slice chains (4,543), flag
+       loops +495.6 and +577.9 ps at SS, worst flat slack +6.3 ps (hold)
+   * - the same, final
+     - 240 s
+     - pass: 41,970 and 4,603 flops, flag loops +437.3 and +502.9 ps,
+       worst +6.0 ps
+   * - targets, base
+     - 5 s
+     - 10 of 10 pass; port registers of both levels within 25.9 ps at SS
+       and 26.1 ps at FF (at most 30)
+   * - targets, final
+     - 6 s
+     - 9 of 10: slice utilization 51.7% against 54% (listed in
+       ``signoff/pending``); skew 22.5 and 16.7 ps
+
+Each slice's mutant check passed with one survivor among its drawn control
+mutants: the reset term of ``sto_valid`` stuck inactive (``rtl/vfpu_slice.v``,
+line 226, in the base and in the final). It is equivalent at the unit's
+ports: the slice's reset is the top's core reset registered once more, so the
+one cycle in which the mutant's ``sto_valid`` can still be high (a store left
+in E1 when the reset reaches the slice) falls while the top's store buffer is
+held in reset, whose minimum length is three ``clk_ring`` cycles; once E1 is
+cleared both versions give 0. No test at the unit's ports can tell them apart.
+The mutants are drawn anew in each run, and the runs of ``e55c3d3`` had not
+drawn it.
+
+What the run showed about make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The log shows the top synthesized six times. The final's make (``PNR_DIR`` at
+the final's folder) held the rule that copied the base top's netlist, so it
+synthesized ``build/synth/vfpu`` again against the final slice's views (the
+synthesis stamp reads the views of the layout folder that make points at), and
+each later base step found the stamp changed and synthesized it back. Layouts
+were rebuilt in turn: the base top's first stage in the final floorplan step,
+the final top in its power-sources step (before its sign-off), the base top
+in the base flat timing step and the final top in the final flat timing step
+(both after their sign-off). Every rebuild used the same inputs and threads.
+Checked after the run: the final top that its sign-off exported and the one
+that flat timing and the targets read have the same DEF components and nets,
+and so do the base top as signed off and as rebuilt at the end (the base's
+rebuild of the flat timing step was itself rebuilt since); the hand-off GDS of
+each top is the file its sign-off recorded (sha256 ``f0aa8bb232f1`` base,
+``970c2b067a05`` final).
+
+Fix (``b3f9e04``): the final top's netlist is the top RTL synthesized against
+the final slice's views in ``build/final/synth/vfpu`` and copied only when its
+content changes (content equal to the release run's copy), the base floorplan
+files of the final are replaced only when their content changes, those rules
+exist only in the base's make, and every final step runs with the final's
+variables. On the release build, each step of ``make signoff`` from the final
+slice layout on was then run again one at a time: none reran a layout stage
+or a synthesis. No whole run has been made on the fix.
+

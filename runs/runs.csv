@@ -33,3 +33,9 @@ e55c3d3,vfpu_final,final-top,flat timing,+88.4,0,+8.1,-,-,-,"flag loops +430.2 (
 e55c3d3,vfpu_final,final-top,signoff,+216.6,0,+10.1,0,0,3365.3,"SIGNOFF PASS (30 checks, frozen among them); IR 1.61%; 196.4 mW; runs/final_revision.rst"
 e55c3d3,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3: 67 of 100 windows in all, none failing; runs/drc_coverage.rst"
 e55c3d3,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3: 338 of 882 windows in all, none failing, no M4.W.3; runs/drc_coverage.rst"
+5e37b13,vfpu_slice,release,signoff,+94.8,0,+7.8,0,0,3615.9 (54.3%),"make signoff from a clean checkout: SIGNOFF PASS (28 checks); IR 0.333%; 23.52 mW; runs/make_signoff.rst"
+5e37b13,vfpu,release,signoff,+171.0,0,+8.4,0,0,3457.2,"SIGNOFF PASS (29 checks); IR 1.60%; 195.6 mW; ECO clock balance resized 3 buffers"
+5e37b13,vfpu,release,flat timing,+76.7,0,+6.3,-,-,-,"flag loops +495.6 (replay) and +577.9 (full) at SS; port-register skew 25.9 SS / 26.1 FF; check-targets 10 of 10"
+5e37b13,vfpu_slice_final,release,signoff,+92.1,0,+4.2,0,0,3753.7 (56.0%),"SIGNOFF PASS (29 checks, frozen among them); 23.63 mW"
+5e37b13,vfpu_final,release,signoff,+214.7,0,+10.4,0,0,3369.5,"SIGNOFF PASS (30 checks, frozen among them); IR 1.61%; 196.4 mW; ECO clock balance resized 2 buffers"
+5e37b13,vfpu_final,release,flat timing,+88.4,0,+6.0,-,-,-,"flag loops +437.3 (replay) and +502.9 (full) at SS; port-register skew 22.5 SS / 16.7 FF; final targets 9 of 10 (slice utilization 51.7%, pending)"

@@ -5,38 +5,38 @@ vfpu,bench_fma_latency_cycles,10
 vfpu,bench_fma_per_cycle,1
 vfpu,bench_fma_start_ns,130.5
 vfpu,bench_full_stall_cycles,660
-vfpu,cell_area_um2,3447.05
+vfpu,cell_area_um2,3457.2
 vfpu,core_area_um2,83766.2
 vfpu,die_area_um2,86444.2
 vfpu,excepted_endpoints,1092
 vfpu,exceptions,16
-vfpu,hold_slack_ns,0.008438
+vfpu,hold_slack_ns,0.008442
 vfpu,max_delays_ns,11.176
 vfpu,period_ns,1.176
-vfpu,power_mw,195.599
-vfpu,setup_slack_ns,0.16838
-vfpu,synth_cells,13403
+vfpu,power_mw,195.604
+vfpu,setup_slack_ns,0.171005
+vfpu,synth_cells,13421
 vfpu,timed_endpoints,24784
-vfpu,wire_length_um,527160
+vfpu,wire_length_um,527312
 vfpu_final,bench_cycles,1296
 vfpu_final,bench_fma_end_ns,1326.5
 vfpu_final,bench_fma_latency_cycles,10
 vfpu_final,bench_fma_per_cycle,1
 vfpu_final,bench_fma_start_ns,130.5
 vfpu_final,bench_full_stall_cycles,660
-vfpu_final,cell_area_um2,3365.33
+vfpu_final,cell_area_um2,3369.48
 vfpu_final,core_area_um2,83766.2
 vfpu_final,die_area_um2,86444.2
 vfpu_final,excepted_endpoints,1092
 vfpu_final,exceptions,16
-vfpu_final,hold_slack_ns,0.010109
+vfpu_final,hold_slack_ns,0.010358
 vfpu_final,max_delays_ns,11.176
 vfpu_final,period_ns,1.176
-vfpu_final,power_mw,196.387
-vfpu_final,setup_slack_ns,0.216617
+vfpu_final,power_mw,196.388
+vfpu_final,setup_slack_ns,0.214697
 vfpu_final,synth_cells,13403
 vfpu_final,timed_endpoints,24784
-vfpu_final,wire_length_um,529418
+vfpu_final,wire_length_um,529457
 vfpu_slice,bench_cycles,1296
 vfpu_slice,bench_fma_end_ns,1326.5
 vfpu_slice,bench_fma_latency_cycles,10

@@ -139,3 +139,10 @@ Flat timing on the copy of the ``e55c3d3`` layout after this stage measured
 final top of ``e55c3d3`` the same estimate gave 26.5 and 21.8 ps before (flat
 timing had measured 26.6 and 21.8) and 22.2 and 16.8 ps after two resizes.
 
+
+In the release run (``make signoff`` at ``5e37b13``) the base top's ECO stage
+made the same three resizes, and flat timing of the routed levels measured the
+port registers of both levels within 358.5 to 384.4 ps at SS (25.9 ps) and
+209.0 to 235.1 ps at FF (26.1 ps), worst flat hold +6.3 ps; the final top's
+made two (``clkbuf_3_0_0`` to ``BUFx8``, ``clkbuf_3_1_0`` to ``BUFx6f``), and
+flat timing measured 22.5 ps at SS and 16.7 ps at FF.

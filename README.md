@@ -14,38 +14,43 @@ team that places the unit in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Release 1.0 is commit `5e37b13`** (tag `v1.0`; release note in
+[doc/release.rst](doc/release.rst)). Its release run, `make signoff` from a
+clean checkout with an empty build folder, built both revisions from their
+sources to GDS and ran every step to the last
+([runs/make_signoff.rst](runs/make_signoff.rst)):
+
+- `SIGNOFF PASS vfpu_slice`, `SIGNOFF PASS vfpu`, `SIGNOFF PASS vfpu_slice_final`
+  and `SIGNOFF PASS vfpu_final`.
+- The **base revision is signed off**: both levels pass and every own check
+  passes, its ten target checks among them.
+- The **final revision is not signed off**: both its levels pass sign-off and
+  every own check but one, its slice utilization target (51.7% of the core
+  against about 54%). The drop adds 3.0% of synthesized area where the
+  requirements estimated 8%, and no cells are added to reach a size; the miss
+  stands in [signoff/pending](signoff/pending).
+
 The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
 `final`, which adds the `FRECPE` and `FRSQRTE` estimates as a patch in
 [eco/](eco/README.rst) on the frozen base (RTL freeze at `48fe76b`,
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The final is laid out on the base's
 floorplan and keeps its outline, pins, slice places and register-file places.
 
-Every level of both revisions passes its whole sign-off run on the sources of
-commit `e55c3d3`: `SIGNOFF PASS vfpu_slice`, `SIGNOFF PASS vfpu`,
-`SIGNOFF PASS vfpu_slice_final` and `SIGNOFF PASS vfpu_final`. The design is still **not signed
-off**, for three reasons:
+Since `e55c3d3` the top's ECO stage balances the clock across the
+levels on extracted wires ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)),
+which closed the base's port-register skew (32.8 ps before, 25.9 ps now,
+against 30). The release run also showed that the final's steps synthesized
+the top again in the base's folder and rebuilt layouts of both tops between
+their sign-off and the own checks; every rebuilt layout had the same components
+and nets as the one signed off. Commit `b3f9e04` fixes the make files so that no
+step rebuilds another revision's netlist or layout; its steps were rerun one by
+one on the release build without a rebuild, but no whole `make signoff` has run
+on it.
 
-- The project's own target check fails on the base: the port registers of
-  both levels are clocked within 32.8 ps of each other at SS, against the 30 ps
-  that the slice's input budget leaves (the final revision meets it at
-  26.6 ps). Every path across the boundary meets setup and hold in flat timing.
-- The final slice places at 51.7% of its core, not near 54%: the drop adds
-  3.0% of synthesized area where the requirements estimated 8%, and no cells
-  are added to reach a size.
-- The levels were signed off step by step in this session. One `make signoff`
-  from a clean checkout on one commit, which is the project's definition of
-  sign-off and the release run, has not yet run to its end: its first run (at
-  `0f79b01`) stopped at the top's sign-off on a slew failure that was then
-  fixed ([runs/make_signoff.rst](runs/make_signoff.rst)).
-
-Both misses stand in [signoff/pending](signoff/pending) with their causes. The
-top's DRC rule M4.W.3, listed before as a fault of the tool, is closed: the
-GDS merge now draws each register file's LEF pins on their metal, as sign-off
-does for a black box, and the top's deck no longer finds a marker.
-
-Figures below come from the whole sign-off runs of commit `e55c3d3` (rows in
-[runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv)) and
-from the own checks run on the same layouts.
+Figures below come from the release run (rows in
+[runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv), excerpts
+in [runs/signoff_excerpts.txt](runs/signoff_excerpts.txt) and
+[runs/flat_timing.txt](runs/flat_timing.txt)).
 
 | Target | Required | Base | Final | Source |
 | --- | --- | --- | --- | --- |
@@ -54,25 +59,25 @@ from the own checks run on the same layouts.
 | Bench, mutants, coverage | all pass | pass on both levels | pass on both levels | whole sign-off runs |
 | Estimate accuracy | stated bound | opcodes reserved (default NaN, NV) | FRECPE 2^-7.48, FRSQRTE 2^-7.31 over every input | `make -C model check-estimates` |
 | Slice size | about 23,100 cells (25,000 final) | 18,228 at OQ_DEPTH 12: **missed**, planned size corrected | 19,233 | synthesis at SS |
-| Top size | about 13,000 cells | 13,403 | the base's netlist | sign-off `synth_cells` |
-| Unit, placed cells | about 213,000 | 221,233 (top 29,129 and 8 x 24,013) | 231,310 (top 28,166 and 8 x 25,393) | `make check-targets` |
-| Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% | the base's, 51.7%: **missed** | `make check-targets`, `make final-check-floorplan` |
+| Top size | about 13,000 cells | 13,421 | 13,403 (the base's RTL on the final's views) | sign-off `synth_cells` |
+| Unit, placed cells | about 213,000 | 221,371 (top 29,267 and 8 x 24,013) | 231,367 (top 28,223 and 8 x 25,393) | `make check-targets` |
+| Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% | the base's, 51.7%: **missed** | `make check-targets` |
 | Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | `make check-targets`, sign-off `frozen` |
 | Channels between slice columns | at most 12 um | 10.8 um | 10.8 um | `make check-targets` |
 | Slice setup at SS / hold at FF | met, 5% OCV | +94.8 ps / +7.8 ps | +92.1 ps / +4.2 ps | slice sign-off |
-| Top setup at SS / hold at FF | met, 5% OCV | +168.4 ps / +8.4 ps | +216.6 ps / +10.1 ps | top sign-off |
-| Flag loops, flat across levels | one cycle | replay +484.5 ps, full +568.7 ps at SS | replay +430.2 ps, full +496.0 ps | `make flat-timing` |
-| Flat timing, both modes | met | worst +4.9 ps (hold) | worst +8.1 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
-| Port-register skew across levels | at most 30 ps | 32.8 ps SS, 24.9 ps FF: **missed** | 26.6 ps SS, 21.8 ps FF | `make flat-timing`, `make check-targets` |
+| Top setup at SS / hold at FF | met, 5% OCV | +171.0 ps / +8.4 ps | +214.7 ps / +10.4 ps | top sign-off |
+| Flag loops, flat across levels | one cycle | replay +495.6 ps, full +577.9 ps at SS | replay +437.3 ps, full +502.9 ps | `make flat-timing` |
+| Flat timing, both modes | met | worst +6.3 ps (hold) | worst +6.0 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
+| Port-register skew across levels | at most 30 ps | 25.9 ps SS, 26.1 ps FF | 22.5 ps SS, 16.7 ps FF | `make flat-timing`, `make check-targets` |
 | SLVT share | at most 32% | 0.3% of the unit's cells | 0.4% | `make check-targets` |
 | Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | as set | `make check-floorplan`, sign-off routing |
 | Static IR drop | slice 0.5%, top 2.5%, unit 3% | 0.333%, 1.60%, 1.93% | 0.332%, 1.61%, 1.94% | sign-off, `make check-targets` |
 | Power at TT | | slice 23.52 mW, top 195.6 mW | slice 23.63 mW, top 196.4 mW | sign-off |
-| Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice, all shift | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
+| Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
 | Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows sampled | | slice 67 of 100, top 338 of 882, over three seeds; none failing ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | one sample a level, none failing | `signoff run --only drc --seed N`, `scripts/drc_windows.py` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` |
+| DRC windows sampled | | release run: slice 36 of 100, top 177 of 882, none failing; on the slice and top layouts of `e55c3d3` over three seeds, 67 and 338 ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | release run: the same sample sizes, none failing | `signoff run`, `--seed N` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` in `make signoff` |
 
 The drop's growth per slice against the base, placed cells of the unit and the
 final revision's own checks are in [runs/final_revision.rst](runs/final_revision.rst).
