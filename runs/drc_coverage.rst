@@ -51,5 +51,58 @@ In all, 67 of the slice's 100 windows and 338 of the top's 882 were checked,
 and none has a marker of a rule that stock blocks keep clean (the markers of
 the rules that stock blocks also break, about 14,000 a slice sample and
 140,000 a top sample, are not judged by the check). No M4.W.3 marker appears
-at the top in any of the three samples. The final revision's levels were
-checked once each, in their whole runs.
+at the top in any of the three samples.
+
+Final revision, release layouts
+-------------------------------
+
+On the final levels of the release run (``make signoff`` at ``5e37b13``; the
+top's GDS is the file its sign-off recorded) the check was run with seeds 2 and
+3 as well, at 5 threads for the top and 2 for the slice, side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Windows
+     - Not seen before
+     - Judged markers
+   * - final slice
+     - whole run
+     - 36
+     - 36
+     - none
+   * - final slice
+     - seed 2
+     - 36
+     - 21
+     - none
+   * - final slice
+     - seed 3
+     - 36
+     - 12
+     - none
+   * - final top
+     - whole run
+     - 177
+     - 177
+     - none
+   * - final top
+     - seed 2
+     - 177
+     - 94
+     - none
+   * - final top
+     - seed 3
+     - 177
+     - 64
+     - none
+
+In all, 69 of the final slice's 100 windows and 335 of the final top's 882
+were checked, with no judged marker and no M4.W.3 marker (the unjudged
+markers of rules that stock blocks also break: about 14,800 a slice sample,
+140,000 to 142,000 a top sample). The base's release layouts were checked in
+their whole runs only (36 and 177 windows); the base top's layout differs from
+that of ``e55c3d3`` only by the three clock buffers that the ECO stage resized
+and their rerouted nets.

@@ -13,10 +13,9 @@ wall time of each step. Threads are pinned at 8.
 First run: commit ``0f79b01``
 -----------------------------
 
-The build folder began empty at the start of the session, and the slice had
-been laid out once from the same sources before the run (the grid change of
-``15e930e``), so the first step found it built except for the floorplan
-stage onwards, which the run redid.
+The build folder began empty; the slice was then laid out once from the same
+sources before the run (the grid change of ``15e930e``), so the first step
+found it built except for the floorplan stage onwards, which the run redid.
 
 .. list-table::
    :header-rows: 1
