@@ -67,7 +67,8 @@ Not run, or run only in part
   and 177 of the top's 882 at each level. Two more seeds were run on the final
   levels' release layouts (69 and 335 windows in all, none failing) and, before
   the release, on the base layouts of ``e55c3d3`` (67 and 338); the base's
-  release layouts were sampled once (``runs/drc_coverage.rst``).
+  release layouts with seed 2 (57 and 274), none failing
+  (``runs/drc_coverage.rst``).
 * No capture mode with ``test_mode`` high is timed at speed; no ATPG was run.
 * The make fix that followed the release (``b3f9e04``: no step rebuilds
   another revision's netlist or layout) was run step by step on the release

@@ -103,6 +103,9 @@ In all, 69 of the final slice's 100 windows and 335 of the final top's 882
 were checked, with no judged marker and no M4.W.3 marker (the unjudged
 markers of rules that stock blocks also break: about 14,800 a slice sample,
 140,000 to 142,000 a top sample). The base's release layouts were checked in
-their whole runs only (36 and 177 windows); the base top's layout differs from
-that of ``e55c3d3`` only by the three clock buffers that the ECO stage resized
-and their rerouted nets.
+their whole runs and once more with seed 2 (the top at 11 threads, 1,547 s):
+the slice's seed-2 sample added 21 windows (57 of 100 in all) and the top's 97
+(274 of 882), with no judged marker and no M4.W.3 marker. The base top's
+release layout differs from that of ``e55c3d3`` by the three clock buffers that
+the ECO stage resized, the cells that legalizing them moved, and the nets
+routed again.

@@ -41,3 +41,5 @@ e55c3d3,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3: 338 of 882 window
 5e37b13,vfpu_final,release,flat timing,+88.4,0,+6.0,-,-,-,"flag loops +437.3 (replay) and +502.9 (full) at SS; port-register skew 22.5 SS / 16.7 FF; final targets 9 of 10 (slice utilization 51.7%, pending)"
 5e37b13,vfpu_slice_final,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3 on the release layout: 69 of 100 windows in all, none failing; runs/drc_coverage.rst"
 5e37b13,vfpu_final,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3 on the release layout: 335 of 882 windows in all, none failing, no M4.W.3; runs/drc_coverage.rst"
+5e37b13,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seed 2 on the release layout: 57 of 100 windows in all, none failing; runs/drc_coverage.rst"
+5e37b13,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"seed 2 on the release layout: 274 of 882 windows in all, none failing, no M4.W.3; runs/drc_coverage.rst"

@@ -76,7 +76,7 @@ in [runs/signoff_excerpts.txt](runs/signoff_excerpts.txt) and
 | Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
 | Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows sampled | | release run: slice 36 of 100, top 177 of 882, none failing; on the slice and top layouts of `e55c3d3` over three seeds, 67 and 338 ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | release run: the same sample sizes, none failing; with seeds 2 and 3, 69 of the slice's windows and 335 of the top's, none failing | `signoff run`, `--seed N` |
+| DRC windows sampled | | release run: slice 36 of 100, top 177 of 882, none failing; with seed 2, 57 and 274; on the slice and top layouts of `e55c3d3` over three seeds, 67 and 338 ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | release run: the same sample sizes, none failing; with seeds 2 and 3, 69 of the slice's windows and 335 of the top's, none failing | `signoff run`, `--seed N` |
 | Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` in `make signoff` |
 
 The drop's growth per slice against the base, placed cells of the unit and the
