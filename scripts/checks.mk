@@ -1,4 +1,5 @@
-# Scan shift, four-state simulation and the targets that sign-off does not measure
+# Scan shift, four-state simulation, the targets that sign-off does not measure and the release
+# records of pins and layers
 
 BUILD ?= build
 THREADS ?= 4
@@ -10,7 +11,9 @@ include tools/sim.mk
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault four-state four-state-fault \
 	check-targets check-targets-fault check-targets-clock-fault check-targets-flat-fault \
-	drc-macro-rails drc-macro-rails-fault
+	drc-macro-rails drc-macro-rails-fault \
+	pins-record check-pins check-pins-placed check-pins-fault final-check-pins \
+	base-layers-record check-base-layers check-base-layers-levels check-base-layers-fault
 
 # Scan shift through every chain of the stitched netlists, or of a later stage's (SCAN_STAGE)
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -103,6 +106,87 @@ drc-macro-rails-fault:
 		status=$$?; cat $(CHECKS_DIR)/drc_fault/result.txt; test $$status -ne 0
 	grep -q "^FAIL macro_rail_vias" $(CHECKS_DIR)/drc_fault/result.txt
 	@echo "the rail-via check failed on the moved markers, as it must"
+
+# Records of a release are written from its own routed levels; the commit in their title line is
+# the one checked out unless given
+RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
+RECORD_RELEASE ?=
+record_args = --commit $(RECORD_COMMIT) $(if $(RECORD_RELEASE),--release $(RECORD_RELEASE))
+
+# Outline and pins of both levels against the release record. The final keeps the base's, so its
+# levels are held to the same record; pins are set at the floorplan, so the placed slice can be held too.
+PINS_DIR ?= signoff/pins
+PINS_SLICE_DEF ?= $(PNR_DIR)/vfpu_slice/6_final.def
+PINS_TOP_DEF ?= $(PNR_DIR)/vfpu/6_final.def
+pin_record = python3 scripts/pin_record.py
+
+pins-record:
+	mkdir -p $(PINS_DIR)
+	$(pin_record) write $(record_args) $(PINS_SLICE_DEF) > $(PINS_DIR)/vfpu_slice.pins.new
+	$(pin_record) write $(record_args) $(PINS_TOP_DEF) > $(PINS_DIR)/vfpu.pins.new
+	mv $(PINS_DIR)/vfpu_slice.pins.new $(PINS_DIR)/vfpu_slice.pins
+	mv $(PINS_DIR)/vfpu.pins.new $(PINS_DIR)/vfpu.pins
+
+check-pins:
+	status=0; \
+	$(pin_record) check $(PINS_DIR)/vfpu_slice.pins $(PINS_SLICE_DEF) || status=1; \
+	$(pin_record) check $(PINS_DIR)/vfpu.pins $(PINS_TOP_DEF) || status=1; \
+	exit $$status
+
+check-pins-placed:
+	$(pin_record) check $(PINS_DIR)/vfpu_slice.pins $(PNR_DIR)/vfpu_slice/4_stitch.def
+
+final-check-pins:
+	$(final_flow) check-pins
+
+# The check must fail on a slice with one pin moved a track along its edge
+PINS_FAULT_PIN ?= sto_valid
+
+check-pins-fault:
+	mkdir -p $(CHECKS_DIR)/pins_fault
+	python3 tests/faults/slice_pin_moved_track.py $(PINS_SLICE_DEF) $(CHECKS_DIR)/pins_fault/vfpu_slice.def $(PINS_FAULT_PIN)
+	$(pin_record) check $(PINS_DIR)/vfpu_slice.pins $(CHECKS_DIR)/pins_fault/vfpu_slice.def > $(CHECKS_DIR)/pins_fault/result.txt; \
+		status=$$?; cat $(CHECKS_DIR)/pins_fault/result.txt; test $$status -ne 0
+	grep -qF "FAIL pin_moved $(PINS_FAULT_PIN):" $(CHECKS_DIR)/pins_fault/result.txt
+	@echo "the pin check failed on the moved slice pin, as it must"
+
+# Placed cells and wires of every routed level against the records of the release, written by
+# base-layers-record at the release into BASE_LAYERS_DIR
+BASE_LAYERS_DIR ?= signoff/base_layers
+BASE_LAYERS_REVISION ?=
+base_layers = python3 scripts/base_layers.py
+
+base-layers-record:
+	mkdir -p $(BASE_LAYERS_DIR)
+	for level in vfpu_slice vfpu; do \
+		$(base_layers) write $(record_args) $(PNR_DIR)/$$level/6_final.def > $(BASE_LAYERS_DIR)/$$level.txt.new && \
+		$(base_layers) write $(record_args) --revision final $(FINAL_PNR_DIR)/$$level/6_final.def > $(BASE_LAYERS_DIR)/$${level}_final.txt.new || exit 1; \
+	done
+	for record in vfpu_slice vfpu vfpu_slice_final vfpu_final; do mv $(BASE_LAYERS_DIR)/$$record.txt.new $(BASE_LAYERS_DIR)/$$record.txt; done
+	ls -l $(BASE_LAYERS_DIR)
+
+check-base-layers-levels:
+	status=0; \
+	for level in vfpu_slice vfpu; do \
+		$(base_layers) check $(BASE_LAYERS_DIR)/$${level}$(BASE_LAYERS_REVISION).txt $(PNR_DIR)/$$level/6_final.def || status=1; \
+	done; exit $$status
+
+check-base-layers:
+	status=0; \
+	$(MAKE) --no-print-directory check-base-layers-levels || status=1; \
+	$(final_flow) BASE_LAYERS_REVISION=_final check-base-layers-levels || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the routed slice with one cell moved a site east, and name it
+check-base-layers-fault:
+	mkdir -p $(CHECKS_DIR)/base_layers_fault
+	$(base_layers) write --commit $(RECORD_COMMIT) $(PNR_DIR)/vfpu_slice/6_final.def > $(CHECKS_DIR)/base_layers_fault/vfpu_slice.txt
+	python3 tests/faults/cell_moved_site.py $(PNR_DIR)/vfpu_slice/6_final.def $(CHECKS_DIR)/base_layers_fault/6_final.def \
+		| tee $(CHECKS_DIR)/base_layers_fault/moved.txt
+	$(base_layers) check $(CHECKS_DIR)/base_layers_fault/vfpu_slice.txt $(CHECKS_DIR)/base_layers_fault/6_final.def \
+		> $(CHECKS_DIR)/base_layers_fault/result.txt; status=$$?; cat $(CHECKS_DIR)/base_layers_fault/result.txt; test $$status -ne 0
+	grep -qF "FAIL cells $$(cut -d ' ' -f 1 $(CHECKS_DIR)/base_layers_fault/moved.txt):" $(CHECKS_DIR)/base_layers_fault/result.txt
+	@echo "the base-layer check failed on the moved cell and named it, as it must"
 
 clean::
 	rm -rf $(CHECKS_DIR)

@@ -94,7 +94,7 @@ final revision's own checks are in [runs/final_revision.rst](runs/final_revision
 | `constraints/` | SDC of each level in the functional and the scan-shift mode |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts of each level |
 | `scripts/` | scan swap and stitching, and the own checks: floorplan targets, flat timing, scan shift, four-state run, targets that sign-off does not measure |
-| `signoff/` | sign-off configuration of each level, the specification's limits, and the list of open items (`signoff/pending`) |
+| `signoff/` | sign-off configuration of each level, the specification's limits, the list of open items (`signoff/pending`), and the release records of pins (`signoff/pins`) and of placed cells and wires (`signoff/base_layers`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
 | `runs/` | table of runs, run records and layout pictures |
 
@@ -126,3 +126,12 @@ of the final revision), `make final-layout-slice final-layout-top`,
 `make final-check-floorplan` and its fault, `make flat-timing`,
 `make scan-shift`, `make four-state` and `make check-targets`, each with a
 fault target that shows it failing.
+
+The outline and pins of both levels at release 1.0 are recorded in
+`signoff/pins`, and `make check-pins` holds the routed levels to them
+(`make final-check-pins` the final's, `make check-pins-placed` the placed
+slice). From release 1.1 on, `make base-layers-record` writes digests of every
+level's placed cells and of its wires and vias per layer into
+`signoff/base_layers`, and `make check-base-layers` compares a rebuild with
+them, naming the cells or wires that differ when only a few do. Both checks
+have a fault target (`make check-pins-fault`, `make check-base-layers-fault`).
