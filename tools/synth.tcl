@@ -41,6 +41,9 @@ read_sdc -read_dir /opt/signoff $arg(sdc)
 # Clock gates that the RTL places stay as written, also those that never close.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The revision code's tie pairs and buffers stay whole, so that no constant reaches the read multiplexer.
+set_dont_touch [get_cells -hierarchical -filter "full_name =~ *g_revision*"]
+
 synthesize -effort $arg(effort) -stages $arg(out)/stages
 write_netlist $arg(out)/netlist.v
 write_register_record $arg(out)/registers.tsv
