@@ -16,6 +16,7 @@
     "rtl/vfpu_sync2.v",
     "rtl/vfpu_reset_sync.v",
     "rtl/vfpu_event_counter.v",
+    "rtl/vfpu_revision_bit.v",
     "rtl/vfpu_config_regs.v",
     "rtl/vfpu_ring_target.v",
     "rtl/vfpu_op_queue.v",

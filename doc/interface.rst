@@ -651,8 +651,9 @@ unchanged.
 The status is error, and the register is not accessed, when the core is in
 reset (every access whose first byte enters six or more ``clk_ring`` cycles
 after ``rst_core_n`` falls, until five cycles after the core ports open again), when the previous access to this unit has not finished its crossing into
-the core (accesses closer than 16 ``clk_ring`` cycles may meet this), or when
-the address is not in the register table. An error response carries zero as
+the core (accesses closer than 16 ``clk_ring`` cycles may meet this), when
+the address is not in the register table, or when a write addresses the
+read-only ``REVISION``. An error response carries zero as
 data. A write answered OK has been applied in the core; a write answered with
 an error has not, and never will be.
 
@@ -700,6 +701,14 @@ returns them to their reset values.
      - Sticky flags: the OR of ``cpl_flags`` of every completion. Writing
        a one clears that bit. A flag raised in the same cycle stays set.
        Bits ``[7:5]`` read as zero.
+   * - ``0x03``
+     - ``REVISION``
+     - ``[7]`` revision, ``[6:4]`` release, ``[3:0]`` step
+     - R
+     - see below
+     - Which layout the part carries: the revision (0 base, 1 final), the
+       base-layer release (1 for every 1.x layout) and the metal step (0 in
+       release 1.1). The base reads ``0x10`` and the final ``0x90``.
    * - ``0x10 + 2k``
      - ``REPLAYk_LO``
      - ``[7:0]``
@@ -731,6 +740,14 @@ returns them to their reset values.
 
 A write to any byte of a counter clears the whole counter and its holding
 register.
+
+``REVISION`` is read-only and holds no state, so a core reset does not change
+it. A write to it is answered with error status and zero data and changes
+nothing, as a write to an address outside the table. A read during a core
+reset is answered with error status, as every access then is, and the first
+read answered OK after the reset returns the code. A metal-only change of a
+layout steps the metal step by one, so two parts with the same revision and
+release but a different step carry different metal layers.
 
 Resets
 ------

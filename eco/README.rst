@@ -19,7 +19,8 @@ the copy.
    * - ``final.patch``
      - The slice's RTL: the estimates in the lane and the assist, the
        intermediate widened by two bits that name an estimate and its kind,
-       and the seed tables ``rtl/vfpu_estimate_tables.vh``.
+       and the seed tables ``rtl/vfpu_estimate_tables.vh``. In the top's RTL,
+       the revision bit of ``REVISION`` (1 for the final).
    * - ``final_tb.patch``
      - The testbench's model of both ops (``tb/vfpu_tb_estimate.svh``), so
        that the programs the testbench writes itself expect the final

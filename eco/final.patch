@@ -1,3 +1,15 @@
+diff -ruN a/rtl/vfpu.v b/rtl/vfpu.v
+--- a/rtl/vfpu.v
++++ b/rtl/vfpu.v
+@@ -2,7 +2,7 @@
+ // register ring target, pass-through bus and the eight slice partitions.
+ module vfpu #(
+     // Revision code: 0 base or 1 final, base-layer release, metal step
+-    parameter [0:0] REVISION_FINAL = 1'b0,
++    parameter [0:0] REVISION_FINAL = 1'b1,
+     parameter [2:0] REVISION_RELEASE = 3'd1,
+     parameter [3:0] REVISION_STEP = 4'd0
+ ) (
 diff -ruN a/rtl/vfpu_assist.v b/rtl/vfpu_assist.v
 --- a/rtl/vfpu_assist.v
 +++ b/rtl/vfpu_assist.v

@@ -1,8 +1,9 @@
 # Final revision layout: the base's scripts on the final slice netlist, on the base floorplan. The
 # slice takes its outline, pins and register-file places from the base slice's database, the top
 # its outline, pins and slice places from the base top's; everything else is placed, clocked and
-# routed afresh. The top's RTL is the base's, since only the slice's RTL changes; it is synthesized
-# against the final slice's views in a folder of its own.
+# routed afresh. The top's RTL differs from the base's only in the revision bit of its REVISION
+# register; it is synthesized from the final's copy against the final slice's views in a folder of
+# its own.
 
 FINAL_PNR_DIR := $(BUILD)/pnr/final
 FINAL_SLICE_FLOORPLAN := $(FINAL_PNR_DIR)/base_slice_floorplan.tcl
@@ -35,10 +36,11 @@ $(FINAL_TOP_FLOORPLAN): $(PNR_DIR)/vfpu/1_floorplan.odb flow/common/base_floorpl
 	env BASE_DB=$< BASE_FLOORPLAN=$@.new $(OPENROAD_EXE) -no_init -exit flow/common/base_floorplan.tcl
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The top's RTL synthesized against the final slice's views into its own folder, and copied only
-# when its content changes, so that an unchanged netlist rebuilds no layout
+# The final's top RTL synthesized against the final slice's views into its own folder, and copied
+# only when its content changes, so that an unchanged netlist rebuilds no layout
 $(FINAL_TOP_NETLIST): final-layout-slice FORCE
-	$(final_flow) SYNTH_TOP=$(FINAL_SYNTH_TOP) synth-top
+	$(final_flow) SYNTH_TOP=$(FINAL_SYNTH_TOP) TOP_RTL="$(call json_list,designs/vfpu_final.json,files)" \
+		RTL_HEADERS="$$(echo $(FINAL_SRC)/rtl/*.vh)" synth-top
 	mkdir -p $(@D)
 	cmp -s $(FINAL_SYNTH_TOP)/netlist.v $@ || cp $(FINAL_SYNTH_TOP)/netlist.v $@
 endif

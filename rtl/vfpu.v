@@ -1,6 +1,11 @@
 // Top of the vector FPU: op queue, issue, completion, load and store buffers,
 // register ring target, pass-through bus and the eight slice partitions.
-module vfpu (
+module vfpu #(
+    // Revision code: 0 base or 1 final, base-layer release, metal step
+    parameter [0:0] REVISION_FINAL = 1'b0,
+    parameter [2:0] REVISION_RELEASE = 3'd1,
+    parameter [3:0] REVISION_STEP = 4'd0
+) (
     input  wire         clk_core,
     input  wire         clk_ring,
     input  wire         rst_core_n,
@@ -263,7 +268,9 @@ module vfpu (
         .rdata          (core_rdata)
     );
 
-    vfpu_config_regs u_config_regs (
+    vfpu_config_regs #(
+        .REVISION ({REVISION_FINAL, REVISION_RELEASE, REVISION_STEP})
+    ) u_config_regs (
         .clk        (clk_core),
         .rst_n      (core_rst_n),
         .scan_en    (scan_en),

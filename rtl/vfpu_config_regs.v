@@ -2,7 +2,9 @@
 // arrives as a request level from clk_ring with address and data held stable.
 // The registers act once on each rising edge of the synchronized request and
 // raise the acknowledge, which falls again after the request has fallen.
-module vfpu_config_regs (
+module vfpu_config_regs #(
+    parameter [7:0] REVISION = 8'h10
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -53,6 +55,7 @@ module vfpu_config_regs (
     wire at_xflags = (req_addr == 8'h02);
     wire at_replay = (req_addr[7:4] == 4'h1);
     wire at_stall = (req_addr[7:1] == 7'h10);
+    wire at_revision = (req_addr == 8'h03);
 
     // CTRL and XMASK
     wire ctrl_clk;
@@ -147,6 +150,21 @@ module vfpu_config_regs (
         .held       (stall_held)
     );
 
+    // REVISION
+    // Each bit comes from a tie pair of its own, so that a metal-only change can step the code.
+    wire [7:0] revision;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_revision
+            vfpu_revision_bit #(
+                .VALUE (REVISION[b])
+            ) u_bit (
+                .value (revision[b])
+            );
+        end
+    endgenerate
+
     // Read data
     // rdata holds from the acknowledge until the next access, so clk_ring can
     // sample it at any time while the acknowledge is seen high.
@@ -166,6 +184,8 @@ module vfpu_config_regs (
             read_value = req_addr[0] ? replay_held_selected : replay_selected;
         else if (at_stall)
             read_value = req_addr[0] ? stall_held : stall_count;
+        else if (at_revision)
+            read_value = revision;
         else
             read_value = 8'd0;
     end

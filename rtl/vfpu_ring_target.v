@@ -95,7 +95,9 @@ module vfpu_ring_target (
     wire       request = ~byte0[7];
     wire       for_us = request & (byte0[5:0] == 6'd0);
 
-    wire address_known = (address <= 8'h02) | (address[7:4] == 4'h1) | (address == 8'h20) | (address == 8'h21);
+    // REVISION (0x03) is read-only, so a write to it is answered with an error
+    wire read_only = (address == 8'h03);
+    wire address_known = (address <= 8'h02) | (read_only & ~byte0[6]) | (address[7:4] == 4'h1) | (address == 8'h20) | (address == 8'h21);
     wire idle = ~req & ~ack_sync;
     wire start = frame_end & for_us & address_known & idle & core_rst_sync_n;
 

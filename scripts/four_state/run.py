@@ -12,7 +12,8 @@ import time
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "four_state_tb.sv")
 MODELS = ["tb/models/ICGx2_ASAP7_75t_L.v", "tb/models/AO22x1_ASAP7_75t_L.v",
-          "tb/models/INVx1_ASAP7_75t_L.v", "tb/models/fakeregfile_64x64.v"]
+          "tb/models/INVx1_ASAP7_75t_L.v", "tb/models/TIEHIx1_ASAP7_75t_L.v", "tb/models/TIELOx1_ASAP7_75t_L.v",
+          "tb/models/BUFx2_ASAP7_75t_L.v", "tb/models/fakeregfile_64x64.v"]
 
 
 def fail(message):
