@@ -182,7 +182,7 @@ $(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SETTINGS) \
 		$(FLOW_DIR)/common/scan_swap.tcl scripts/scan_swap.tcl
 	$(call run_stage,$(top_env),$<,$(FLOW_DIR)/common/scan_swap.tcl,$(TOP_DIR)/logs/2_scan_swap.log)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_scan_swap.odb $(TOP_SETTINGS) $(FLOW_DIR)/top/place.tcl $(PRE_GLOBAL_PLACE_TCL)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_scan_swap.odb $(TOP_SETTINGS) $(FLOW_DIR)/top/place.tcl $(FLOW_DIR)/top/revision.tcl $(PRE_GLOBAL_PLACE_TCL)
 	$(call run_stage,$(top_env),$<,$(FLOW_DIR)/top/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
 $(TOP_DIR)/4_stitch.odb: $(TOP_DIR)/3_place.odb $(TOP_SETTINGS) \

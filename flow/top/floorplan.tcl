@@ -68,6 +68,12 @@ for {set column 1} {$column < $slice_columns} {incr column} {
   }
 }
 
+# The revision code's ties stay one of each a bit, beside their buffer
+set revision_cells [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] *g_revision*]
+if {[llength $revision_cells] != 24} {
+  error "[llength $revision_cells] cells of the revision code, 24 expected"
+}
+set_dont_touch [get_cells $revision_cells]
 repair_tie_fanout [join $tie_high /]
 repair_tie_fanout [join $tie_low /]
 

@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(FLOW_DIR)/top/revision.tcl
+
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/report.tcl
 check_stage 3_place 0
