@@ -268,3 +268,81 @@ stated formulas and found them right. The faults found:
      - An op takes one entry however many of its lanes are pending, and
        the assist serves the lower lane first within an entry.
      - ``tests/cases`` estimate_subnormal (both lanes back to back)
+
+Late changes by metal only
+--------------------------
+
+The plan's section on spare cells, the revision code and the first metal-only
+change was reviewed before any of it was built, in the same way. The faults
+found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The revision code's tie pair did not survive the flow. Synthesis
+       folds a tie into the read multiplexer and drops the unwired twin, and
+       tie-fanout repair puts a copy of each wired tie beside its load, so
+       no connection is left for a metal change to move.
+     - serious
+     - Each bit's wrapper is kept whole through synthesis (both ties and a
+       kept buffer as the bit's load), left alone by tie-fanout repair and
+       placed as a pair by script.
+     - The trial metal-only step of one bit on a copy of the routed top,
+       which must pass ``equiv`` against the stepped RTL and ``frozen``
+       base_layers (``runs/metal_trial.rst``).
+   * - 25
+     - A metal-only change would be checked against a rebuild, not the
+       masks made. One cell placed differently still passes base_layers
+       against a rebuild, while the new masks no longer fit the base layers
+       made from the release.
+     - serious
+     - The release commits digests of each level's placed cells and of its
+       wires per layer (``signoff/base_layers``), and a change starts only
+       from a rebuild that matches them.
+     - ``make check-base-layers`` and its fault (a cell moved a site); the
+       release run matched by a second clean build.
+   * - 26
+     - A metal-only reroute can break hold with nothing to repair it.
+       Routing alone moved the cross-level clock balance by 7.6 to 16.0 ps
+       in release 1.0, against hold margins of +4.2 to +10.4 ps at FF, and
+       hold buffers are base-layer cells.
+     - serious
+     - Each cluster holds a hold-delay buffer. A change routes only its own
+       nets, keeps the clock tree frozen and runs no hold or fill repair,
+       and the release records the hold margins across the levels.
+     - The hold margins of the release run per level and flat; the trial's
+       ``frozen`` clock_tree and its timing.
+   * - 27
+     - All the top's spare flops were on one tree, but the ring target runs
+       on ``clk_ring``. A ring fix with a ``clk_core`` spare flop makes an
+       unsynchronized crossing, and moving a flop to another tree is a clock
+       change that metal alone cannot balance.
+     - serious
+     - Spare flops at the ring target are sinks of ``clk_ring``, the rest of
+       ``clk_core``, and the spare report gives each cluster's clock.
+     - The top's spare report; ``crossings`` in the release's sign-off.
+   * - 28
+     - Spare flops broke scan. Placed before stitching, they were taken into
+       the chains with SE tied low, so every chain through a cluster loaded
+       0 in shift, and a spare flop used later with SE tied low would be a
+       functional flop outside scan.
+     - serious
+     - The spare stage runs after stitching with a name prefix that the
+       stitcher passes over. A change that uses a spare flop joins it to its
+       nearest chain by metal.
+     - The scan shift of every chain in the release run.
+   * - 29
+     - A write to ``REVISION`` had no expected answer, since the registers
+       had no read-only kind.
+     - minor
+     - The interface specification states the answer to a write and to a
+       read during a core reset.
+     - Bench cases that write ``REVISION`` and read it in and out of a core
+       reset, in both revisions.

@@ -519,3 +519,91 @@ a slice, next to other ops that need the assist.
 
 The final slice is rebuilt on the base outline, pins and macro placement, and
 the final top keeps the base outline, pins and slice placement.
+
+Late changes by metal only
+--------------------------
+
+Release 1.0 held no spare cells, so any fix after tapeout would have needed new
+base layers, and a part could not tell which layout it carried. From release
+1.1 every level of both revisions holds spare cells and the top holds a
+revision code, so that a later functional fix can be made in the metal and via
+layers alone, on base layers already made.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in clusters on a regular grid over each level's standard-cell
+area, about 22 um apart, so that any gate has a cluster within about 15 um.
+The slice holds 16 clusters on a 4 x 4 grid, none inside a register file's
+halo. The top holds a cluster about every 25 um along the spine, more of them
+at the issue logic and at the ring target, and one at each end of each
+pass-through column. A cluster holds these LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - two inverters, two NAND2, two NOR2, one AOI22, one OAI22, one XOR2, one AO21
+     - the logic of a fix
+   * - one buffer of drive 8 or more
+     - a net that crosses a channel
+   * - one hold-delay buffer
+     - a hold repair that a reroute needs
+   * - one scan flop of the design's own master
+     - a register of a fix
+   * - one TIEHI and one TIELO
+     - the inputs of every spare in the cluster
+
+Every spare input is tied and every output is left open. The spares are placed
+by a scripted stage after the scan chains are stitched and before detailed
+placement and the clock tree. They carry the name prefix ``spare_``, which the
+scan stitcher, tie-fanout repair, resizing and hold repair all pass over, and
+the spare gates are marked dont_touch. The spare flop is a sink of the clock
+tree that its neighbours use (``clk_ring`` at the ring target, ``clk_core``
+elsewhere), so that a later use needs no clock work. Its D, SI and SE inputs are
+tied low, and it stays out of the scan chains. A change that uses it joins it
+by metal to its nearest chain (SI from the chain, SE from ``scan_en``, its
+output to the next SI), so that the chain stays whole.
+
+Spares are about 1% of each level's placed cells. The utilization targets of
+this specification are those of the scan-inserted netlist without spares.
+Each level's layout writes a spare report (cells by master, each cluster with
+its place and the clock of its flop, count and area against the level's
+placed cells), and ``make check-targets`` reports the utilization with and
+without spares.
+
+Revision code
+~~~~~~~~~~~~~
+
+The ring register ``REVISION`` (``0x03``) tells which layout a part carries:
+bit 7 the revision (0 base, 1 final), bits 6 to 4 the base-layer release (1
+for every 1.x layout) and bits 3 to 0 the metal step (0 in release 1.1). The
+top's RTL takes the three fields as parameters, and the final revision's patch
+sets bit 7. Each bit comes from a wrapper of its own (``vfpu_revision_bit``)
+that holds a TIEHI and a TIELO cell side by side and drives the bit from one of
+them through a buffer. Synthesis keeps all three cells, so no constant reaches
+the read multiplexer. The floorplan stage keeps the ties out of tie-fanout
+repair, and the placement stage fixes each bit's three cells in one row where
+the placer put the buffer. A metal-only change steps a bit by moving the
+buffer's input to the other tie.
+
+Base-layer record
+~~~~~~~~~~~~~~~~~
+
+A metal-only change must start from exactly the base layers that were made.
+Since nothing built is committed, each release records every level's placed
+cells (master, place and orientation, fill included) and its wires per layer
+as digests in ``signoff/base_layers``, written by ``scripts/base_layers.py``.
+A later change starts only from a rebuild whose cells match that record.
+
+Room for hold
+~~~~~~~~~~~~~
+
+A metal-only change cannot add hold buffers, and rerouting moves neighbouring
+wires and clock trunks. The release therefore records the hold margin of each
+level at FF and the flat margin across the levels as the room that such a
+change has. A change routes only the nets it touches, with every other net
+kept as it is, keeps the clock tree frozen, and does not run the flow's hold
+or fill repair. Where a rerouted net needs delay, the cluster's hold-delay
+buffer provides it.
