@@ -30,18 +30,19 @@ $(SYNTH_SLICE)/netlist.v: $(SYNTH_SLICE)/inputs.sha
 
 # top, with the slice as a black box: by its Liberty once the layout has written one, else by its ports
 SYNTH_TOP ?= $(BUILD)/synth/vfpu
+TOP_PARAMETERS ?=
 SLICE_VIEW_LIB := $(wildcard $(SLICE_LIB_SLOW))
 SLICE_VIEW_LEF := $(wildcard $(SLICE_LEF))
 
 $(SYNTH_TOP)/inputs.sha: FORCE
-	$(call content_stamp,$(TOP_RTL) $(RTL_HEADERS) $(TOP_SDC) $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+	$(call content_stamp,$(TOP_RTL) $(RTL_HEADERS) $(TOP_SDC) $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(TOP_PARAMETERS))
 
 $(SYNTH_TOP)/netlist.v: $(SYNTH_TOP)/inputs.sha
 	rm -rf $(@D)/stages
 	gatesyn tools/synth.tcl top vfpu out $(@D) threads $(THREADS) sdc $(TOP_SDC) includes rtl blackboxes vfpu_slice \
 		sources "$(TOP_RTL)" libs "$(CELL_LIBS) $(REGFILE_LIB) $(SLICE_VIEW_LIB)" lefs "$(CELL_LEFS) $(REGFILE_LEF) $(SLICE_VIEW_LEF)" \
-		> $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
-	tclsh tools/summary.tcl $(@D) vfpu "" | tee $(@D)/summary.txt
+		parameters "$(TOP_PARAMETERS)" > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	tclsh tools/summary.tcl $(@D) vfpu "$(TOP_PARAMETERS)" | tee $(@D)/summary.txt
 
 # Equivalence of a slice netlist with the slice's RTL. The scan outputs are taken off both, since
 # the chains drive them, and scan_en is held low. eqcheck refuses links in its paths, so it runs in
