@@ -35,6 +35,7 @@ include tools/tools.mk
 include scripts/checks.mk
 -include eco/final.mk
 include flow/final.mk
+include flow/metal/trial.mk
 
 synth-slice: $(SYNTH_SLICE)/netlist.v
 synth-top: $(SYNTH_TOP)/netlist.v
