@@ -9,10 +9,15 @@ set block [ord::get_db_block]
 set changed {}
 set log [open $reports_dir/metal_trial.txt w]
 
+# Spares and the revision code are dont_touch, which guards them only against the repairs
 proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $kept
   return $old
 }
 
