@@ -11,13 +11,20 @@ set log [open $reports_dir/metal_trial.txt w]
 
 # Spares and the revision code are dont_touch, which guards them only against the repairs
 proc move_pin {iterm net} {
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
   set old [$iterm getNet]
+  set objects [list [$iterm getInst] $net]
+  if {$old ne "NULL"} {
+    lappend objects $old
+  }
+  set kept [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
   $iterm disconnect
   $iterm connect $net
-  $inst setDoNotTouch $kept
+  foreach object $objects state $kept {
+    $object setDoNotTouch $state
+  }
   return $old
 }
 
@@ -56,8 +63,11 @@ if {[info exists ::env(METAL_STEP_BIT)] && $::env(METAL_STEP_BIT) ne ""} {
   puts $log "revision bit $::env(METAL_STEP_BIT): [$buffer getName] from [$from getName] to [$to getName] ([[$other getMaster] getName])"
 }
 
-# A register-to-register net of the clk_core domain, its driver and load the nearest pair to a
-# spare cluster, and that cluster's two inverters in series into it
+# The register D input nearest a spare cluster among those with a third of the period or more to
+# spare at SS, and that cluster's two inverters in series in front of it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints 1
 set inverters {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [string match INV* [[$inst getMaster] getName]]} {
@@ -65,42 +75,28 @@ foreach inst [$block getInsts] {
   }
 }
 set best {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] != 2 || [$net getBTermCount] != 0} {
+foreach inst [$block getInsts] {
+  set load [$inst findITerm D]
+  if {![string match *DF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || $load eq "NULL" || [$load getNet] eq "NULL"} {
     continue
   }
-  set driver ""
-  set load ""
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![string match *DF* [$master getName]] || [string match spare_* [[$iterm getInst] getName]]} {
-      break
-    }
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "D"} {
-      set load $iterm
-    }
-  }
-  if {$driver eq "" || $load eq ""} {
-    continue
-  }
-  lassign [$driver getAvgXY] ok x y
+  lassign [$load getAvgXY] ok x y
   foreach {cluster cells} $inverters {
-    if {[llength $cells] < 2} {
-      continue
-    }
     lassign [[lindex $cells 0] getLocation] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net $driver $load [lrange $cells 0 1]]
+    if {[llength $cells] < 2 || ($best ne "" && $distance >= [lindex $best 0])} {
+      continue
+    }
+    if {[get_property [get_pins "[$inst getName]/D"] slack_max] > 392} {
+      set best [list $distance [$load getNet] $load [lrange $cells 0 1]]
     }
   }
 }
 if {$best eq ""} {
-  error "no register-to-register net near a spare cluster"
+  error "no register input near a spare cluster with room for two inverters"
 }
-lassign $best distance net driver load pair
+lassign $best distance net load pair
 lassign $pair first second
 set first_in [lindex [lmap iterm [$first getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
 set second_in [lindex [lmap iterm [$second getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
@@ -113,7 +109,7 @@ foreach {iterm target} [list $first_in $net $first_out $middle $second_in $middl
   move_pin $iterm $target
 }
 lappend changed $middle $after
-puts $log "spare inverters [$first getName] and [$second getName] in series on [$net getName], from [[$driver getInst] getName] to [[$load getInst] getName], [format %.1f [expr {$distance / 1000.0}]] um from the cluster"
+puts $log "spare inverters [$first getName] and [$second getName] in series on [$net getName] in front of [[$load getInst] getName]/D, [format %.1f [expr {$distance / 1000.0}]] um from the cluster"
 
 # Only the changed nets lose their wires, and the router routes them alone
 set changed [lsort -unique $changed]
