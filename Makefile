@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench model ci signoff clean FORCE
+.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench slice-bench model ci signoff clean FORCE
 all: synth-slice synth-top
 FORCE:
 
@@ -61,6 +61,29 @@ early-top: $(EARLY_TOP_DB)
 bench:
 	signoff run signoff/vfpu_slice.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/vfpu_slice.bench
 	signoff run signoff/vfpu.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/vfpu.bench
+
+# The slice's own testbench with its lanes' clock edges counted. The slice's sign-off runs it as an
+# extra bench on the ports alone.
+SLICE_BENCH_DESIGN ?= designs/vfpu_slice.json
+SLICE_BENCH_TB ?= tb/vfpu_slice_tb.sv
+SLICE_BENCH_DIR ?= $(BUILD)/slice_bench
+SLICE_BENCH_RUNS := test=reset,seed=1 test=gating,seed=2
+
+# The bench runs for well under a second, so the model is compiled without optimization.
+slice-bench:
+	rm -rf $(SLICE_BENCH_DIR)
+	mkdir -p $(SLICE_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(call json_list,$(SLICE_BENCH_DESIGN),inc)) \
+		--top-module vfpu_slice_tb --Mdir $(SLICE_BENCH_DIR)/obj -j $(THREADS) -o vfpu_slice_tb +define+VFPU_LANE_CLOCKS \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(call json_list,$(SLICE_BENCH_DESIGN),files) \
+		tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v $(SLICE_BENCH_TB) > $(SLICE_BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(SLICE_BENCH_DIR)/build.log; exit 1; }
+	@status=0; for run in $(SLICE_BENCH_RUNS); do \
+		$(SLICE_BENCH_DIR)/obj/vfpu_slice_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=1.176 > $(SLICE_BENCH_DIR)/$$run.log 2>&1; \
+		grep -m 3 "^ERROR" $(SLICE_BENCH_DIR)/$$run.log; \
+		echo "$$run: $$(grep -h -m 1 "^BENCH" $(SLICE_BENCH_DIR)/$$run.log || echo no verdict)"; \
+		grep -q "^BENCH PASS" $(SLICE_BENCH_DIR)/$$run.log || status=1; \
+	done; exit $$status
 
 model:
 	$(MAKE) -C model/murphi

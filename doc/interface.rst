@@ -932,6 +932,14 @@ reads the register file at the end of t+1 and, with the slice on its fixed
 schedule, writes it at the end of t+6, and ``rpt_valid`` is high in t+7. A
 store's ``sto_valid`` is high in t+3 on the fixed schedule.
 
+The slice registers ``rst_n`` once more, so its logic is reset from the second
+``clk_core`` edge that samples ``rst_n`` low. From the cycle after that edge,
+``sto_valid``, ``rpt_valid``, ``replay`` and ``full`` are low, also when a
+store or another op was in flight, and they stay low until an op broadcast
+after the reset reaches them. Only in the cycle after the first edge can they still show an op
+broadcast before the reset. The slice takes a broadcast again at the second
+edge that samples ``rst_n`` high.
+
 ``full`` seen high in cycle u means that the top broadcasts nothing in cycle
 u+1. At most two ops broadcast in cycles u-1 and u after the flag rose arrive
 behind it, and the slice's two-entry skid buffer takes them. ``replay`` rises

@@ -179,6 +179,42 @@ With flush-to-zero on, subnormal inputs read as zero and tiny results are
 flushed in the lane itself, and nothing is replayed. Compare and convert never
 use the assist.
 
+Clock gates of a lane
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane register from E2 to W sits in one of eight banks, each behind its
+own clock gate. The control banks carry an op's kind and what travels with it,
+so they take every edge. The data banks carry the operands, the carry-save
+rows and the unrounded sum, which only an op that the lane computes needs. Such
+an op is one in an enabled lane that is an arithmetic op (``FMADD`` to
+``FMUL``) whose operands are all finite, or a conversion (``FCVTWS``,
+``FCVTSW``). Compares, loads, stores, reserved opcodes, arithmetic ops with a
+NaN or infinite operand and a lane that the mask disables never clock a data
+bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Clocked at the end of a cycle in which
+   * - E2, E3 and E4 control
+     - the slice is not held
+   * - E2 data
+     - the slice is not held and E1 holds an op that the lane computes
+   * - E3 data
+     - the slice is not held and E2 holds an op that the lane computes
+   * - E4 data
+     - the slice is not held and E3 holds an op that the lane computes
+   * - W
+     - the slice is not held
+   * - W intermediate
+     - the slice is not held and E4 holds an op whose lane goes to the assist
+
+A lane with no such op in E1 to E4 therefore gets no edge on its data banks.
+For example, an ``FMADD`` broadcast in cycle t with normal operands and a
+normal result clocks the E2, E3 and E4 data banks of each enabled lane once,
+at the ends of t+2, t+3 and t+4, and a compare clocks none of them.
+
 Loads, stores and completions
 -----------------------------
 
@@ -471,8 +507,10 @@ wide intermediate. The assist's leading-zero count and left shift normalize
 the operand, a copy of the tables of its own is indexed with the corrected
 exponent and fraction, its right shift places a subnormal result, and it
 applies the overflow rule of the rounding mode. The op kind and the tables are
-the assist's new logic. The replay flag, the ordering queue and the issue rules
-work as for FMAs. An op takes one queue entry whether one or both of its lanes
+the assist's new logic. In the lane, an estimate whose result is not a NaN is
+an op that the lane computes, so it clocks the E2, E3 and E4 data banks like
+an ``FMADD`` (section Clock gates of a lane). The replay flag, the ordering
+queue and the issue rules work as for FMAs. An op takes one queue entry whether one or both of its lanes
 are pending, and the assist serves the older entry first and, within an entry,
 the lower lane, so a run of such ops fills the queue as subnormal FMAs do. With
 flush-to-zero on, a subnormal operand reads as zero and a subnormal result is

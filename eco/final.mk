@@ -5,7 +5,7 @@ FINAL_SRC := $(FINAL)/src
 FINAL_PATCHES := eco/final.patch eco/final_tb.patch
 FINAL_INPUTS = $(sort $(shell find rtl tb tests/cases designs -type f))
 
-.PHONY: final-src final-tables final-tables-fault final-synth final-unit final-unit-fault
+.PHONY: final-src final-tables final-tables-fault final-synth final-unit final-unit-fault final-slice-bench
 
 final-src: $(FINAL_SRC)/applied
 
@@ -54,6 +54,11 @@ final-unit: final-src
 
 final-unit-fault: final-src
 	$(MAKE) --no-print-directory -C tests/unit/estimate check-fault
+
+# The slice's own testbench on the final slice
+final-slice-bench: final-src
+	$(MAKE) --no-print-directory slice-bench SLICE_BENCH_DESIGN=designs/vfpu_slice_final.json \
+		SLICE_BENCH_TB=$(FINAL_SRC)/tb/vfpu_slice_tb.sv SLICE_BENCH_DIR=$(FINAL)/slice_bench
 
 clean::
 	rm -rf $(FINAL)

@@ -70,3 +70,16 @@ reason = "scan flops and chains are put in by the layout after the floorplan"
 what = "latch"
 names = ["*lockup*"]
 reason = "each scan chain ends in a lockup latch, so the next chain can take its last bit on the following edge"
+
+# The slice on its own ports, through resets of its own and with ops in each lane. Its checks on
+# the lanes' gated clocks reach inside the slice, so only the fault's command builds them.
+[[extra_bench]]
+top = "vfpu_slice_tb"
+files = ["build/final/src/tb/vfpu_slice_tb.sv"]
+plusargs = ["+test=reset +seed=1", "+test=gating +seed=2"]
+
+[[fault]]
+patch = "tests/faults/final_lane_e2_data_gate_open.patch"
+build = "make final-src"
+command = "make final-slice-bench"
+says = "BENCH FAIL"
