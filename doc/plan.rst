@@ -396,6 +396,58 @@ top, because the drops of the two levels add. The top is fed as the DSP feeds
 it: VDD and VSS bumps on a 50 um pitch for each rail, each a 16 um pad that
 feeds every M9 strap under it.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later change mend logic in the metal layers alone. The
+layout places them in its stitch stage, after the scan chains and before the
+first legalization, in clusters of 15 LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Inputs
+   * - two INVx2, two NOR2x1, AOI22x1, XOR2x2, AO21x1, BUFx8 (strong enough
+       for a channel crossing), HB4xp67 (hold delay)
+     - tied low
+   * - two NAND2x1, OAI22x1
+     - tied high
+   * - SDFHx1, the design's own scan flop
+     - D, SI and SE tied low, CLK on the clock tree
+   * - TIEHIx1, TIELOx1
+     - none; they tie every input of the cluster
+
+Each input is held at the level that leaves the gate's other inputs in
+control, so a NAND2 can serve as an inverter and an AOI22 as a NAND2. The
+outputs stay open. Every spare is named ``spare_<row>_<column>_<kind>``, and
+the scan stitch and the checks leave cells of that prefix out. The gates, the
+tie cells and their nets are dont_touch, so repair, resizing and the tie
+fan-out repair leave them alone. The flop is not, because the clock tree
+builder cannot take a dont_touch sink. It is connected to the clock that most
+of the 16 registers nearest to it use, or in a cluster added for a group of
+registers to that group's clock, and becomes a sink of that tree like any
+other register, so a change that uses it needs no clock work. It stays off the
+scan chains.
+
+The slice has a 4 by 4 grid over its core, 22.4 um apart, so that every gate
+has a cluster within about 16 um. A point whose cluster would reach a macro's
+halo moves sideways out of it, which takes the north row's point at register
+file b 4.6 um east. The top has 17 clusters along the middle of
+the spine, 24.3 um apart. One more stands midway between two of them at the
+ring target, and two more at the decoded-op queue, where the registers of
+those groups gather. Each of the two pass-through columns has one 4.32 um in
+from either end. The cluster at the ring target is clocked by ``clk_ring`` and
+the other 23 by ``clk_core``.
+
+The spares are 240 cells (27.8 um2) in the slice and 360 (41.6 um2) at the
+top, 1.2% and 1.6% of the placed cells at the stitch. They are no part of the
+utilization target, which belongs to the scan-inserted netlist. The floorplan
+check and ``make check-targets`` measure it without them and give the figure
+with them beside it. Every stage from the stitch on writes
+``<stage>.spares.txt`` among its reports, with the spares by master, the place
+of each cluster and the tree buffer that clocks its flop.
+
 Budgets
 -------
 

@@ -53,7 +53,8 @@ top_env = $(flow_env) LEVEL=top DESIGN_NAME=vfpu NETLIST=$(TOP_NETLIST) SDC_FILE
 run_stage = mkdir -p $(dir $(4)) && env $(1) STAGE_INPUT=$(2) \
 	$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(4) $(3)
 
-.PHONY: place-slice cts-slice route-slice gds-slice views-slice signoff-slice slack-slice place-top check-floorplan check-floorplan-top check-floorplan-fault slice-picture top-picture \
+.PHONY: place-slice cts-slice route-slice gds-slice views-slice signoff-slice slack-slice place-top check-floorplan check-floorplan-top check-floorplan-fault \
+	check-floorplan-spare-fault slice-picture top-picture \
 	flat-timing flat-timing-shift flat-timing-fault
 
 # Slice
@@ -71,7 +72,7 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_scan_swap.odb $(SLICE_SETTINGS) $(FLOW_
 	$(call run_stage,$(slice_env),$<,$(FLOW_DIR)/slice/place.tcl,$(SLICE_DIR)/logs/3_place.log)
 
 $(SLICE_DIR)/4_stitch.odb: $(SLICE_DIR)/3_place.odb $(SLICE_SETTINGS) \
-		$(FLOW_DIR)/slice/stitch.tcl scripts/scan_stitch.tcl
+		$(FLOW_DIR)/slice/stitch.tcl scripts/scan_stitch.tcl $(FLOW_DIR)/common/spares.tcl
 	$(call run_stage,$(slice_env),$<,$(FLOW_DIR)/slice/stitch.tcl,$(SLICE_DIR)/logs/4_stitch.log)
 
 # Clock tree and repair at SS and FF together; the stages behind the tree read the port budgets
@@ -186,7 +187,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_scan_swap.odb $(TOP_SETTINGS) $(FLOW_DIR)/t
 	$(call run_stage,$(top_env),$<,$(FLOW_DIR)/top/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
 $(TOP_DIR)/4_stitch.odb: $(TOP_DIR)/3_place.odb $(TOP_SETTINGS) \
-		$(FLOW_DIR)/top/stitch.tcl scripts/scan_stitch.tcl
+		$(FLOW_DIR)/top/stitch.tcl scripts/scan_stitch.tcl $(FLOW_DIR)/common/spares.tcl
 	$(call run_stage,$(top_env),$<,$(FLOW_DIR)/top/stitch.tcl,$(TOP_DIR)/logs/4_stitch.log)
 
 $(TOP_DIR)/4_stitch.png: $(TOP_DIR)/4_stitch.odb $(FLOW_DIR)/common/picture.tcl
@@ -208,6 +209,15 @@ check-floorplan-fault: $(SLICE_DIR)/4_stitch.odb
 	grep -q "^FAIL pins" $(SLICE_DIR)/reports/check_fault.txt
 	grep -q "^FAIL orientation" $(SLICE_DIR)/reports/check_fault.txt
 	@echo "the floorplan check failed on the damaged slice, as it must"
+
+# The check must fail on a slice with a spare cluster short of a cell and a spare input off its ties
+check-floorplan-spare-fault: $(SLICE_DIR)/4_stitch.odb
+	env GOOD_DB=$< BAD_DB=$(SLICE_DIR)/spare_fault.odb $(OPENROAD_EXE) -no_init -exit tests/faults/slice_spare_cluster_broken.tcl
+	env $(slice_env) CHECK_DB=$(SLICE_DIR)/spare_fault.odb $(OPENROAD_EXE) -no_init -exit scripts/check_floorplan.tcl \
+		> $(SLICE_DIR)/reports/check_spare_fault.txt; status=$$?; cat $(SLICE_DIR)/reports/check_spare_fault.txt; test $$status -ne 0
+	grep -q "^FAIL spares: cluster 1_2 holds 14 of 15 cells" $(SLICE_DIR)/reports/check_spare_fault.txt
+	grep -q "spare_2_1_inv0/A is not on its cluster's ties" $(SLICE_DIR)/reports/check_spare_fault.txt
+	@echo "the floorplan check failed on the broken spare cluster, as it must"
 
 # Flat timing of the top with its slices, each level on its own parasitics: the routed levels
 # extracted at SS and FF, or the placed ones estimated at SS (FLAT_STAGE=4_stitch)

@@ -92,9 +92,36 @@ proc reaches_port {net name} {
   return 0
 }
 
+# Clock port that a clock pin's net comes from, through the tree's buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] getFirstInput]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # The checks run at global scope, beside the level's settings
 set checks {
   source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+  source $::env(FLOW_DIR)/common/spares.tcl
+  set spare_pattern $spare_prefix*
   set platform_dir $::env(PLATFORM_DIR)
 
   # A revision on the base floorplan has a utilization target of its own
@@ -135,13 +162,22 @@ set checks {
     }
   }
 
-  # Utilization: cells, taps and macros over the core
+  # Utilization: cells, taps and macros over the core. Spare cells are no part of the target,
+  # which belongs to the scan-inserted netlist, and are counted beside it.
   set area 0.0
+  set spare_area 0.0
+  set spares {}
   set macros {}
   set unplaced 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match $spare_pattern [$inst getName]]} {
+      set spare_area [expr {$spare_area + $cell_area}]
+      lappend spares $inst
+    } else {
+      set area [expr {$area + $cell_area}]
+    }
     if {[$master isBlock]} {
       lappend macros $inst
     }
@@ -154,7 +190,9 @@ set checks {
   if {[info exists target_utilization]} {
     set utilization [expr {$area / $core_area}]
     result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-      [format "%.1f%% against %.0f%% +- %.0f" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+      [format "%.1f%% against %.0f%% +- %.0f, %.1f%% with %d spare cells" [expr {100 * $utilization}] \
+        [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}] \
+        [expr {100 * ($area + $spare_area) / $core_area}] [llength $spares]]
   }
   if {[info exists outline_aspect]} {
     set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -319,7 +357,7 @@ set checks {
   # Scan chains, traced from each scan input to its scan output
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
       incr scan_flops
     }
   }
@@ -350,6 +388,9 @@ set checks {
       if {$kind eq "flop"} {
         incr on_chains
         set previous [$inst getName]
+        if {[string match $spare_pattern $previous]} {
+          lappend broken "chain $index runs through the spare $previous"
+        }
         set net [[$inst findITerm QN] getNet]
       } elseif {$kind eq "latch"} {
         foreach pattern $sync_first_stage_patterns {
@@ -374,6 +415,54 @@ set checks {
       incr latch_ended
     }
   }
+  # Spare clusters: every kind in each, inputs on the cluster's own ties, outputs open, the gates
+  # dont_touch and the flop on a clock port's tree
+  set kinds [lsort [concat tiehi0 tielo0 [lmap {kind master level} $spare_cells {set kind}]]]
+  set clusters {}
+  set faults {}
+  foreach inst $spares {
+    if {[regexp "^${spare_prefix}(\\d+_\\d+)_(\\w+)\$" [$inst getName] -> tag kind]} {
+      dict lappend clusters $tag $kind
+    } else {
+      lappend faults "[$inst getName] is no cluster's"
+    }
+  }
+  set clocks [dict keys $scan_chains]
+  dict for {tag found} $clusters {
+    if {[lsort $found] ne $kinds} {
+      lappend faults "cluster $tag holds [llength $found] of [llength $kinds] cells"
+    }
+  }
+  foreach inst $spares {
+    set name [$inst getName]
+    set is_flop [string match *_flop* $name]
+    if {!$is_flop && ![$inst isDoNotTouch]} {
+      lappend faults "$name is not dont_touch"
+    }
+    regexp "^(${spare_prefix}\\d+_\\d+)_" $name -> tag
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && ![string match ${tag}_* [$net getName]]} {
+          lappend faults "$name/$pin drives [$net getName]"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$is_flop && $pin eq "CLK"} {
+          if {[clock_root $iterm] ni $clocks} {
+            lappend faults "$name/CLK reaches no clock port"
+          }
+        } elseif {$net eq "NULL" || [$net getName] ni [list ${tag}_high ${tag}_low]} {
+          lappend faults "$name/$pin is not on its cluster's ties"
+        }
+      }
+    }
+  }
+  set placed [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER" ? [continue] : 1}}]]
+  result spares [expr {[dict size $clusters] > 0 && [llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : [format "%d clusters, %d cells (%.2f%% of %d placed cells), %.1f um2" \
+      [dict size $clusters] [llength $spares] [expr {100.0 * [llength $spares] / $placed}] $placed $spare_area]}]
+
   set enable_loads [[[$block findBTerm $scan_enable_port] getNet] getITermCount]
   result scan_enable [expr {$enable_loads <= $scan_max_fanout}] "$scan_enable_port drives $enable_loads pins, at most $scan_max_fanout"
   result scan_chains [expr {[llength $broken] == 0 && $latch_ended == $expected && $on_chains == $scan_flops && $scan_flops > 0}] \

@@ -115,6 +115,11 @@ def physical_only(master, info):
     return info["class"].startswith("CORE SPACER") or master.startswith(("FILLER", "DECAP"))
 
 
+# Spare cells are no part of the specification's utilization, which belongs to the scan-inserted
+# netlist, so their area is returned beside it
+SPARE_PREFIX = "spare_"
+
+
 def utilization(design, masters, site):
     units = design["units"]
     if not design["rows"]:
@@ -125,8 +130,9 @@ def utilization(design, masters, site):
     core_y1 = max(row[1] for row in design["rows"]) + site[1] * units
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0) / units ** 2
     area = 0.0
+    spare_area = 0.0
     unplaced = 0
-    for _, master, x, _, _ in design["components"]:
+    for name, master, x, _, _ in design["components"]:
         info = masters.get(master)
         if info is None:
             raise ValueError(f"no LEF for {master}")
@@ -134,8 +140,11 @@ def utilization(design, masters, site):
             continue
         if x is None:
             unplaced += 1
-        area += info["size"][0] * info["size"][1]
-    return area / core_area, area, core_area, unplaced
+        if name.startswith(SPARE_PREFIX):
+            spare_area += info["size"][0] * info["size"][1]
+        else:
+            area += info["size"][0] * info["size"][1]
+    return area / core_area, area, core_area, unplaced, spare_area
 
 
 def vt_counts(design, masters):
@@ -168,12 +177,13 @@ def check_layout(args, masters, site):
         report("FAIL", "slice_utilization", "no placed scan-inserted slice DEF", scan_def)
     else:
         path, design = designs["scan"]
-        share, area, core_area, unplaced = utilization(design, masters, site)
+        share, area, core_area, unplaced, spare_area = utilization(design, masters, site)
         target = args.slice_utilization
         status = "PASS" if abs(share - target) <= UTILIZATION_TOLERANCE and unplaced == 0 else "FAIL"
         report(status, "slice_utilization", f"{100 * share:.1f}% ({area:.0f} of {core_area:.0f} um2, cells, taps and macros), "
-               f"target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}" + (f", {unplaced} unplaced" if unplaced else ""),
-               describe(path))
+               f"target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}; "
+               f"{100 * (area + spare_area) / core_area:.1f}% with {spare_area:.1f} um2 of spare cells"
+               + (f", {unplaced} unplaced" if unplaced else ""), describe(path))
 
     # Top outline and channels between slice columns
     if designs["top"] is None:
@@ -231,6 +241,17 @@ def check_layout(args, masters, site):
                f"{designs['top'][0]} and {designs['slice'][0]}")
     else:
         report("FAIL", "slvt_unit", "needs both levels", f"{args.top_dir} and {args.slice_dir}")
+
+    # Spare cells of each level, against its placed cells
+    for level in ("slice", "top"):
+        if designs[level] is not None:
+            path, design = designs[level]
+            cells = [(name, master) for name, master, _, _, _ in design["components"]
+                     if masters.get(master, {"class": ""})["class"].startswith("CORE") and not physical_only(master, masters[master])]
+            spares = [master for name, master in cells if name.startswith(SPARE_PREFIX)]
+            area = sum(masters[master]["size"][0] * masters[master]["size"][1] for master in spares)
+            report("INFO", f"spares_{level}", f"{len(spares)} spare cells ({100 * len(spares) / max(len(cells), 1):.2f}% of "
+                   f"{len(cells)} placed cells), {area:.1f} um2", describe(path))
 
     # Placed cells of the whole unit, taps, buffers and the clock tree in, fill and decap out: an
     # estimate of the specification, so reported, not judged

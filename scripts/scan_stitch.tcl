@@ -181,11 +181,11 @@ proc stitch_chain {index segments scan_in scan_out lockup_master} {
   return $cells
 }
 
-# Scan flops of each clock port
+# Scan flops of each clock port. Spare flops (spare_*) stay off the chains until a change uses them.
 proc scan_flops_by_clock {block} {
   set domains {}
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       dict lappend domains [clock_source [$inst findITerm CLK]] $inst
     }
   }

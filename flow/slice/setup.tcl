@@ -68,6 +68,9 @@ set lockup_master DLLx1_ASAP7_75t_L
 set scan_max_fanout 16
 set sync_first_stage_patterns {}
 
+# Spare clusters on a grid of rows and columns over the core, about 22 um apart
+set spare_grid {4 4}
+
 # Global placement
 set place_density 0.62
 

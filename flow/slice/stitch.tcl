@@ -1,8 +1,9 @@
-# Scan chains by location, the scan enable tree and a legal placement
+# Scan chains by location, the scan enable tree, spare cells and a legal placement
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/save.tcl
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 set block [ord::get_db_block]
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
@@ -33,6 +34,9 @@ close $chain_list
 set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
 repair_design
 puts "Scan: $scan_enable_port drives [[[$block findBTerm $scan_enable_port] getNet] getITermCount] pins after buffering"
+
+# Spare clusters, legalized with the rest
+place_spares
 
 detailed_placement
 check_placement -verbose

@@ -104,6 +104,12 @@ set lockup_master DLLx1_ASAP7_75t_L
 set scan_max_fanout 16
 set sync_first_stage_patterns {*.meta$* *.meta}
 
+# Spare clusters along the spine (um apart), more where the registers of these groups gather,
+# and one this far in from each end of the pass-through columns (um)
+set spare_spine_pitch 25
+set spare_dense {issue {u_op_queue.*} ring {u_ring_target.*}}
+set spare_column_inset 4.32
+
 # Global placement
 set place_density 0.55
 
@@ -133,5 +139,10 @@ set hold_buffer_percent 60
 
 # Delay chains at the head of early nets, and the delay of one cell at each corner (ps)
 set early_delay_cell HB4xp67_ASAP7_75t_L
+
+# Only scan shift checks the resets' hold, so each takes a delay cell at its port even where
+# repair has already put a buffer there. Without one, rst_core_n to its synchronizer held by
+# 2.6 ps in flat shift-mode timing, and missed by 1.8 ps once the tree had changed.
+set reset_ports {rst_core_n rst_ring_n}
 set early_delays {slow 55 fast 30}
 set port_buffer_cell BUFx4_ASAP7_75t_L

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/save.tcl
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 set block [ord::get_db_block]
 set domains [scan_flops_by_clock $block]
@@ -66,6 +67,9 @@ if {[llength $kept_nets] > 0} {
 set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
 repair_design
 puts "Scan: $scan_enable_port drives [[[$block findBTerm $scan_enable_port] getNet] getITermCount] pins after buffering"
+
+# Spare clusters, legalized with the rest
+place_spares
 
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,9 @@ import time
 
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 MACRO_MODEL = "tb/models/fakeregfile_64x64.v"
-SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s", re.M)
+SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s+(\S+)", re.M)
+# Spare flops stay off the chains until a change uses them
+SPARE_PREFIX = "spare_"
 SLICE_INSTANCE = re.compile(r"^\s*vfpu_slice\s+\S+\s*\(", re.M)
 
 
@@ -102,6 +104,10 @@ def snapshot(paths, folder):
     return copies
 
 
+def scan_flops(text):
+    return sum(1 for name in SCAN_FLOP.findall(text) if not name.startswith(SPARE_PREFIX))
+
+
 def read_chains(report):
     if not os.path.isfile(report):
         fail(f"no chain list at {report}")
@@ -139,11 +145,11 @@ def prepare(args):
                 length += slice_chains[chain][0]
             expected[index] = length
 
-    # Every scan flop must lie on a chain
-    flops = len(SCAN_FLOP.findall(open(netlists[0]).read()))
+    # Every scan flop but the spares must lie on a chain
+    flops = scan_flops(open(netlists[0]).read())
     if args.level == "top":
         top_text = open(netlists[1]).read()
-        flops = flops * len(SLICE_INSTANCE.findall(top_text)) + len(SCAN_FLOP.findall(top_text))
+        flops = flops * len(SLICE_INSTANCE.findall(top_text)) + scan_flops(top_text)
 
     models = kit_models(args.platform)
     aliases = os.path.join(args.out, "sequential_cells.v")
