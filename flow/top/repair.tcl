@@ -85,7 +85,7 @@ proc buffer_bare_ports {input_cell output_cell} {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
       continue
     }
-    set bare 0
+    set bare [expr {[$bterm getName] in $::reset_ports}]
     foreach iterm [$net getITerms] {
       if {![buffer_like [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
