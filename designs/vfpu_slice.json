@@ -35,6 +35,10 @@
       "rtl/vfpu_sync2.v",
       "rtl/vfpu_reset_sync.v",
       "rtl/vfpu_event_counter.v",
+      "tb/models/TIEHIx1_ASAP7_75t_L.v",
+      "tb/models/TIELOx1_ASAP7_75t_L.v",
+      "tb/models/BUFx2_ASAP7_75t_L.v",
+      "rtl/vfpu_revision_bit.v",
       "rtl/vfpu_config_regs.v",
       "rtl/vfpu_ring_target.v",
       "rtl/vfpu_op_queue.v",

@@ -35,6 +35,10 @@
       "build/final/src/rtl/vfpu_sync2.v",
       "build/final/src/rtl/vfpu_reset_sync.v",
       "build/final/src/rtl/vfpu_event_counter.v",
+      "build/final/src/tb/models/TIEHIx1_ASAP7_75t_L.v",
+      "build/final/src/tb/models/TIELOx1_ASAP7_75t_L.v",
+      "build/final/src/tb/models/BUFx2_ASAP7_75t_L.v",
+      "build/final/src/rtl/vfpu_revision_bit.v",
       "build/final/src/rtl/vfpu_config_regs.v",
       "build/final/src/rtl/vfpu_ring_target.v",
       "build/final/src/rtl/vfpu_op_queue.v",

@@ -231,12 +231,13 @@ stated formulas and found them right. The faults found:
        specification gives no write or completion cycle and no value of
        ``REPLAY0`` for it, only that the op is written late.
      - moderate
-     - None yet. The interface specification gives no assist latency for an
-       FMA lane either, so a replayed op's write cycle and ``REPLAYk`` are
-       bounded by the replay rules, not stated. The bench checks program
-       order, results and flags of replayed estimates, not their cycles.
+     - The specification states the assist's latency for every replayed
+       lane, FMA-class or estimate: six cycles a lane, in program order from
+       the cycle after W. The op is written at the end of A+15, completes in
+       A+17, and ``REPLAY0`` counts 10.
      - bench ``test=cases`` estimate_subnormal (results, flags and order);
-       open as a weakness of the specification
+       ``test=timing`` (completion cycles and ``REPLAYk`` of replayed
+       FMA-class ops and estimates)
    * - 20
      - ``FRECPE`` with mask bit 0 clear and lane 0 = ``0x00600000``: the
        rule read as if the disabled lane took the assist and raised the

@@ -601,6 +601,74 @@ replay flag rises, the op is written late and in program order, and
 assist, a lane that the mask disables never does, and with flush-to-zero on no
 estimate does. In the base revision opcodes 14 and 15 never take the assist.
 
+Replayed ops
+~~~~~~~~~~~~
+
+With flush-to-zero off, an enabled lane of an FMA-class op (opcodes 0 to 6)
+whose operands are neither NaNs nor infinities takes its slice's assist when
+one of the values it sums is subnormal (an operand of ``FADD`` or ``FSUB``, a
+factor of a nonzero product, or the addend), or when its exact result is
+nonzero and below 2^-126 in magnitude. The test is made on exponents alone, so
+a lane whose result lies a little above 2^-126, or whose subtraction cancels,
+may take the assist too. Every lane that takes the assist is timed by the rules
+below, whatever its op.
+
+We count from cycle W, the cycle at whose end the op would be written on the
+fixed schedule (A+8 for an op that issues in A+1, and in general its issue
+cycle plus seven). While the slice's full flag stays low, each slice follows
+these rules on its own:
+
+1. The assist serves one lane at a time, in program order and the lower lane
+   of an op first. A lane's service begins in W+1 of its op, or in the cycle
+   after the service of the lane ahead of it ends if that is later, and ends
+   five cycles after it begins.
+2. The slice writes an op with an assisted lane at the end of the cycle after
+   the service of its last assisted lane ends. It writes any other op at the
+   end of W, or of the cycle after it wrote the op ahead if that is later.
+3. ``cpl_valid`` for the op is high two cycles after the last slice has
+   written it, and completions stay in program order.
+4. The replay flag rises in W-1 of an op with an assisted lane and falls after
+   the cycle that follows the slice's last write off the fixed schedule. For
+   one run of replayed ops, ``REPLAYk`` therefore grows by the last late
+   write's cycle less W of the first assisted op, plus three.
+
+Ops accepted in consecutive cycles, each reading no result of another, give
+the figures below. A_0 is the cycle in which the first op of the run is
+accepted, and i counts the ops of the run from zero. A slice without an
+assisted lane writes on the fixed schedule and its ``REPLAYk`` stays at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assisted lanes in the slice
+     - Register written at the end of
+     - ``cpl_valid``
+     - ``REPLAYk`` added
+   * - One lane of one op (either lane)
+     - A_0+15
+     - A_0+17
+     - 10
+   * - Both lanes of one op
+     - A_0+21
+     - A_0+23
+     - 16
+   * - One lane in each of n ops
+     - A_0+15+6i
+     - A_0+17+6i
+     - 4+6n
+   * - Both lanes in each of n ops
+     - A_0+21+12i
+     - A_0+23+12i
+     - 4+12n
+   * - Ops without an assisted lane right behind such a run
+     - one cycle after the op ahead
+     - one cycle after the op ahead
+     - one for each op
+
+For example, one ``FRECPE`` of the final revision with ``0x00600000`` in lane
+0 alone, on an idle unit, is written at the end of A+15 and completes in A+17.
+``REPLAY0`` counts 10 cycles and the other counters none.
+
 Loads and stores
 ----------------
 
@@ -650,12 +718,15 @@ unchanged.
 
 The status is error, and the register is not accessed, when the core is in
 reset (every access whose first byte enters six or more ``clk_ring`` cycles
-after ``rst_core_n`` falls, until five cycles after the core ports open again), when the previous access to this unit has not finished its crossing into
-the core (accesses closer than 16 ``clk_ring`` cycles may meet this), when
-the address is not in the register table, or when a write addresses the
-read-only ``REVISION``. An error response carries zero as
-data. A write answered OK has been applied in the core; a write answered with
-an error has not, and never will be.
+after ``rst_core_n`` falls and before the core ports open again), when the
+previous access to this unit has not finished its crossing into the core
+(accesses closer than 16 ``clk_ring`` cycles may meet this), when the address
+is not in the register table, or when a write addresses the read-only
+``REVISION``. An access whose first byte enters within five ``clk_ring``
+cycles after the core ports open may be answered either way, and every later
+one is served. An error response carries zero as data. A write answered OK
+has been applied in the core; a write answered with an error has not, and
+never will be.
 
 A ring reset alone idles ``ring_out_valid`` from the third ``clk_ring`` edge
 that samples it low, drops the frames in flight and leaves the core registers
@@ -930,7 +1001,9 @@ Schedule seen at the slice pins
 An op broadcast in cycle t (``iss_valid`` high in t, captured at the end of t)
 reads the register file at the end of t+1 and, with the slice on its fixed
 schedule, writes it at the end of t+6, and ``rpt_valid`` is high in t+7. A
-store's ``sto_valid`` is high in t+3 on the fixed schedule.
+store's ``sto_valid`` is high in t+3 on the fixed schedule. Off the fixed
+schedule the slice writes by the rules of section Replayed ops, with W = t+6,
+and ``rpt_valid`` is high in the cycle after the write.
 
 The slice registers ``rst_n`` once more, so its logic is reset from the second
 ``clk_core`` edge that samples ``rst_n`` low. From the cycle after that edge,

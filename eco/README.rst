@@ -25,7 +25,9 @@ the copy.
      - The testbench's model of both ops (``tb/vfpu_tb_estimate.svh``), so
        that the programs the testbench writes itself expect the final
        results. Its random traffic and its timing and ring runs use opcodes
-       14 and 15.
+       14 and 15. It also sets the revision under test, so that the
+       testbench expects ``0x90`` from ``REVISION`` and estimate lanes that
+       take the assist.
    * - ``estimate_tables.py``
      - Generator of ``rtl/vfpu_estimate_tables.vh``. The copy of that file in
        ``final.patch`` is its output, which ``make final-tables`` checks.
