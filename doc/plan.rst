@@ -619,49 +619,15 @@ base layers, and a part could not tell which layout it carried. From release
 revision code, so that a later functional fix can be made in the metal and via
 layers alone, on base layers already made.
 
-Spare cells
-~~~~~~~~~~~
+Use of a spare
+~~~~~~~~~~~~~~
 
-Spare cells stand in clusters on a regular grid over each level's standard-cell
-area, about 22 um apart, so that any gate has a cluster within about 15 um.
-The slice holds 16 clusters on a 4 x 4 grid, none inside a register file's
-halo. The top holds a cluster about every 25 um along the spine, more of them
-at the issue logic and at the ring target, and one at each end of each
-pass-through column. A cluster holds these LVT cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Use
-   * - two inverters, two NAND2, two NOR2, one AOI22, one OAI22, one XOR2, one AO21
-     - the logic of a fix
-   * - one buffer of drive 8 or more
-     - a net that crosses a channel
-   * - one hold-delay buffer
-     - a hold repair that a reroute needs
-   * - one scan flop of the design's own master
-     - a register of a fix
-   * - one TIEHI and one TIELO
-     - the inputs of every spare in the cluster
-
-Every spare input is tied and every output is left open. The spares are placed
-by a scripted stage after the scan chains are stitched and before detailed
-placement and the clock tree. They carry the name prefix ``spare_``, which the
-scan stitcher, tie-fanout repair, resizing and hold repair all pass over, and
-the spare gates are marked dont_touch. The spare flop is a sink of the clock
-tree that its neighbours use (``clk_ring`` at the ring target, ``clk_core``
-elsewhere), so that a later use needs no clock work. Its D, SI and SE inputs are
-tied low, and it stays out of the scan chains. A change that uses it joins it
-by metal to its nearest chain (SI from the chain, SE from ``scan_en``, its
-output to the next SI), so that the chain stays whole.
-
-Spares are about 1% of each level's placed cells. The utilization targets of
-this specification are those of the scan-inserted netlist without spares.
-Each level's layout writes a spare report (cells by master, each cluster with
-its place and the clock of its flop, count and area against the level's
-placed cells), and ``make check-targets`` reports the utilization with and
-without spares.
+The clusters are described in section Spare cells. A change uses a spare gate
+by moving its inputs from the cluster's ties to the nets of the fix and
+connecting its output, all in metal. A change that uses a spare flop joins it
+to its nearest scan chain by metal as well (SI from the chain, SE from
+``scan_en``, its output to the next SI), so that the chain stays whole and the
+flop is tested, and its clock is already in place.
 
 Revision code
 ~~~~~~~~~~~~~
