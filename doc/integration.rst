@@ -735,6 +735,32 @@ clock tree balanced for one revision does not suit the other. In the final the
 ``max_clock_tree_path`` arc lies 8 to 12 ps after the reference mean, the more
 the faster the corner.
 
+Spare cells, revision code and metal-only changes
+-------------------------------------------------
+
+From release 1.1 each level of both revisions holds spare cells (16 clusters
+of 15 cells in a slice, 24 at the top, about 1% of the placed cells; section
+Spare cells of the specification), and the ring register ``REVISION``
+(``0x03``) tells which layout a part carries: ``0x10`` for the base and
+``0x90`` for the final at release 1.1. Software should read it once after the
+ring comes up, and after a core reset only once an access is answered OK. A
+write to it is answered with error.
+
+A later functional fix is delivered as a metal-only change on the base layers
+of release 1.1. The team places no new cell and moves none. The spare gates
+and flops of the nearest cluster are wired into the fix, the metal step of
+``REVISION`` is stepped by moving one bit's buffer to its other tie, and only
+the changed nets are routed. Such a change comes with its sign-off runs, in
+which ``frozen`` holds every cell of the base layers and the clock tree to the
+release, and with new GDS, SPEF and netlists of the changed levels. Its base
+layers match the digests committed in ``signoff/base_layers`` at the release,
+so masks of the layers below the first changed metal can be reused.
+
+The pin and outline record of release 1.0 (``signoff/pins``) holds for 1.1 in
+both revisions, so the DSP's floorplan and the slice abstract's pins do not
+change. The spares change the placed cells of every level, so 1.1 needs a full
+mask set once.
+
 What is not signed off
 ----------------------
 
