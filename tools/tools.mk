@@ -31,8 +31,9 @@ $(SYNTH_SLICE)/netlist.v: $(SYNTH_SLICE)/inputs.sha
 # top, with the slice as a black box: by its Liberty once the layout has written one, else by its ports
 SYNTH_TOP ?= $(BUILD)/synth/vfpu
 TOP_PARAMETERS ?=
-SLICE_VIEW_LIB := $(wildcard $(SLICE_LIB_SLOW))
-SLICE_VIEW_LEF := $(wildcard $(SLICE_LEF))
+# Looked up when the rule runs, since a layout make may write the views after it has started
+SLICE_VIEW_LIB = $(wildcard $(SLICE_LIB_SLOW))
+SLICE_VIEW_LEF = $(wildcard $(SLICE_LEF))
 
 $(SYNTH_TOP)/inputs.sha: FORCE
 	$(call content_stamp,$(TOP_RTL) $(RTL_HEADERS) $(TOP_SDC) $(SLICE_VIEW_LIB) $(SLICE_VIEW_LEF) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(TOP_PARAMETERS))
