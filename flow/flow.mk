@@ -175,7 +175,8 @@ check-floorplan: $(SLICE_DIR)/4_stitch.odb
 # Top, with the slices as blocks from the placed slice's abstract
 place-top: $(TOP_DIR)/4_stitch.odb $(TOP_DIR)/4_stitch.png
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(TOP_SETTINGS) $(TOP_BASE_FLOORPLAN) \
+# The slice's views come first, so that the top is synthesized against them
+$(TOP_DIR)/1_floorplan.odb: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BASE_FLOORPLAN) \
 		$(FLOW_DIR)/top/floorplan.tcl $(FLOW_DIR)/top/pdn.tcl scripts/scan_swap.tcl
 	$(call run_stage,$(top_env),netlist,$(FLOW_DIR)/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
 
