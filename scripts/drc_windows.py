@@ -4,7 +4,9 @@ the vias in its GDS (the deck's window files), and the union over the runs."""
 
 import argparse
 import glob
+import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -27,10 +29,32 @@ def window_place(path, step):
     return (int(centre.x * layout.dbu // step), int(centre.y * layout.dbu // step))
 
 
+def unchecked(union, def_path, step):
+    """Windows of the die that no run checked, each with the logic cells, fill and macro area in it."""
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    columns = math.ceil((die[2] - die[0]) / 10.0 - 1e-9)
+    rows = math.ceil((die[3] - die[1]) / 10.0 - 1e-9)
+    counts = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section):
+        place = (int(int(x) / units // step), int(int(y) / units // step))
+        kind = "fill" if re.match(r"(FILLER|DECAP|TAPCELL)", master) else "macro" if not master.endswith("_ASAP7_75t_L") and not master.endswith("_ASAP7_75t_SL") else "logic"
+        counts.setdefault(place, {"logic": 0, "fill": 0, "macro": 0})[kind] += 1
+    missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
+    for place in missing:
+        count = counts.get(place, {"logic": 0, "fill": 0, "macro": 0})
+        print(f"unchecked window {place[0]},{place[1]}: {count['logic']} logic cells, {count['fill']} fill and tap cells, "
+              f"{count['macro']} macro origins")
+    print(f"unchecked windows: {len(missing)} of {columns * rows}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--step", type=float, required=True, help="window pitch, um")
+    parser.add_argument("--def", dest="def_path", help="routed DEF: list the windows that no run checked and what they hold")
     args = parser.parse_args()
     union = set()
     for folder in args.runs:
@@ -49,6 +73,8 @@ def main():
         union |= places
         print(f"{folder}: {len(files)} windows, {len(places)} placed by their vias, {blank} without vias, {new} not seen before")
     print(f"distinct windows in all: {len(union)}")
+    if args.def_path:
+        unchecked(union, args.def_path, args.step)
 
 
 if __name__ == "__main__":
