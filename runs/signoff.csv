@@ -5,71 +5,71 @@ vfpu,bench_fma_latency_cycles,10
 vfpu,bench_fma_per_cycle,1
 vfpu,bench_fma_start_ns,130.5
 vfpu,bench_full_stall_cycles,660
-vfpu,cell_area_um2,3457.2
+vfpu,cell_area_um2,3492.54
 vfpu,core_area_um2,83766.2
 vfpu,die_area_um2,86444.2
 vfpu,excepted_endpoints,1092
 vfpu,exceptions,16
-vfpu,hold_slack_ns,0.008442
+vfpu,hold_slack_ns,0.004158
 vfpu,max_delays_ns,11.176
 vfpu,period_ns,1.176
-vfpu,power_mw,195.604
-vfpu,setup_slack_ns,0.171005
-vfpu,synth_cells,13421
+vfpu,power_mw,195.807
+vfpu,setup_slack_ns,0.13912
+vfpu,synth_cells,13389
 vfpu,timed_endpoints,24784
-vfpu,wire_length_um,527312
+vfpu,wire_length_um,526603
 vfpu_final,bench_cycles,1296
 vfpu_final,bench_fma_end_ns,1326.5
 vfpu_final,bench_fma_latency_cycles,10
 vfpu_final,bench_fma_per_cycle,1
 vfpu_final,bench_fma_start_ns,130.5
 vfpu_final,bench_full_stall_cycles,660
-vfpu_final,cell_area_um2,3369.48
+vfpu_final,cell_area_um2,3530.74
 vfpu_final,core_area_um2,83766.2
 vfpu_final,die_area_um2,86444.2
 vfpu_final,excepted_endpoints,1092
 vfpu_final,exceptions,16
-vfpu_final,hold_slack_ns,0.010358
+vfpu_final,hold_slack_ns,0.010984
 vfpu_final,max_delays_ns,11.176
 vfpu_final,period_ns,1.176
-vfpu_final,power_mw,196.388
-vfpu_final,setup_slack_ns,0.214697
-vfpu_final,synth_cells,13403
+vfpu_final,power_mw,196.624
+vfpu_final,setup_slack_ns,0.100018
+vfpu_final,synth_cells,13441
 vfpu_final,timed_endpoints,24784
-vfpu_final,wire_length_um,529457
+vfpu_final,wire_length_um,532371
 vfpu_slice,bench_cycles,1296
 vfpu_slice,bench_fma_end_ns,1326.5
 vfpu_slice,bench_fma_latency_cycles,10
 vfpu_slice,bench_fma_per_cycle,1
 vfpu_slice,bench_fma_start_ns,130.5
 vfpu_slice,bench_full_stall_cycles,660
-vfpu_slice,cell_area_um2,3615.9
+vfpu_slice,cell_area_um2,3624.02
 vfpu_slice,core_area_um2,8035.33
 vfpu_slice,die_area_um2,8230.12
 vfpu_slice,excepted_endpoints,0
 vfpu_slice,exceptions,2
-vfpu_slice,hold_slack_ns,0.007808
+vfpu_slice,hold_slack_ns,0.00668
 vfpu_slice,period_ns,1.176
-vfpu_slice,power_mw,23.5171
-vfpu_slice,setup_slack_ns,0.09481
+vfpu_slice,power_mw,23.5919
+vfpu_slice,setup_slack_ns,0.103426
 vfpu_slice,synth_cells,18225
 vfpu_slice,timed_endpoints,19362
-vfpu_slice,wire_length_um,155868
+vfpu_slice,wire_length_um,154799
 vfpu_slice_final,bench_cycles,1296
 vfpu_slice_final,bench_fma_end_ns,1326.5
 vfpu_slice_final,bench_fma_latency_cycles,10
 vfpu_slice_final,bench_fma_per_cycle,1
 vfpu_slice_final,bench_fma_start_ns,130.5
 vfpu_slice_final,bench_full_stall_cycles,660
-vfpu_slice_final,cell_area_um2,3753.65
+vfpu_slice_final,cell_area_um2,3804.4
 vfpu_slice_final,core_area_um2,8035.33
 vfpu_slice_final,die_area_um2,8230.12
 vfpu_slice_final,excepted_endpoints,0
 vfpu_slice_final,exceptions,2
-vfpu_slice_final,hold_slack_ns,0.004203
+vfpu_slice_final,hold_slack_ns,0.006641
 vfpu_slice_final,period_ns,1.176
-vfpu_slice_final,power_mw,23.634
-vfpu_slice_final,setup_slack_ns,0.092118
+vfpu_slice_final,power_mw,23.7124
+vfpu_slice_final,setup_slack_ns,0.101751
 vfpu_slice_final,synth_cells,19230
 vfpu_slice_final,timed_endpoints,19608
-vfpu_slice_final,wire_length_um,156815
+vfpu_slice_final,wire_length_um,156786
