@@ -109,3 +109,43 @@ the slice's seed-2 sample added 21 windows (57 of 100 in all) and the top's 97
 release layout differs from that of ``e55c3d3`` by the three clock buffers that
 the ECO stage resized, the cells that legalizing them moved, and the nets
 routed again.
+
+Release 1.1 layouts
+-------------------
+
+On the levels of the release 1.1 run (``make signoff`` at ``dd3c22d``) the
+check was run with more seeds on the slices, each with its own ``--out``, and
+``scripts/drc_windows.py --def`` listed the windows that no run had checked
+with the cells each holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Windows checked
+     - Judged markers
+   * - ``vfpu_slice``
+     - whole run, seeds 2 to 5 (36 new, then 21, 10, 6 and 3)
+     - 76 of 100
+     - none
+   * - ``vfpu_slice_final``
+     - whole run, seed 2
+     - 58 of 100
+     - none
+   * - ``vfpu``
+     - whole run
+     - 177 of 882
+     - none
+   * - ``vfpu_final``
+     - whole run
+     - 177 of 882
+     - none
+
+The draw favours windows with more signal wires, so each seed found fewer new
+ones, and the base slice's last 24 are those it rarely draws: 21 lie on the
+slice's edge rows and columns, 16 hold 50 logic cells or fewer, and 3 in the
+corner beside register file c hold no cell. The goal of every slice window
+and three quarters of each top's was not reached. A seed of the top took
+about 48 minutes at 3 threads beside the release run, and the one started was
+stopped unfinished to leave the cores to the release run's own checks.

@@ -10,6 +10,105 @@ not keep the other revision from being built and signed off. It stops
 at the first failing step and names it; ``build/signoff_steps.txt`` keeps the
 wall time of each step. Threads are pinned at 8.
 
+Release 1.1 run: commit ``dd3c22d``
+-----------------------------------
+
+A clean clone of ``dd3c22d`` with an empty build folder, 8 threads, from
+17:47 to 20:15 (UTC). Each level was synthesized once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - slice layout
+     - 139 s
+     - done; 240 spare cells in 16 clusters
+   * - slice sign-off
+     - 1,211 s
+     - ``SIGNOFF PASS vfpu_slice``, 29 checks: setup +103.4 ps at SS, hold
+       +6.7 ps at FF, drop 0.333%, 23.59 mW; the ``sto_valid`` fault entry
+       caught; mutants 30 of 30 and 20 of 20
+   * - top layout
+     - 250 s
+     - done; 360 spare cells in 24 clusters, one on ``clk_ring``
+   * - top sign-off
+     - 2,841 s
+     - ``SIGNOFF PASS vfpu``, 29 checks: setup +139.1 ps, hold +4.2 ps,
+       drop 1.60%, 195.8 mW
+   * - final slice layout and sign-off
+     - 128 s, 1,041 s
+     - ``SIGNOFF PASS vfpu_slice_final``, 30 checks: +101.8 ps, +6.6 ps,
+       0.332%, 23.71 mW; the lane clock-gate fault entry caught
+   * - final top layout, floorplan against the base, pins against 1.0
+     - 120 s, 2 s, 5 s
+     - done; both revisions' levels as recorded in ``signoff/pins``
+   * - final top sign-off
+     - 2,879 s
+     - ``SIGNOFF FAIL vfpu_final``: electrical; the run stopped here
+
+The failure::
+
+    fail slew/func/SS: 13 pins over; worst load_slew11686/A 0.3667 ns (at most 0.32), u_store_buffer.g_part[0].data0[27]$_DFF_P_/SE 0.3654 ns (at most 0.32)
+
+The pins are one branch of the scan-enable tree into store-buffer part 0
+(``rebuffer229`` drives ``rebuffer230``, two load buffers and six SE pins, and
+its own output slews at 364 ps) and three SE pins of ``u_completion.pending``.
+The flow's constraints hold ``scan_en`` at 0 by case analysis in the
+functional mode, in which every repair runs, so no stage saw the tree's slew;
+the flow's own limit report of the final top is empty. Sign-off checks slew in
+both modes. The base top's tree stayed under the limit. The repair (the ECO
+stage repairing slew with the shift constraints loaded) was not made in this
+release, and the miss stands in ``signoff/pending``.
+
+The steps after it were run one by one on the same build with the commands of
+``make signoff`` (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan shift, base and final
+     - 17 chains at the top (41,490 and 41,970 flops) and 8 a slice, all shift
+   * - four-state, base and final
+     - pass
+   * - flat timing, both modes, base and final
+     - worst +6.6 ps and +6.5 ps (hold inside the slices at FF); flag loops
+       replay +490.6 and full +479.4 ps (base), +484.8 and +542.0 ps (final)
+   * - DRC rail vias, base and final
+     - no M4.W.3 marker
+   * - base-layer record and its fault
+     - records of all four levels written; the check named the moved cell
+   * - targets, base
+     - 10 of 10; port registers within 22.9 ps at SS and 18.0 ps at FF
+   * - targets, final
+     - 9 of 10: slice utilization 51.7% (52.1% with spares) against 54%
+
+Hold room of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can add no hold buffer, so these margins at FF are what
+its rerouted nets may spend: base slice +6.7 ps, base top +4.2 ps, final slice
++6.6 ps, final top +11.0 ps (sign-off, each level on its own views); flat
+across the levels +6.6 ps (base) and +6.5 ps (final), inside the slices, with
+top-to-slice paths at +8.1 ps in the base.
+
+The second build
+~~~~~~~~~~~~~~~~
+
+A second clean clone of ``dd3c22d``, built with one make call of all four
+layouts at 4 threads, matched the slice's record but not the top's: the top
+netlist had been synthesized before the slice's views existed (the view
+variables were read when make started), so the slices were black boxes with no
+timing. ``make signoff`` runs the slice and the top in separate calls and was
+not affected. The views are now looked up when the rule runs and the top's
+floorplan builds them before the netlist (the two commits after ``dd3c22d``).
+A third clean clone with the fix, built the same way, matched the records of
+all four levels (``make check-base-layers``: every cell with fill, every wire
+and via per layer).
+
 First run: commit ``0f79b01``
 -----------------------------
 

@@ -43,3 +43,10 @@ e55c3d3,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3: 338 of 882 window
 5e37b13,vfpu_final,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 and 3 on the release layout: 335 of 882 windows in all, none failing, no M4.W.3; runs/drc_coverage.rst"
 5e37b13,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seed 2 on the release layout: 57 of 100 windows in all, none failing; runs/drc_coverage.rst"
 5e37b13,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"seed 2 on the release layout: 274 of 882 windows in all, none failing, no M4.W.3; runs/drc_coverage.rst"
+dd3c22d,vfpu_slice,release-1.1,signoff,+103.4,0,+6.7,-,0,3624.0,"SIGNOFF PASS, 29 checks; 240 spare cells; runs/make_signoff.rst"
+dd3c22d,vfpu,release-1.1,signoff,+139.1,0,+4.2,-,0,3492.5,"SIGNOFF PASS, 29 checks; 360 spare cells, REVISION 0x10; runs/make_signoff.rst"
+dd3c22d,vfpu_slice_final,release-1.1,signoff,+101.8,0,+6.6,-,0,3804.4,"SIGNOFF PASS, 30 checks; runs/make_signoff.rst"
+dd3c22d,vfpu_final,release-1.1,signoff,+100.0,0,+11.0,-,0,-,"SIGNOFF FAIL: electrical, 13 scan-enable pins over 320 ps slew at SS (pending); runs/make_signoff.rst"
+dd3c22d,vfpu,metal-trial,signoff frozen equiv timing,+139.1,0,+4.2,-,-,-,"revision bit 0 stepped and two spare inverters in series by metal; 6 nets rerouted; runs/metal_trial.rst"
+dd3c22d,vfpu_slice,metal-trial,signoff frozen equiv timing,+103.4,0,+6.7,-,-,-,"two spare inverters in series by metal; 4 nets rerouted; runs/metal_trial.rst"
+dd3c22d,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 to 5 on the release layout: 76 of 100 windows in all, none failing; runs/drc_coverage.rst"

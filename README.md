@@ -14,43 +14,51 @@ team that places the unit in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0 is commit `5e37b13`** (tag `v1.0`; release note in
-[doc/release.rst](doc/release.rst)). Its release run, `make signoff` from a
-clean checkout with an empty build folder, built both revisions from their
-sources to GDS and ran every step to the last
+**Release 1.1 is commit `dd3c22d`** (release note in
+[doc/release.rst](doc/release.rst)). It adds spare cells to every level of
+both revisions and the ring register `REVISION` (`0x10` base, `0x90` final),
+so that a later fix can be made in the metal layers alone, and it keeps the
+outline and pins of release 1.0 (`5e37b13`, tag `v1.0`) by the committed
+record in `signoff/pins`. Its release run, `make signoff` from a clean
+checkout with an empty build folder, gave
 ([runs/make_signoff.rst](runs/make_signoff.rst)):
 
-- `SIGNOFF PASS vfpu_slice`, `SIGNOFF PASS vfpu`, `SIGNOFF PASS vfpu_slice_final`
-  and `SIGNOFF PASS vfpu_final`.
+- `SIGNOFF PASS vfpu_slice`, `SIGNOFF PASS vfpu` and
+  `SIGNOFF PASS vfpu_slice_final`.
+- `SIGNOFF FAIL vfpu_final` on one check, electrical: 13 pins of the
+  scan-enable tree over the 320 ps transition limit at SS (worst 366.7 ps).
+  The flow repairs slew in the functional mode, where `scan_en` is held at 0,
+  so it never saw that tree. The run stopped there. The remaining steps (scan
+  shift, four-state, flat timing, DRC rail vias, the base-layer record and
+  the targets of both revisions) were then run one by one on the same build,
+  with the commands of `make signoff`, and all passed but the final's
+  utilization target.
 - The **base revision is signed off**: both levels pass and every own check
   passes, its ten target checks among them.
-- The **final revision is not signed off**: both its levels pass sign-off and
-  every own check but one, its slice utilization target (51.7% of the core
-  against about 54%). The drop adds 3.0% of synthesized area where the
-  requirements estimated 8%, and no cells are added to reach a size; the miss
-  stands in [signoff/pending](signoff/pending).
+- The **final revision is not signed off**: its top fails electrical (listed
+  in [signoff/pending](signoff/pending) with its cause, not yet repaired), and
+  its slice places at 51.7% of its core against about 54% (the drop adds 3.0%
+  of synthesized area where the requirements estimated 8%; no cells are added
+  to reach a size).
+- A trial metal-only change on copies of the base levels (revision bit 0
+  stepped, two spare inverters in series) passed sign-off's `frozen`
+  (base_layers, clock_tree), `equiv` against the stepped RTL and timing
+  ([runs/metal_trial.rst](runs/metal_trial.rst)).
+- The digests of every level's placed cells and wires per layer are committed
+  in `signoff/base_layers`. A second clean build matched all four levels,
+  after a make fix (the commits after `dd3c22d`) for the cause of a first
+  mismatch: one make call of both levels synthesized the top before the
+  slice's views existed.
 
 The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
 `final`, which adds the `FRECPE` and `FRSQRTE` estimates as a patch in
 [eco/](eco/README.rst) on the frozen base (RTL freeze at `48fe76b`,
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The final is laid out on the base's
-floorplan and keeps its outline, pins, slice places and register-file places.
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst)) and sets the revision bit of
+`REVISION`. The final is laid out on the base's floorplan and keeps its
+outline, pins, slice places and register-file places.
 
-Since `e55c3d3` the top's ECO stage balances the clock across the
-levels on extracted wires ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)),
-which closed the base's port-register skew (32.8 ps before, 25.9 ps now,
-against 30). The release run also showed that the final's steps synthesized
-the top again in the base's folder and rebuilt layouts of both tops between
-their sign-off and the own checks; every rebuilt layout had the same components
-and nets as the one signed off. Commit `b3f9e04` fixes the make files so that no
-step rebuilds another revision's netlist or layout; its steps were rerun one by
-one on the release build without a rebuild, but no whole `make signoff` has run
-on it.
-
-Figures below come from the release run (rows in
-[runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv), excerpts
-in [runs/signoff_excerpts.txt](runs/signoff_excerpts.txt) and
-[runs/flat_timing.txt](runs/flat_timing.txt)).
+Figures below come from the release 1.1 run at `dd3c22d` (rows in
+[runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Required | Base | Final | Source |
 | --- | --- | --- | --- | --- |
@@ -59,25 +67,28 @@ in [runs/signoff_excerpts.txt](runs/signoff_excerpts.txt) and
 | Bench, mutants, coverage | all pass | pass on both levels | pass on both levels | whole sign-off runs |
 | Estimate accuracy | stated bound | opcodes reserved (default NaN, NV) | FRECPE 2^-7.48, FRSQRTE 2^-7.31 over every input | `make -C model check-estimates` |
 | Slice size | about 23,100 cells (25,000 final) | 18,228 at OQ_DEPTH 12: **missed**, planned size corrected | 19,233 | synthesis at SS |
-| Top size | about 13,000 cells | 13,421 | 13,403 (the base's RTL on the final's views) | sign-off `synth_cells` |
-| Unit, placed cells | about 213,000 | 221,371 (top 29,267 and 8 x 24,013) | 231,367 (top 28,223 and 8 x 25,393) | `make check-targets` |
-| Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% | the base's, 51.7%: **missed** | `make check-targets` |
+| Top size | about 13,000 cells | 13,389 | 13,441 (the final's RTL on the final's views) | sign-off `synth_cells` |
+| Unit, placed cells | about 213,000 | 221,694 (top 29,542 and 8 x 24,019), spares included | 235,907 (top 30,203 and 8 x 25,713) | `make check-targets` |
+| Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% (50.5% with spares) | the base's, 51.7% (52.1% with spares): **missed** | `make check-targets` |
 | Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | `make check-targets`, sign-off `frozen` |
 | Channels between slice columns | at most 12 um | 10.8 um | 10.8 um | `make check-targets` |
-| Slice setup at SS / hold at FF | met, 5% OCV | +94.8 ps / +7.8 ps | +92.1 ps / +4.2 ps | slice sign-off |
-| Top setup at SS / hold at FF | met, 5% OCV | +171.0 ps / +8.4 ps | +214.7 ps / +10.4 ps | top sign-off |
-| Flag loops, flat across levels | one cycle | replay +495.6 ps, full +577.9 ps at SS | replay +437.3 ps, full +502.9 ps | `make flat-timing` |
-| Flat timing, both modes | met | worst +6.3 ps (hold) | worst +6.0 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
-| Port-register skew across levels | at most 30 ps | 25.9 ps SS, 26.1 ps FF | 22.5 ps SS, 16.7 ps FF | `make flat-timing`, `make check-targets` |
-| SLVT share | at most 32% | 0.3% of the unit's cells | 0.4% | `make check-targets` |
+| Slice setup at SS / hold at FF | met, 5% OCV | +103.4 ps / +6.7 ps | +101.8 ps / +6.6 ps | slice sign-off |
+| Top setup at SS / hold at FF | met, 5% OCV | +139.1 ps / +4.2 ps | +100.0 ps / +11.0 ps | top sign-off |
+| Flag loops, flat across levels | one cycle | replay +490.6 ps, full +479.4 ps at SS | replay +484.8 ps, full +542.0 ps | `make flat-timing` |
+| Flat timing, both modes | met | worst +6.6 ps (hold) | worst +6.5 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
+| Port-register skew across levels | at most 30 ps | 22.9 ps SS, 18.0 ps FF | 27.8 ps SS, 17.6 ps FF | `make flat-timing`, `make check-targets` |
+| SLVT share | at most 32% | 0.3% of the unit's cells | 0.3% | `make check-targets` |
 | Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | as set | `make check-floorplan`, sign-off routing |
 | Static IR drop | slice 0.5%, top 2.5%, unit 3% | 0.333%, 1.60%, 1.93% | 0.332%, 1.61%, 1.94% | sign-off, `make check-targets` |
-| Power at TT | | slice 23.52 mW, top 195.6 mW | slice 23.63 mW, top 196.4 mW | sign-off |
-| Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
+| Power at TT | | slice 23.59 mW, top 195.8 mW | slice 23.71 mW, top 196.6 mW | sign-off |
+| Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift; spare flops stay out of the chains | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
 | Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows sampled | | release run: slice 36 of 100, top 177 of 882, none failing; with seed 2, 57 and 274; on the slice and top layouts of `e55c3d3` over three seeds, 67 and 338 ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | release run: the same sample sizes, none failing; with seeds 2 and 3, 69 of the slice's windows and 335 of the top's, none failing | `signoff run`, `--seed N` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` in `make signoff` |
+| DRC windows sampled | | release run: slice 36 of 100, top 177 of 882, none failing; with seeds 2 to 5, 76 of the slice's 100 ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | release run: the same sample sizes, none failing; with seed 2, 58 of the slice's 100 | `signoff run`, `--seed N` |
+| Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.22%) | slice 240 (0.93%), top 345 in 23 clusters (1.14%) | spare reports, `make check-targets` |
+| Pins and outline against release 1.0 | unchanged | as recorded | as recorded | `make check-pins final-check-pins` |
+| Base-layer record | reproduced by a clean build | all four levels match | | `make check-base-layers` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top **FAIL** (electrical, open) | `signoff run` in `make signoff` |
 
 The drop's growth per slice against the base, placed cells of the unit and the
 final revision's own checks are in [runs/final_revision.rst](runs/final_revision.rst).
