@@ -76,6 +76,48 @@ proc read_constraints {tree_built} {
   }
 }
 read_constraints [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+
+# Ports that the constraints hold by case analysis although they switch in test: scan_en between
+# every shift and capture, test_mode on entering and leaving test. The timer gives a held port's
+# whole tree no slew, so design-rule repair would size and buffer that tree blind, and a limit
+# report would pass it, while sign-off checks its slew in every mode. Design-rule repair and the
+# limit reports therefore run with these ports released, and the constraints' values come back
+# after. The values are taken from the constraint file itself.
+proc held_ports {} {
+  set channel [open $::env(SDC_FILE)]
+  set text [read $channel]
+  close $channel
+  set held {}
+  set lines [regexp -all -line {^\s*set_case_analysis\s.*get_ports} $text]
+  set parsed 0
+  foreach {line value names} [regexp -all -inline -line \
+      {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $text] {
+    foreach name $names {
+      lappend held $name $value
+    }
+    incr parsed
+  }
+  if {$parsed != $lines} {
+    error "held_ports: $lines case analysis lines on ports in $::env(SDC_FILE), $parsed understood"
+  }
+  return $held
+}
+
+proc with_ports_released {script} {
+  set held [held_ports]
+  foreach {name value} $held {
+    unset_case_analysis [get_ports $name]
+  }
+  set code [catch {uplevel 1 $script} result options]
+  foreach {name value} $held {
+    set_case_analysis $value [get_ports $name]
+  }
+  return -options $options $result
+}
+
+proc repair_design_released {args} {
+  with_ports_released [list repair_design {*}$args]
+}
 source $platform_dir/setRC.tcl
 if {[info exists signal_rc_layers]} {
   set_wire_rc -signal -layers $signal_rc_layers

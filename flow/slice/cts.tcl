@@ -33,7 +33,7 @@ estimate_parasitics -placement
 read_constraints 1
 report_clock_tree $reports_dir/5_cts.clock.rpt
 
-repair_design
+repair_design_released
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -14,7 +14,7 @@ global_route -congestion_report_file $reports_dir/6_1_grt.congestion.rpt
 # Repairs on the routed wires, each followed by an incremental route of what moved
 estimate_parasitics -global_routing
 read_constraints 1
-repair_design
+repair_design_released
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

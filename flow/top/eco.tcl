@@ -22,7 +22,7 @@ report_stage 6_4_eco_before
 set balanced [balance_slice_clocks $::env(SLICE_DIR)/reports $clock_buffers]
 set setup_slack [worst_slack_but_scan_out]
 set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+with_ports_released {with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}}
 set limit_violations [regexp -all {VIOLATED} $limits]
 puts [format "ECO: setup %.1f ps (scan_out aside), hold %.1f ps, %d slew or capacitance violations on extracted wires" \
   $setup_slack $hold_slack $limit_violations]

@@ -21,7 +21,7 @@ foreach scene [sta::scenes] {
   report_checks -path_delay min -corner $corner -group_path_count 10 -format end > $reports_dir/6_final.hold_$corner.rpt
   report_checks -path_delay min -corner $corner -fields {slew cap fanout} >> $reports_dir/6_final.hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_final.limits.rpt
+with_ports_released {report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/6_final.limits.rpt}
 report_clock_balance $reports_dir/6_final.clock.rpt $insertion
 
 # Supply drop. The slices are timing views without power, so each is given its share.

@@ -2,7 +2,7 @@
 # in the ECO
 
 proc repair_top_timing {{design_options {}}} {
-  repair_design {*}$design_options
+  repair_design_released {*}$design_options
   repair_timing -setup -setup_margin $::setup_margin
   set hold_cells [get_lib_cells [lmap cell $::hold_cells {string cat */ $cell}]]
   unset_dont_use $hold_cells

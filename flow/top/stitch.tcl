@@ -65,7 +65,7 @@ if {[llength $kept_nets] > 0} {
 
 # Scan enable tree
 set_max_fanout $scan_max_fanout [get_ports $scan_enable_port]
-repair_design
+repair_design_released
 puts "Scan: $scan_enable_port drives [[[$block findBTerm $scan_enable_port] getNet] getITermCount] pins after buffering"
 
 # Spare clusters, legalized with the rest
