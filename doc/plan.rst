@@ -316,6 +316,15 @@ enable has a clock gate, all through one wrapper of the kit's integrated clock
 gate, whose test enable is ``scan_en``. SRAMs, clock gates and synchronizers
 sit behind wrappers.
 
+``scan_en`` switches between every shift and capture, and ``test_mode`` on
+entering and leaving test, so both trees meet the slew and capacitance limits
+although the functional constraints hold them by case analysis. The timer gives
+a held port's tree no slew, so the layout buffers the scan-enable tree at its
+stitch, and runs every design-rule repair and its limit reports, with the ports
+that the constraint file holds released, and their values restored after. (The
+first release 1.1 run, which repaired with them held, left 13 scan-enable pins
+of the final top at up to 367 ps against 320 ps at SS.)
+
 Floorplan
 ---------
 
