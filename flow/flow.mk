@@ -20,7 +20,7 @@ TOP_NETLIST ?= $(or $(SYNTH_TOP),$(SYNTH_DIR)/vfpu)/netlist.v
 TOP_SDC ?= constraints/vfpu.func.sdc
 TOP_DIR := $(PNR_DIR)/vfpu
 
-FLOW_COMMON := $(addprefix $(FLOW_DIR)/common/,setup.tcl save.tcl procs.tcl report.tcl)
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/common/,setup.tcl held_ports.tcl save.tcl procs.tcl report.tcl)
 SLICE_SETTINGS := $(FLOW_COMMON) $(FLOW_DIR)/slice/setup.tcl
 TOP_SETTINGS := $(FLOW_COMMON) $(FLOW_DIR)/top/setup.tcl
 
@@ -55,7 +55,7 @@ run_stage = mkdir -p $(dir $(4)) && env $(1) STAGE_INPUT=$(2) \
 
 .PHONY: place-slice cts-slice route-slice gds-slice views-slice signoff-slice slack-slice place-top check-floorplan check-floorplan-top check-floorplan-fault \
 	check-floorplan-spare-fault slice-picture top-picture \
-	flat-timing flat-timing-shift flat-timing-fault
+	flat-timing flat-timing-shift flat-timing-fault held-ports-fault
 
 # Slice
 place-slice: $(SLICE_DIR)/4_stitch.odb $(SLICE_DIR)/4_stitch.png
@@ -260,6 +260,10 @@ flat-timing-shift: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/shift/flat_timing.log scripts/flat_timing.tcl
 
 # The flat timing must fail without the slice's netlist
+# The flow's reader of the ports held by case analysis must refuse a file it cannot take
+held-ports-fault:
+	bash tests/faults/held_ports_unread.sh
+
 flat-timing-fault: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	bash tests/faults/flat_timing_without_slice.sh $(MAKE) -f flow/flow.mk OPENROAD_EXE=$(OPENROAD_EXE) \
 		NUM_CORES=$(NUM_CORES) PNR_DIR=$(PNR_DIR) PRE_GLOBAL_PLACE_TCL=$(PRE_GLOBAL_PLACE_TCL)

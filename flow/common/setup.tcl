@@ -82,26 +82,9 @@ read_constraints [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TR
 # whole tree no slew, so design-rule repair would size and buffer that tree blind, and a limit
 # report would pass it, while sign-off checks its slew in every mode. Design-rule repair and the
 # limit reports therefore run with these ports released, and the constraints' values come back
-# after. The values are taken from the constraint file itself.
-proc held_ports {} {
-  set channel [open $::env(SDC_FILE)]
-  set text [read $channel]
-  close $channel
-  set held {}
-  set lines [regexp -all -line {^\s*set_case_analysis\s.*get_ports} $text]
-  set parsed 0
-  foreach {line value names} [regexp -all -inline -line \
-      {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $text] {
-    foreach name $names {
-      lappend held $name $value
-    }
-    incr parsed
-  }
-  if {$parsed != $lines} {
-    error "held_ports: $lines case analysis lines on ports in $::env(SDC_FILE), $parsed understood"
-  }
-  return $held
-}
+# after. The values are taken from the constraint file itself; a case analysis that is not on a
+# port named plainly stops the stage.
+source $::env(FLOW_DIR)/common/held_ports.tcl
 
 proc with_ports_released {script} {
   set held [held_ports]
