@@ -764,13 +764,13 @@ mask set once.
 What is not signed off
 ----------------------
 
-In release 1.1 (``make signoff`` at ``dd3c22d``) the base slice, the base top
-and the final slice give ``SIGNOFF PASS``. The final top fails sign-off's
-electrical check on 13 pins of its scan-enable tree (worst 366.7 ps against
-320 ps at SS), which the flow's slew repair, run in the functional mode with
-``scan_en`` held at 0, did not see; it stands open in ``signoff/pending``, so
-the final revision is not signed off in 1.1. The base revision is signed off,
-and the rest of this section describes release 1.0.
+In release 1.1 (``make signoff`` at ``6692692``) all four levels give
+``SIGNOFF PASS``, and every own check of both revisions passes. The one target
+missed is the final slice's utilization (51.7% of its core against about 54%,
+in ``signoff/pending``), which changes no view that the DSP team uses. The
+first 1.1 run (``dd3c22d``) had failed the final top's electrical check on its
+scan-enable tree; that layout was not released. The rest of this section
+describes release 1.0.
 
 The release run, ``make signoff`` at ``5e37b13`` from a clean checkout with
 an empty build folder, built both revisions from their sources and ran every

@@ -1,7 +1,7 @@
 Release 1.1 of kenilworth-vfpu
 ==============================
 
-Release 1.1 is commit ``dd3c22d``. It adds to both levels of both revisions
+Release 1.1 is commit ``6692692``. It adds to both levels of both revisions
 what a late fix by metal alone needs, and closes what release 1.0 left open.
 Release 1.2 will be the first metal-only change on these base layers.
 
@@ -23,16 +23,20 @@ Delivered
   clocking of each gated register bank of a lane, and the testbenches check
   both. The two mutants left standing in 1.0 are caught by fault entries of
   the slices' sign-off.
+* Design-rule repair that sees the scan-enable and test-mode trees
+  (specification, section Clocks, resets and test): the first release run, at
+  ``dd3c22d``, failed the final top's electrical check on them.
 * A trial metal-only change on copies of the base levels, not released
   (``runs/metal_trial.rst``).
+* Hand-off views of both revisions.
 
 What was run
 ------------
 
-The release run: ``make signoff`` on a clean clone of ``dd3c22d`` with an
-empty build folder, 8 threads (``runs/make_signoff.rst``). It stopped at the
-final top's sign-off, which failed on electrical; the steps after it were
-then run one by one on the same build with the commands of ``make signoff``.
+The release run: ``make signoff`` on a clean clone of ``6692692`` with an
+empty build folder, 8 threads, 1 h 9 min (``runs/make_signoff.rst``). It ran
+every step; its last, the final's targets, failed on the listed utilization
+miss.
 
 .. list-table::
    :header-rows: 1
@@ -43,44 +47,49 @@ then run one by one on the same build with the commands of ``make signoff``.
      - Drop, power at TT
    * - ``vfpu_slice``
      - ``SIGNOFF PASS``, 29 checks
-     - +103.4 ps, +6.7 ps
+     - +102.3 ps, +7.0 ps
      - 0.333%, 23.59 mW
    * - ``vfpu``
      - ``SIGNOFF PASS``, 29 checks
-     - +139.1 ps, +4.2 ps
-     - 1.60%, 195.8 mW
+     - +150.9 ps, +12.7 ps
+     - 1.60%, 195.7 mW
    * - ``vfpu_slice_final``
      - ``SIGNOFF PASS``, 30 checks
-     - +101.8 ps, +6.6 ps
+     - +102.0 ps, +6.7 ps
      - 0.332%, 23.71 mW
    * - ``vfpu_final``
-     - ``SIGNOFF FAIL``: electrical, 13 scan-enable pins over the slew limit
-     - +100.0 ps, +11.0 ps
-     - 1.61%, 196.6 mW
+     - ``SIGNOFF PASS``, 30 checks
+     - +162.3 ps, +5.2 ps
+     - 1.61%, 196.4 mW
 
 The own checks of both revisions passed: the scan shift of every chain
 (spare flops stay out of them), the four-state run, flat timing in both modes
-(worst +6.6 ps base, +6.5 ps final, both hold), the DRC rail-via stand-in, the
-pin record of 1.0 and the base-layer check's fault. The targets passed on the
-base (10 of 10; port-register skew 22.9 ps at SS) and on the final but for
-its slice utilization (9 of 10).
+(worst +6.9 ps base, +6.3 ps final, both hold at FF), the DRC rail-via
+stand-in, the pin record of 1.0 and the base-layer check's fault. The targets
+passed on the base (10 of 10; port-register skew 19.7 ps at SS) and on the
+final but for its slice utilization (9 of 10).
 
-A second clean clone, with the make fix that its first attempt called for
-(``tools/tools.mk`` and ``flow/flow.mk`` after ``dd3c22d``: a single make of
-both levels had synthesized the top before the slice's views existed), built
-the layouts of all four levels at 4 threads, and every level matched the
-release run's under ``scripts/base_layers.py``: every placed cell with fill,
-and every wire and via per layer.
+A second clean clone of ``6692692`` built the layouts of all four levels at 4
+threads, and every level matched the release run's record under
+``scripts/base_layers.py``: every placed cell with fill, and every wire and
+via per layer. The hand-off views of both revisions were then built from the
+release run's layouts (``make handoff``, ``make handoff
+PNR_DIR=build/pnr/final``); their pin, layout and SDC read-back checks passed,
+the unit's LEF and Liberty pins agree with the netlist, and the layouts they
+come from hold the 1.0 pins by ``make check-pins final-check-pins``.
+
+The trial metal-only change ran on a build of the release commit whose layouts
+match the record: revision bit 0 stepped and two spare inverters put in
+series at each level passed ``frozen`` (no cell added, moved or resized; the
+clock tree kept), ``equiv`` against the stepped RTL and timing, with the
+level's slacks unchanged.
 
 Not run, or run only in part
 ----------------------------
 
 * DRC samples windows, favouring those with more wires: 36 of the slice's 100
-  and 177 of the top's 882 at each level of the release run. Four more seeds
-  on the base slice brought it to 76 windows, one on the final slice to 58;
-  the 24 base windows left hold the fewest wires, along the slice's edges and
-  beside the register files. No further seed ran on the tops
-  (``runs/drc_coverage.rst``). No window failed.
+  and 177 of the top's 882 at each level of the release run. DRC_RELEASE_NOTE
+  No window failed.
 * No capture mode with ``test_mode`` high is timed at speed; no ATPG was run.
 * The trial metal-only change did not use a spare flop, so no chain was
   extended by metal.
@@ -88,23 +97,33 @@ Not run, or run only in part
 Open
 ----
 
-* The final revision is not signed off. Its top fails sign-off's electrical
-  check on 13 pins of the scan-enable tree (worst 366.7 ps against 320 ps at
-  SS), because the flow repairs slew only in the functional mode, where
-  ``scan_en`` is constant. Its slice places at 51.7% of its core without
-  spares against about 54%. Both stand in ``signoff/pending``. The base
-  revision is signed off.
-* The final top holds 23 spare clusters where the base top holds 24; the cause
-  was not looked into.
-* A mutant of the revision code (bit 3's unused tie output stuck at 0) survives
-  the final top's mutant draw; it is equivalent, since that tie drives 0.
+* The final slice places at 51.7% of its core without spares against about
+  54% (``signoff/pending``), the one target that the release run missed.
+* A mutant of the revision code (bit 3's TIELO output stuck at 0) survives
+  both tops' mutant draws; it is equivalent, since that tie drives 0.
 * The slice's size target (about 23,100 cells) is missed at every
   ``OQ_DEPTH``; the specification states the measured size.
 * The lane's clock-gate mutant is caught only by the slice bench's gated-clock
   count (``make slice-bench``, its fault entry), since sign-off's mutant runs
   simulate a flattened slice without the gated clock nets. If sign-off draws
   it, it survives there.
-* The hold room is small at the top: +4.2 ps at FF in the base (``runs/make_signoff.rst``).
+* The hold room at FF is small: +5.2 ps at the final top, +6.7 ps in the final
+  slice (``runs/make_signoff.rst``), which a metal-only change's rerouted nets
+  must keep.
+
+First release 1.1 run
+---------------------
+
+``make signoff`` at ``dd3c22d`` signed off the base slice, the base top and the
+final slice, and stopped at the final top, whose electrical check failed on 13
+pins of the scan-enable tree (worst 366.7 ps against 320 ps at SS): the flow
+repaired slew with ``scan_en`` held at 0, which gives its tree no slew in the
+timer. Its final top held 23 spare clusters where the base held 24. The
+dense clusters of the issue group go to the column midpoints within the
+middle half of its registers' places after global placement, so their count
+follows placement; that run's layouts were not kept, so which column was
+missing was not read. In the release run both tops hold 24. Its records were
+replaced by this release's.
 
 Release 1.0 of kenilworth-vfpu
 ==============================

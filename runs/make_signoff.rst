@@ -10,8 +10,107 @@ not keep the other revision from being built and signed off. It stops
 at the first failing step and names it; ``build/signoff_steps.txt`` keeps the
 wall time of each step. Threads are pinned at 8.
 
-Release 1.1 run: commit ``dd3c22d``
+Release 1.1 run: commit ``6692692``
 -----------------------------------
+
+A clean clone of ``6692692`` with an empty build folder, 8 threads, from
+21:57 to 23:06 (UTC) on 2026-12-23. Each level was synthesized once. DRC seed
+runs of the slices (3 threads) and a second clean build (4 threads) ran beside
+it, so the wall times are those of a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - slice layout
+     - 63 s
+     - done; 240 spare cells in 16 clusters
+   * - slice sign-off
+     - 524 s
+     - ``SIGNOFF PASS vfpu_slice``, 29 checks: setup +102.3 ps at SS, hold
+       +7.0 ps at FF, drop 0.333%, 23.59 mW; mutants 100% and control 100%;
+       the ``sto_valid`` fault entry caught
+   * - top layout, power sources
+     - 78 s, 0 s
+     - done; 360 spare cells in 24 clusters, one on ``clk_ring``
+   * - top sign-off
+     - 1,353 s
+     - ``SIGNOFF PASS vfpu``, 29 checks: setup +150.9 ps, hold +12.7 ps,
+       drop 1.60%, 195.7 mW; electrical worst slew 284.9 ps at SS against 320
+   * - final slice layout and sign-off
+     - 52 s, 481 s
+     - ``SIGNOFF PASS vfpu_slice_final``, 30 checks: +102.0 ps, +6.7 ps,
+       0.332%, 23.71 mW; the lane clock-gate fault entry caught
+   * - final top layout, floorplan against the base, pins against 1.0
+     - 69 s, 1 s, 3 s
+     - done; both revisions' levels as recorded in ``signoff/pins``
+   * - final top sign-off
+     - 1,389 s
+     - ``SIGNOFF PASS vfpu_final``, 30 checks: +162.3 ps, +5.2 ps, 1.61%,
+       196.4 mW; electrical worst slew 274.3 ps at SS
+   * - scan shift, base and final
+     - 6 s, 6 s
+     - 17 chains at the top (41,490 and 41,970 flops) and 8 a slice (4,543
+       and 4,603), all shift
+   * - four-state, base and final
+     - 0 s, 1 s
+     - pass (RTL, 223 cycles, 18 ops and 2 stores completed)
+   * - flat timing, both modes, base and final
+     - 22 s, 22 s
+     - worst +6.9 ps and +6.3 ps (hold at FF); flag loops at SS, worst
+       endpoint the issue clock gate's enable: replay +455.1 and full +490.0
+       ps (base), +367.7 and +427.7 ps (final); ``runs/flat_timing.txt``
+   * - DRC rail vias, base and final
+     - 2 s, 2 s
+     - no M4.W.3 marker
+   * - base-layer record and its fault
+     - 21 s, 7 s
+     - records of all four levels written (``signoff/base_layers``); the
+       check named the moved cell
+   * - targets, base
+     - 3 s
+     - 10 of 10; port registers within 19.7 ps at SS and 17.6 ps at FF
+   * - targets, final
+     - 2 s
+     - 9 of 10: slice utilization 51.7% (52.1% with spares) against 54%; the
+       run ends here, on this listed miss
+
+The top's mutant runs each left one survivor, the same in both revisions:
+bit 3 of ``REVISION``, whose kept buffer takes its TIELO, with the TIELO's
+output stuck at 0. It is equivalent (the tie drives 0), and no test can catch
+it.
+
+Hold room of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can add no hold buffer, so these margins at FF are what
+its rerouted nets may spend: base slice +7.0 ps, base top +12.7 ps, final
+slice +6.7 ps, final top +5.2 ps (sign-off, each level on its own views); flat
+across the levels +6.9 ps (base) and +6.3 ps (final), inside the slices, with
+top-to-slice paths at +8.2 ps (base) and +8.9 ps (final).
+
+The second build
+~~~~~~~~~~~~~~~~
+
+A second clean clone of ``6692692`` with an empty build folder built the
+layouts of all four levels at 4 threads (``make gds-slice views-slice
+gds-top``, then ``make final-layout-slice final-layout-top``), side by side
+with the release run. Every level matched the release run's record under
+``scripts/base_layers.py`` (every placed cell with fill, every wire and via per
+layer), and so did the working build at 8 threads on which the metal trial
+and the final slice's DRC seeds ran.
+
+The hand-off views of both revisions (``make handoff`` and ``make handoff
+PNR_DIR=build/pnr/final``, 2 threads) were built from the release run's
+layouts afterwards: the unit LEF's and each Liberty view's 2,351 pins agree
+with the netlist, the GDS holds the slice eight times, and every SDC read back
+equal at SS, TT and FF in both modes. The LEF is written from the routed
+database whose DEF the pin check holds to the 1.0 record.
+
+First release 1.1 run: commit ``dd3c22d``
+-----------------------------------------
 
 A clean clone of ``dd3c22d`` with an empty build folder, 8 threads, from
 17:47 to 20:15 (UTC). Each level was synthesized once.
@@ -58,9 +157,19 @@ its own output slews at 364 ps) and three SE pins of ``u_completion.pending``.
 The flow's constraints hold ``scan_en`` at 0 by case analysis in the
 functional mode, in which every repair runs, so no stage saw the tree's slew;
 the flow's own limit report of the final top is empty. Sign-off checks slew in
-both modes. The base top's tree stayed under the limit. The repair (the ECO
-stage repairing slew with the shift constraints loaded) was not made in this
-release, and the miss stands in ``signoff/pending``.
+both modes. The base top's tree stayed under the limit.
+
+The cause was then read on a rebuild of the same layout: with ``scan_en``
+held, the timer gave that branch 0 ps of slew, and with the case analysis
+lifted 383 ps at ``rebuffer229/Y`` (an INVx1 on 31 fF), the same 13 SE pins and
+eight more just over the limit. The tree had been buffered at the stitch for
+fanout alone, blind to its slew. The fix (``6692692``) runs every design-rule
+repair and the flow's limit reports with the ports that the constraint file
+holds by case analysis released, and restores their values after; the ports'
+values are read from the file, and a case-analysis line that the reader does
+not understand stops the stage. On the rebuilt layouts
+``signoff run --only slack,electrical`` passed on all four levels (final top
+worst 274.3 ps), and the release run above was made from that commit.
 
 The steps after it were run one by one on the same build with the commands of
 ``make signoff`` (8 threads):
@@ -86,8 +195,8 @@ The steps after it were run one by one on the same build with the commands of
    * - targets, final
      - 9 of 10: slice utilization 51.7% (52.1% with spares) against 54%
 
-Hold room of a metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hold room of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only change can add no hold buffer, so these margins at FF are what
 its rerouted nets may spend: base slice +6.7 ps, base top +4.2 ps, final slice
@@ -95,8 +204,8 @@ its rerouted nets may spend: base slice +6.7 ps, base top +4.2 ps, final slice
 across the levels +6.6 ps (base) and +6.5 ps (final), inside the slices, with
 top-to-slice paths at +8.1 ps in the base.
 
-The second build
-~~~~~~~~~~~~~~~~
+The second build of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A second clean clone of ``dd3c22d``, built with one make call of all four
 layouts at 4 threads, matched the slice's record but not the top's: the top

@@ -3,10 +3,12 @@ Trial metal-only change on release 1.1
 
 Before any real fix depends on the spare cells and the revision code, a trial
 change was made by metal alone on copies of the routed base slice and base top
-of the release 1.1 run (``make metal-trial``, ``flow/metal/trial.tcl``). It is
-not released. The copies came from a build of the same sources whose DEF
-matches the release run's under ``scripts/base_layers.py`` (every placed cell
-and every wire and via), so they are the release layouts.
+of release 1.1 (``make metal-trial``, ``flow/metal/trial.tcl``, 3 threads, on
+2026-12-23). It is not released. The copies came from a build of the release
+commit ``6692692`` whose DEFs match the release run's record under
+``scripts/base_layers.py`` (every placed cell and every wire and via), so they
+are the release layouts. The same trial on the layouts of the first 1.1 run
+(``dd3c22d``) gave the same outcome; its figures are at the end.
 
 The change
 ----------
@@ -24,15 +26,20 @@ The change
 
 .. code-block:: text
 
-   top:   revision bit 0: u_config_regs.g_revision\[0\].u_bit.u_keep from _10614_ to _12912_ (TIEHIx1_ASAP7_75t_L)
-          spare inverters spare_1_18_inv0 and spare_1_18_inv1 in series on net877 in front of
-          u_completion.g_entry\[3\].dst\[1\]$_DFF_P_/D, 0.4 um from the cluster
+   top:   revision bit 0: u_config_regs.g_revision\[0\].u_bit.u_keep from _10590_ to _12953_ (TIEHIx1_ASAP7_75t_L)
+          spare inverters spare_1_15_inv0 and spare_1_15_inv1 in series on _12938_ in front of
+          u_issue.full_stall$_SDFF_PP0_/D, 0.2 um from the cluster
    slice: spare inverters spare_3_2_inv0 and spare_3_2_inv1 in series on net806 in front of
           u_queue.g_entry\[3\].high0\[3\]$_DFF_P_/D, 0.5 um from the cluster
 
 Routing took a few seconds and left no violation. A net-by-net comparison of
-the DEF with the release's found only the changed nets different (6 at the
-top, 4 in the slice).
+each copy's DEF with the release layout's found at the top only the 6 changed
+nets different. In the slice it found the 4 changed nets and one more,
+``_03128_``: the detailed router had split one of its M4 segments with a
+0.5 um detour through M2 and M3 to make room for the new wires. So "only the
+changed nets are routed" holds for the router's input, not always for its
+output; ``frozen`` does not judge signal wires, and a real change must list
+every net whose wires differ.
 
 Sign-off of the copies
 ----------------------
@@ -53,17 +60,19 @@ synthesized again: for the top with ``REVISION_STEP`` = 1
      - Setup SS, hold FF
      - The release's sign-off
    * - ``vfpu_slice``
-     - pass: 0 cells added, removed, resized or moved; 4 nets rerouted
+     - pass: 0 cells added, removed, resized or moved; clock tree kept;
+       5 nets with other wires
      - pass, 6 of 6
      - pass (slack, corners, clocks, electrical and the rest)
-     - +103.4 ps, +6.7 ps
-     - +103.4 ps, +6.7 ps
+     - +102.3 ps, +7.0 ps
+     - +102.3 ps, +7.0 ps
    * - ``vfpu``
-     - pass: 0 cells added, removed, resized or moved; 6 nets rerouted
+     - pass: 0 cells added, removed, resized or moved; clock tree kept;
+       6 nets rerouted
      - pass, 6 of 6
      - pass
-     - +139.1 ps, +4.2 ps
-     - +139.1 ps, +4.2 ps
+     - +150.9 ps, +12.7 ps
+     - +150.9 ps, +12.7 ps
 
 What it showed
 --------------
@@ -74,9 +83,10 @@ repair stage and the router, and stepping it is a two-net change that passes
 inputs come off the cluster's own tie net, which is rerouted with them. Setup and
 hold at the worst endpoint did not move at either level: the rerouted nets
 are short and lie away from the critical paths, and the clock tree was not
-touched. The room that is left is the release's own, +6.7 ps at FF in the
-slice and +4.2 ps at the top, which a change that reroutes a net near a
-hold-critical path must keep in view (review finding 26).
+touched. The room that is left is the release's own, +7.0 ps at FF in the
+base slice and +12.7 ps at the base top (+6.7 ps and +5.2 ps in the final),
+which a change that reroutes a net near a hold-critical path must keep in view
+(review finding 26).
 
 One obstacle was met and handled in the script: the spare cells, their tie
 nets and the revision cells are dont_touch, and the database refuses to
@@ -86,3 +96,14 @@ lifts the mark only while it moves a pin and sets it again.
 Not tried: a spare flop joined to a scan chain (review finding 28's metal
 path), and the other spare gates. The hold room of each level is recorded in
 ``runs/make_signoff.rst``.
+
+First 1.1 run's layouts
+-----------------------
+
+On the layouts of ``dd3c22d`` the top's trial stepped bit 0 from ``_10614_``
+to ``_12912_`` and put ``spare_1_18_inv0`` and ``spare_1_18_inv1`` on
+``net877`` in front of ``u_completion.g_entry\[3\].dst\[1\]$_DFF_P_/D``;
+the slice's was the same as above. Both passed ``frozen``, ``equiv`` and
+timing with slacks unchanged (top +139.1 ps and +4.2 ps, slice +103.4 ps and
++6.7 ps), and only the changed nets' wires differed (6 and 4).
+

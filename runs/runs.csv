@@ -50,3 +50,10 @@ dd3c22d,vfpu_final,release-1.1,signoff,+100.0,0,+11.0,-,0,-,"SIGNOFF FAIL: elect
 dd3c22d,vfpu,metal-trial,signoff frozen equiv timing,+139.1,0,+4.2,-,-,-,"revision bit 0 stepped and two spare inverters in series by metal; 6 nets rerouted; runs/metal_trial.rst"
 dd3c22d,vfpu_slice,metal-trial,signoff frozen equiv timing,+103.4,0,+6.7,-,-,-,"two spare inverters in series by metal; 4 nets rerouted; runs/metal_trial.rst"
 dd3c22d,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 to 5 on the release layout: 76 of 100 windows in all, none failing; runs/drc_coverage.rst"
+6692692,vfpu_final,dev-electrical,signoff slack electrical,+162.3,0,+5.2,-,-,-,"held test ports released in design-rule repair: electrical passes, worst slew 274.3 ps at SS (was 366.7); runs/make_signoff.rst"
+6692692,vfpu_slice,release-1.1,signoff,+102.3,0,+7.0,-,0,3624.2,"SIGNOFF PASS, 29 checks; 240 spare cells; runs/make_signoff.rst"
+6692692,vfpu,release-1.1,signoff,+150.9,0,+12.7,-,0,3514.9,"SIGNOFF PASS, 29 checks; 360 spare cells, REVISION 0x10; runs/make_signoff.rst"
+6692692,vfpu_slice_final,release-1.1,signoff,+102.0,0,+6.7,-,0,3804.4,"SIGNOFF PASS, 30 checks; runs/make_signoff.rst"
+6692692,vfpu_final,release-1.1,signoff,+162.3,0,+5.2,-,0,3459.7,"SIGNOFF PASS, 30 checks; 360 spare cells, REVISION 0x90; runs/make_signoff.rst"
+6692692,vfpu,metal-trial,signoff frozen equiv timing,+150.9,0,+12.7,-,-,-,"revision bit 0 stepped and two spare inverters in series by metal; 6 nets rerouted; runs/metal_trial.rst"
+6692692,vfpu_slice,metal-trial,signoff frozen equiv timing,+102.3,0,+7.0,-,-,-,"two spare inverters in series by metal; 4 nets changed and one neighbour detoured by the router; runs/metal_trial.rst"

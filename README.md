@@ -14,41 +14,42 @@ team that places the unit in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1 is commit `dd3c22d`** (release note in
+**Release 1.1 is commit `6692692`** (release note in
 [doc/release.rst](doc/release.rst)). It adds spare cells to every level of
 both revisions and the ring register `REVISION` (`0x10` base, `0x90` final),
 so that a later fix can be made in the metal layers alone, and it keeps the
 outline and pins of release 1.0 (`5e37b13`, tag `v1.0`) by the committed
 record in `signoff/pins`. Its release run, `make signoff` from a clean
-checkout with an empty build folder, gave
+checkout with an empty build folder at 8 threads (1 h 9 min), gave
 ([runs/make_signoff.rst](runs/make_signoff.rst)):
 
-- `SIGNOFF PASS vfpu_slice`, `SIGNOFF PASS vfpu` and
-  `SIGNOFF PASS vfpu_slice_final`.
-- `SIGNOFF FAIL vfpu_final` on one check, electrical: 13 pins of the
-  scan-enable tree over the 320 ps transition limit at SS (worst 366.7 ps).
-  The flow repairs slew in the functional mode, where `scan_en` is held at 0,
-  so it never saw that tree. The run stopped there. The remaining steps (scan
-  shift, four-state, flat timing, DRC rail vias, the base-layer record and
-  the targets of both revisions) were then run one by one on the same build,
-  with the commands of `make signoff`, and all passed but the final's
-  utilization target.
-- The **base revision is signed off**: both levels pass and every own check
-  passes, its ten target checks among them.
-- The **final revision is not signed off**: its top fails electrical (listed
-  in [signoff/pending](signoff/pending) with its cause, not yet repaired), and
-  its slice places at 51.7% of its core against about 54% (the drop adds 3.0%
-  of synthesized area where the requirements estimated 8%; no cells are added
-  to reach a size).
+- `SIGNOFF PASS` at all four levels: `vfpu_slice`, `vfpu`,
+  `vfpu_slice_final` and `vfpu_final`.
+- Every own check of both revisions passed (scan shift, four-state, flat
+  timing in both modes, DRC rail vias, pins against the 1.0 record, the
+  base-layer record and its fault), and the base's ten targets. The run's last
+  step, the final's targets, failed on one listed miss: the final slice places
+  at 51.7% of its core against about 54% (the drop adds 3.0% of synthesized
+  area where the requirements estimated 8%; no cells are added to reach a
+  size; [signoff/pending](signoff/pending)).
+- The **base revision is signed off**, and the **final revision is signed off
+  but for that utilization target**.
+- The digests of every level's placed cells and wires per layer are committed
+  in `signoff/base_layers`; a second clean build of `6692692` at 4 threads
+  matched all four levels.
 - A trial metal-only change on copies of the base levels (revision bit 0
   stepped, two spare inverters in series) passed sign-off's `frozen`
   (base_layers, clock_tree), `equiv` against the stepped RTL and timing
   ([runs/metal_trial.rst](runs/metal_trial.rst)).
-- The digests of every level's placed cells and wires per layer are committed
-  in `signoff/base_layers`. A second clean build matched all four levels,
-  after a make fix (the commits after `dd3c22d`) for the cause of a first
-  mismatch: one make call of both levels synthesized the top before the
-  slice's views existed.
+- Still open: the DRC coverage goal (every slice window, three quarters of
+  each top's; [runs/drc_coverage.rst](runs/drc_coverage.rst)), the slice size
+  estimate, and the weaknesses listed in the release note.
+
+The first release 1.1 run (`dd3c22d`) failed the final top's electrical check
+on 13 pins of the scan-enable tree: the flow repaired slew with `scan_en` held
+at 0 by case analysis, and the timer gives a held port's tree no slew. Since
+`6692692` every design-rule repair runs with the held test ports released
+(specification, section Clocks, resets and test); all four layouts changed with it.
 
 The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
 `final`, which adds the `FRECPE` and `FRSQRTE` estimates as a patch in
@@ -57,7 +58,7 @@ The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
 `REVISION`. The final is laid out on the base's floorplan and keeps its
 outline, pins, slice places and register-file places.
 
-Figures below come from the release 1.1 run at `dd3c22d` (rows in
+Figures below come from the release 1.1 run at `6692692` (rows in
 [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Required | Base | Final | Source |
@@ -67,28 +68,28 @@ Figures below come from the release 1.1 run at `dd3c22d` (rows in
 | Bench, mutants, coverage | all pass | pass on both levels | pass on both levels | whole sign-off runs |
 | Estimate accuracy | stated bound | opcodes reserved (default NaN, NV) | FRECPE 2^-7.48, FRSQRTE 2^-7.31 over every input | `make -C model check-estimates` |
 | Slice size | about 23,100 cells (25,000 final) | 18,228 at OQ_DEPTH 12: **missed**, planned size corrected | 19,233 | synthesis at SS |
-| Top size | about 13,000 cells | 13,389 | 13,441 (the final's RTL on the final's views) | sign-off `synth_cells` |
-| Unit, placed cells | about 213,000 | 221,694 (top 29,542 and 8 x 24,019), spares included | 235,907 (top 30,203 and 8 x 25,713) | `make check-targets` |
+| Top size | about 13,000 cells | 13,430 | 13,427 (the final's RTL on the final's views) | sign-off `synth_cells` |
+| Unit, placed cells | about 213,000 | 222,073 (top 29,889 and 8 x 24,023), spares included | 235,114 (top 29,410 and 8 x 25,713) | `make check-targets` |
 | Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% (50.5% with spares) | the base's, 51.7% (52.1% with spares): **missed** | `make check-targets` |
 | Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | `make check-targets`, sign-off `frozen` |
 | Channels between slice columns | at most 12 um | 10.8 um | 10.8 um | `make check-targets` |
-| Slice setup at SS / hold at FF | met, 5% OCV | +103.4 ps / +6.7 ps | +101.8 ps / +6.6 ps | slice sign-off |
-| Top setup at SS / hold at FF | met, 5% OCV | +139.1 ps / +4.2 ps | +100.0 ps / +11.0 ps | top sign-off |
-| Flag loops, flat across levels | one cycle | replay +490.6 ps, full +479.4 ps at SS | replay +484.8 ps, full +542.0 ps | `make flat-timing` |
-| Flat timing, both modes | met | worst +6.6 ps (hold) | worst +6.5 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
-| Port-register skew across levels | at most 30 ps | 22.9 ps SS, 18.0 ps FF | 27.8 ps SS, 17.6 ps FF | `make flat-timing`, `make check-targets` |
-| SLVT share | at most 32% | 0.3% of the unit's cells | 0.3% | `make check-targets` |
+| Slice setup at SS / hold at FF | met, 5% OCV | +102.3 ps / +7.0 ps | +102.0 ps / +6.7 ps | slice sign-off |
+| Top setup at SS / hold at FF | met, 5% OCV | +150.9 ps / +12.7 ps | +162.3 ps / +5.2 ps | top sign-off |
+| Flag loops, flat across levels | one cycle | replay +455.1 ps, full +490.0 ps at SS | replay +367.7 ps, full +427.7 ps | `make flat-timing` (worst endpoint of each loop, the issue clock gate's enable) |
+| Flat timing, both modes | met | worst +6.9 ps (hold) | worst +6.3 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
+| Port-register skew across levels | at most 30 ps | 19.7 ps SS, 17.6 ps FF | 24.6 ps SS, 19.1 ps FF | `make flat-timing`, `make check-targets` |
+| SLVT share | at most 32% | 0.5% of the unit's cells | 0.3% | `make check-targets` |
 | Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | as set | `make check-floorplan`, sign-off routing |
 | Static IR drop | slice 0.5%, top 2.5%, unit 3% | 0.333%, 1.60%, 1.93% | 0.332%, 1.61%, 1.94% | sign-off, `make check-targets` |
-| Power at TT | | slice 23.59 mW, top 195.8 mW | slice 23.71 mW, top 196.6 mW | sign-off |
+| Power at TT | | slice 23.59 mW, top 195.7 mW | slice 23.71 mW, top 196.4 mW | sign-off |
 | Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift; spare flops stay out of the chains | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
 | Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows sampled | | release run: slice 36 of 100, top 177 of 882, none failing; with seeds 2 to 5, 76 of the slice's 100 ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | release run: the same sample sizes, none failing; with seed 2, 58 of the slice's 100 | `signoff run`, `--seed N` |
-| Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.22%) | slice 240 (0.93%), top 345 in 23 clusters (1.14%) | spare reports, `make check-targets` |
+| DRC windows sampled | | DRC_BASE | DRC_FINAL | `signoff run`, `--seed N` |
+| Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.20%) | slice 240 (0.93%), top 360 in 24 clusters (1.22%) | spare reports, `make check-targets` |
 | Pins and outline against release 1.0 | unchanged | as recorded | as recorded | `make check-pins final-check-pins` |
 | Base-layer record | reproduced by a clean build | all four levels match | | `make check-base-layers` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top **FAIL** (electrical, open) | `signoff run` in `make signoff` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` in `make signoff` |
 
 The drop's growth per slice against the base, placed cells of the unit and the
 final revision's own checks are in [runs/final_revision.rst](runs/final_revision.rst).
