@@ -100,7 +100,10 @@ gds-top``, then ``make final-layout-slice final-layout-top``), side by side
 with the release run. Every level matched the release run's record under
 ``scripts/base_layers.py`` (every placed cell with fill, every wire and via per
 layer), and so did the working build at 8 threads on which the metal trial
-and the final slice's DRC seeds ran.
+and the final slice's DRC seeds ran. A third clean clone, of ``4951f6e`` (the
+reader of held ports moved to a file of its own and made stricter, with the
+same result on the committed constraint files), built at 3 threads, matched
+all four records as well (``make check-base-layers``).
 
 The hand-off views of both revisions (``make handoff`` and ``make handoff
 PNR_DIR=build/pnr/final``, 2 threads) were built from the release run's

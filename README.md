@@ -122,7 +122,9 @@ It runs the testbench, mutants and coverage of both levels of both revisions
 through `signoff`, the four-state run and its fault, takes the slice through
 synthesis and global placement, proves the placed netlist equal to the RTL,
 runs `signoff run --early` on both levels and holds the placed slice to its
-floorplan and scan targets.
+floorplan and scan targets. It also shows the flow's reader of the ports that
+the constraints hold by case analysis refusing files it cannot take
+(`make held-ports-fault`).
 
 `make signoff` builds every level of both revisions from the sources to GDS,
 runs `signoff run` on each and then the own checks: the scan shift of every
@@ -147,3 +149,6 @@ level's placed cells and of its wires and vias per layer into
 `signoff/base_layers`, and `make check-base-layers` compares a rebuild with
 them, naming the cells or wires that differ when only a few do. Both checks
 have a fault target (`make check-pins-fault`, `make check-base-layers-fault`).
+`make metal-trial` makes the trial metal-only change of
+[runs/metal_trial.rst](runs/metal_trial.rst) on copies of the routed base
+levels and runs sign-off's `frozen`, `equiv` and timing on them.
