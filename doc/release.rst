@@ -88,8 +88,12 @@ Not run, or run only in part
 ----------------------------
 
 * DRC samples windows, favouring those with more wires: 36 of the slice's 100
-  and 177 of the top's 882 at each level of the release run. DRC_RELEASE_NOTE
-  No window failed.
+  and 177 of the top's 882 at each level of the release run. Further seeds,
+  each its own run, brought the base slice to 91 of 100 windows (26 seeds), the
+  final slice to 89 (17), the base top to 532 of 882 (6) and the final top to
+  481 (5); the goal of every slice window and three quarters of each top's was
+  not reached (``runs/drc_coverage.rst``, with what the unchecked windows
+  hold). No window failed.
 * No capture mode with ``test_mode`` high is timed at speed; no ATPG was run.
 * The trial metal-only change did not use a spare flop, so no chain was
   extended by metal.
@@ -97,6 +101,8 @@ Not run, or run only in part
 Open
 ----
 
+* DRC coverage: 9 and 11 slice windows and 350 and 401 top windows were never
+  drawn (above).
 * The final slice places at 51.7% of its core without spares against about
   54% (``signoff/pending``), the one target that the release run missed.
 * A mutant of the revision code (bit 3's TIELO output stuck at 0) survives

@@ -113,39 +113,71 @@ routed again.
 Release 1.1 layouts
 -------------------
 
-On the levels of the release 1.1 run (``make signoff`` at ``dd3c22d``) the
-check was run with more seeds on the slices, each with its own ``--out``, and
-``scripts/drc_windows.py --def`` listed the windows that no run had checked
-with the cells each holds.
+On the levels of release 1.1 (``make signoff`` at ``6692692``) the check was
+run with many more seeds, each with its own ``--out`` and 3 threads, side by
+side on 2026-12-23 and 24 (the base levels and the final top on the release
+run's own layouts; the final slice on a build of the same commit whose DEF
+matches the release record). ``scripts/drc_windows.py --def`` then placed every
+window and listed those that no run had checked, with the cells each holds.
+The slice's windows have a pitch of 9.072 um (its 90.72 um cut into ten), the
+top's of 9.926 by 9.874 um (416.88 um into 42, 207.36 um into 21). Every run
+passed, with no judged marker.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Runs
+     - Runs (windows not seen before, in order)
      - Windows checked
-     - Judged markers
    * - ``vfpu_slice``
-     - whole run, seeds 2 to 5 (36 new, then 21, 10, 6 and 3)
-     - 76 of 100
-     - none
+     - whole run (36), seeds 2 to 27 (21, 10, 6, 3, 4, 0, 0, 3, 0, 2, 1, 0,
+       2, 0, 0, 0, 0, 1, 0, 2, then six with none)
+     - 91 of 100
    * - ``vfpu_slice_final``
-     - whole run, seed 2
-     - 58 of 100
-     - none
+     - whole run (36), seeds 1 to 17 (19, 12, 9, 5, 2, 1, 0, 1, 1, 0, 0, 2,
+       0, 1, 0, 0, 0)
+     - 89 of 100
    * - ``vfpu``
-     - whole run
-     - 177 of 882
-     - none
+     - whole run (177), seeds 2, 3, 4, 7, 8, 9 (92, 64, 69, 47, 41, 42)
+     - 532 of 882
    * - ``vfpu_final``
-     - whole run
-     - 177 of 882
-     - none
+     - whole run (177), seeds 2, 3, 4, 7, 8 (94, 59, 64, 44, 43)
+     - 481 of 882
 
-The draw favours windows with more signal wires, so each seed found fewer new
-ones, and the base slice's last 24 are those it rarely draws: 21 lie on the
-slice's edge rows and columns, 16 hold 50 logic cells or fewer, and 3 in the
-corner beside register file c hold no cell. The goal of every slice window
-and three quarters of each top's was not reached. A seed of the top took
-about 48 minutes at 3 threads beside the release run, and the one started was
-stopped unfinished to leave the cores to the release run's own checks.
+The goal, every slice window and three quarters of each top's (662), was not
+reached. The draw favours windows with more wires, and over the last ten
+seeds a slice found about one new window in three runs. The windows left:
+
+* base slice (9): five on the west and north edges (0,8 and 0,9 with fill
+  and taps only; 6,9 and 8,9 with 25 and 6 logic cells), three on the east
+  edge (9,0 with 19 logic cells; 9,5 and 9,6 with fill only), and 9,7 and
+  9,8, the corner beside register file c, which hold no cell;
+* final slice (11): eight on the edges (0,2 with fill only; 0,9, 1,9, 3,9,
+  4,9 and 6,9 on the north edge with 25, 38, 2, 4 and 1 logic cells; 9,0 and
+  9,1 on the east edge with 19 and 13) and the three corner windows 9,7 to
+  9,9 beside register file c;
+* base top (350): 326 lie over slices, whose own runs checked 91 and 89 of
+  their 100 windows, and 24 in the top's own area (channels, spine and die
+  edges); 328 hold no logic cell of the top;
+* final top (401): 369 over slices and 32 in the top's own area; 375 hold no
+  logic cell of the top.
+
+A top seed took about 50 minutes at 3 threads, a slice seed about 6. The
+windows that the draw reaches least are those with the fewest wires, and so
+the fewest places a rule can break, but they are unchecked all the same.
+
+Earlier counts of the top's windows (the sections above and the first 1.1
+run) placed the top's windows on the slice's pitch of 9.072 um. That can put
+two windows on one place; the script now takes the pitch per axis and stops
+when two windows of one run fall on one place (it did so on the base top's
+seed 8 with the slice's pitch). The earlier top counts may be off by a few
+windows.
+
+First release 1.1 run
+~~~~~~~~~~~~~~~~~~~~~
+
+On the levels of the first release 1.1 run (``dd3c22d``) the base slice was
+checked by its whole run and seeds 2 to 5 (36 new, then 21, 10, 6 and 3: 76 of
+100), the final slice by its whole run and seed 2 (58 of 100), and each top by
+its whole run (177 of 882). No window failed. Those layouts were replaced by
+the release's.

@@ -57,3 +57,7 @@ dd3c22d,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 to 5 on the releas
 6692692,vfpu_final,release-1.1,signoff,+162.3,0,+5.2,-,0,3459.7,"SIGNOFF PASS, 30 checks; 360 spare cells, REVISION 0x90; runs/make_signoff.rst"
 6692692,vfpu,metal-trial,signoff frozen equiv timing,+150.9,0,+12.7,-,-,-,"revision bit 0 stepped and two spare inverters in series by metal; 6 nets rerouted; runs/metal_trial.rst"
 6692692,vfpu_slice,metal-trial,signoff frozen equiv timing,+102.3,0,+7.0,-,-,-,"two spare inverters in series by metal; 4 nets changed and one neighbour detoured by the router; runs/metal_trial.rst"
+6692692,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"whole run and seeds 2 to 27 on the release layout: 91 of 100 windows, none failing; runs/drc_coverage.rst"
+6692692,vfpu_slice_final,drc-seeds,signoff drc,-,-,-,-,0,-,"whole run and seeds 1 to 17 on a build matching the release record: 89 of 100 windows, none failing; runs/drc_coverage.rst"
+6692692,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"whole run and seeds 2 3 4 7 8 9: 532 of 882 windows, none failing; runs/drc_coverage.rst"
+6692692,vfpu_final,drc-seeds,signoff drc,-,-,-,-,0,-,"whole run and seeds 2 3 4 7 8: 481 of 882 windows, none failing; runs/drc_coverage.rst"

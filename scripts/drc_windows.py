@@ -14,7 +14,7 @@ import klayout.db as db
 VIA_LAYERS = [(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 
 
-def window_place(path, step):
+def window_place(path, step_x, step_y):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -26,20 +26,22 @@ def window_place(path, step):
     if box.empty():
         return None
     centre = box.center()
-    return (int(centre.x * layout.dbu // step), int(centre.y * layout.dbu // step))
+    return (int(centre.x * layout.dbu // step_x), int(centre.y * layout.dbu // step_y))
 
 
-def unchecked(union, def_path, step):
+def unchecked(union, def_path, step_x, step_y):
     """Windows of the die that no run checked, each with the logic cells, fill and macro area in it."""
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    columns = math.ceil((die[2] - die[0]) / 10.0 - 1e-9)
-    rows = math.ceil((die[3] - die[1]) / 10.0 - 1e-9)
+    columns = round((die[2] - die[0]) / step_x)
+    rows = round((die[3] - die[1]) / step_y)
+    if abs(columns * step_x - (die[2] - die[0])) > 0.01 or abs(rows * step_y - (die[3] - die[1])) > 0.01:
+        sys.exit(f"the pitch {step_x} x {step_y} um does not divide the die of {die[2] - die[0]} x {die[3] - die[1]} um")
     counts = {}
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section):
-        place = (int(int(x) / units // step), int(int(y) / units // step))
+        place = (int(int(x) / units // step_x), int(int(y) / units // step_y))
         kind = "fill" if re.match(r"(FILLER|DECAP|TAPCELL)", master) else "macro" if not master.endswith("_ASAP7_75t_L") and not master.endswith("_ASAP7_75t_SL") else "logic"
         counts.setdefault(place, {"logic": 0, "fill": 0, "macro": 0})[kind] += 1
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in union]
@@ -53,9 +55,13 @@ def unchecked(union, def_path, step):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
-    parser.add_argument("--step", type=float, required=True, help="window pitch, um")
+    parser.add_argument("--step", required=True,
+                        help="window pitch in um, X or X,Y (the deck's windows: the die cut into 10 um or less, as 90.72 / 10 "
+                             "for the slice and 416.88 / 42, 207.36 / 21 for the top)")
     parser.add_argument("--def", dest="def_path", help="routed DEF: list the windows that no run checked and what they hold")
     args = parser.parse_args()
+    steps = [float(value) for value in args.step.split(",")]
+    step_x, step_y = steps[0], steps[-1]
     union = set()
     for folder in args.runs:
         files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
@@ -64,17 +70,21 @@ def main():
         places = set()
         blank = 0
         for path in files:
-            place = window_place(path, args.step)
+            place = window_place(path, step_x, step_y)
             if place is None:
                 blank += 1
             else:
                 places.add(place)
+        # One run never checks a window twice, so two windows at one place mean a wrong pitch
+        if len(places) + blank != len(files):
+            sys.exit(f"{folder}: {len(files) - blank} windows with vias fall on {len(places)} places; "
+                     f"the pitch {args.step} does not match the deck's windows")
         new = len(places - union)
         union |= places
         print(f"{folder}: {len(files)} windows, {len(places)} placed by their vias, {blank} without vias, {new} not seen before")
     print(f"distinct windows in all: {len(union)}")
     if args.def_path:
-        unchecked(union, args.def_path, args.step)
+        unchecked(union, args.def_path, step_x, step_y)
 
 
 if __name__ == "__main__":

@@ -85,7 +85,7 @@ Figures below come from the release 1.1 run at `6692692` (rows in
 | Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift; spare flops stay out of the chains | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
 | Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows sampled | | DRC_BASE | DRC_FINAL | `signoff run`, `--seed N` |
+| DRC windows checked | every slice window, three quarters of each top's | none failing; slice 91 of 100 (whole run and 26 seeds), top 532 of 882 (whole run and 6 seeds): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | none failing; slice 89 of 100 (17 seeds), top 481 of 882 (5 seeds): **not reached** | `signoff run`, `--seed N` |
 | Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.20%) | slice 240 (0.93%), top 360 in 24 clusters (1.22%) | spare reports, `make check-targets` |
 | Pins and outline against release 1.0 | unchanged | as recorded | as recorded | `make check-pins final-check-pins` |
 | Base-layer record | reproduced by a clean build | all four levels match | | `make check-base-layers` |
