@@ -16,7 +16,8 @@ Release 1.1 run: commit ``6692692``
 A clean clone of ``6692692`` with an empty build folder, 8 threads, from
 21:57 to 23:06 (UTC) on 2026-12-23. Each level was synthesized once. DRC seed
 runs of the slices (3 threads) and a second clean build (4 threads) ran beside
-it, so the wall times are those of a shared machine.
+it, and so did the metal trial (3 threads), so the wall times are those of a
+shared machine.
 
 .. list-table::
    :header-rows: 1
