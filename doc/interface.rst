@@ -753,9 +753,10 @@ returns them to their reset values.
      - ``CTRL``
      - ``[2:0]`` rm, ``[3]`` ftz
      - RW
-     - ``0x00``
+     - ``0x08``
      - Rounding mode and flush-to-zero for ops that issue later.
-       Bits ``[7:4]`` read as zero.
+       Bits ``[7:4]`` read as zero. The reset value was ``0x00`` in
+       releases 1.0 and 1.1.
    * - ``0x01``
      - ``XMASK``
      - ``[4:0]``
@@ -778,8 +779,8 @@ returns them to their reset values.
      - R
      - see below
      - Which layout the part carries: the revision (0 base, 1 final), the
-       base-layer release (1 for every 1.x layout) and the metal step (0 in
-       release 1.1). The base reads ``0x10`` and the final ``0x90``.
+       base-layer release (1 for every 1.x layout) and the metal step. The
+       codes of each release are listed below.
    * - ``0x10 + 2k``
      - ``REPLAYk_LO``
      - ``[7:0]``
@@ -818,7 +819,60 @@ nothing, as a write to an address outside the table. A read during a core
 reset is answered with error status, as every access then is, and the first
 read answered OK after the reset returns the code. A metal-only change of a
 layout steps the metal step by one, so two parts with the same revision and
-release but a different step carry different metal layers.
+release but a different step carry different metal layers. Release 1.0 has no
+``REVISION``, and a read of ``0x03`` there is answered with error status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Revision
+     - Metal step
+     - ``REVISION``
+   * - 1.1
+     - base
+     - 0
+     - ``0x10``
+   * - 1.1
+     - final
+     - 0
+     - ``0x90``
+   * - 1.2
+     - base
+     - 1
+     - ``0x11``
+   * - 1.2
+     - final
+     - 1
+     - ``0x91``
+
+Release 1.2 is a metal-only change of both 1.1 layouts. It changes the reset
+value of ``CTRL``, so that flush-to-zero is on from a core reset, and nothing
+else in the function. Between two parts of one revision with metal steps 0
+and 1, only the entries below differ. Every port and every other register
+behaves the same, and so does every op after a write of ``CTRL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen at
+     - Metal step 0 (1.1)
+     - Metal step 1 (1.2)
+   * - ``CTRL`` after a core reset
+     - ``0x00`` (RNE, flush-to-zero off)
+     - ``0x08`` (RNE, flush-to-zero on)
+   * - Ops after a core reset and before the first write of ``CTRL``
+     - Computed with flush-to-zero off. An op that needs the assist is
+       replayed, completes late and counts in ``REPLAYk``.
+     - Computed with flush-to-zero on, so subnormal operands read as zero,
+       tiny results are flushed and no op is replayed.
+   * - ``REVISION``
+     - ``0x10`` base, ``0x90`` final
+     - ``0x11`` base, ``0x91`` final
+
+Software that needs subnormal operands and results writes ``CTRL`` with
+``ftz`` clear after every core reset, before its first op, and then sees the
+same results and timing on both steps.
 
 Resets
 ------

@@ -85,3 +85,75 @@ Changing the patches
 Edit a copy of the base files and write the patch with paths from the
 repository's root, for example ``diff -ruN a/rtl b/rtl > eco/final.patch`` with
 ``a`` the base and ``b`` the edited copy. ``make final-src`` then applies it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change of both revisions. ``CTRL`` resets to
+``0x08``, so flush-to-zero is on from a core reset, and the metal step of
+``REVISION`` goes from 0 to 1 (``0x11`` in the base, ``0x91`` in the final).
+The frozen sources stay as they are, so ``make`` still builds release 1.1 from
+them, and the changes of 1.2 are three more patches. ``make r12-src`` applies
+them to a copy of ``rtl/``, ``tb/``, ``tests/cases/``, ``designs/`` and
+``model/`` in ``build/r12/src/``. ``make r12-final-src`` makes the same copy in
+``build/r12/final/src/`` and applies ``final.patch`` and ``final_tb.patch``
+before them. Both copies are redone only when an input changes in content, and
+a patch that does not apply exactly leaves no copy behind, as with
+``final-src``. The design files ``designs/vfpu_r12.json`` and
+``designs/vfpu_final_r12.json`` and the sign-off configurations
+``signoff/vfpu_r12.toml`` and ``signoff/vfpu_final_r12.toml`` point into the
+copies. Their testbench reads the cases of its own copy, which the design file
+names in the bench's define ``VFPU_CASES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``r12.patch``
+     - The top's RTL: the reset value of ``ctrl_ftz`` in
+       ``rtl/vfpu_config_regs.v`` and ``REVISION_STEP`` in ``rtl/vfpu.v``.
+   * - ``r12_tb.patch``
+     - The testbench expects ``0x08`` from ``CTRL`` after a core reset and
+       metal step 1 in ``REVISION``, and its programs that need the assist
+       write ``0x00`` to ``CTRL`` after their first loads. It adds the checks
+       of the change: ops flushed before the first write of ``CTRL`` and
+       replayed after it (``+test=timing``), and a core reset among replayed
+       ops that turns flush-to-zero on again (``+test=reset_core``). It reads
+       the cases from the folder that ``VFPU_CASES`` names, ``tests/cases``
+       unless it is set.
+   * - ``r12_cases.patch``
+     - The case generator (``model/gen_cases.c``) starts every case from
+       ``CTRL`` at ``0x08``. The four cases that run their first ops with
+       flush-to-zero off (``subnormal``, ``dependency``, ``loadstore`` and
+       ``estimate_subnormal``) write ``0x00`` to ``CTRL`` after their first
+       loads. Their ``.prog.hex`` files gain that one step, and no expected
+       completion or store changes.
+   * - ``r12.mk``
+     - The make targets below, read by the top ``Makefile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``r12-src``
+     - The base sources with the 1.2 patches.
+   * - ``r12-final-src``
+     - The final revision's sources with the 1.2 patches.
+   * - ``r12-cases``
+     - The generator of each copy, built from the copy, must write exactly
+       the copy's cases. With ``r12-cases-fault`` the same comparison
+       against the 1.1 cases must fail.
+   * - ``r12-bench-fault``
+     - The 1.2 testbench's ring run on the copy's RTL with ``ctrl_ftz``
+       resetting to 0, as in 1.1. It must fail on its first read of
+       ``CTRL``.
+
+The lines that 1.2 changes in ``vfpu.v`` and ``vfpu_tb_build.svh`` lie next
+to ``REVISION_FINAL``, which the final revision's patches change. A 1.2 hunk
+with the usual three lines of context would then not apply to the final's
+copy with fuzz 0. The 1.2 patches are therefore written with one line of
+context (``diff -U1``), and the hunks of ``vfpu_tb_build.svh`` with none
+(``diff -U0``). They are written against the base files like the final's, and
+each must apply to both copies.
