@@ -16,7 +16,7 @@ import time
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 MACRO_MODEL = "tb/models/fakeregfile_64x64.v"
 SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s+(\S+)", re.M)
-# Spare flops stay off the chains until a change uses them
+# Spare flops stay off the chains until a change uses them, and a used one is named in the chain list
 SPARE_PREFIX = "spare_"
 SLICE_INSTANCE = re.compile(r"^\s*vfpu_slice\s+\S+\s*\(", re.M)
 
@@ -104,8 +104,18 @@ def snapshot(paths, folder):
     return copies
 
 
-def scan_flops(text):
-    return sum(1 for name in SCAN_FLOP.findall(text) if not name.startswith(SPARE_PREFIX))
+def scan_flops(text, listed):
+    return sum(1 for name in SCAN_FLOP.findall(text) if not name.startswith(SPARE_PREFIX) or name.lstrip("\\") in listed)
+
+
+def listed_flops(report):
+    """Names in a chain list, unescaped as the netlist reader sees them."""
+    names = set()
+    for line in open(report):
+        fields = line.split()
+        if len(fields) > 4 and fields[0] == "chain":
+            names.update(field.strip("{}").replace("\\", "") for field in fields[4:])
+    return names
 
 
 def read_chains(report):
@@ -128,7 +138,8 @@ def prepare(args):
     slice_netlist = args.slice_netlist or os.path.join(args.slice_dir, f"{args.stage}.v")
     sources = {"slice": [slice_netlist, os.path.join(args.slice_dir, "reports", "scan_chains.txt")]}
     if args.level == "top":
-        sources["top"] = [os.path.join(args.top_dir, f"{args.stage}.v"), os.path.join(args.top_dir, "reports", "scan_chains.txt")]
+        sources["top"] = [args.top_netlist or os.path.join(args.top_dir, f"{args.stage}.v"),
+                          args.top_chains or os.path.join(args.top_dir, "reports", "scan_chains.txt")]
     described = [describe(paths[0]) for paths in sources.values() if os.path.isfile(paths[0])]
     copies = {level: snapshot(paths, os.path.join(args.out, "inputs", level)) for level, paths in sources.items()}
     netlists = [copies["slice"][0]] + ([copies["top"][0]] if args.level == "top" else [])
@@ -145,11 +156,11 @@ def prepare(args):
                 length += slice_chains[chain][0]
             expected[index] = length
 
-    # Every scan flop but the spares must lie on a chain
-    flops = scan_flops(open(netlists[0]).read())
+    # Every scan flop but the unused spares must lie on a chain
+    flops = scan_flops(open(netlists[0]).read(), listed_flops(copies["slice"][1]))
     if args.level == "top":
         top_text = open(netlists[1]).read()
-        flops = flops * len(SLICE_INSTANCE.findall(top_text)) + scan_flops(top_text)
+        flops = flops * len(SLICE_INSTANCE.findall(top_text)) + scan_flops(top_text, listed_flops(copies["top"][1]))
 
     models = kit_models(args.platform)
     aliases = os.path.join(args.out, "sequential_cells.v")
@@ -226,6 +237,8 @@ def main():
     parser.add_argument("--top-dir", default="build/pnr/vfpu")
     parser.add_argument("--stage", default="4_stitch", help="layout stage whose netlists are read")
     parser.add_argument("--slice-netlist", help="a slice netlist in place of the stage's")
+    parser.add_argument("--top-netlist", help="a top netlist in place of the stage's")
+    parser.add_argument("--top-chains", help="a top chain list in place of the top's reports/scan_chains.txt")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
