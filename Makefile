@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench slice-bench model ci signoff clean FORCE
+.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench slice-bench model ci signoff signoff-r11 clean FORCE
 all: synth-slice synth-top
 FORCE:
 
@@ -33,9 +33,13 @@ include tools/layout.mk
 -include flow/flow.mk
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/mask.mk
 -include eco/final.mk
+-include eco/r12.mk
 include flow/final.mk
 include flow/metal/trial.mk
+include flow/metal/r12.mk
+include flow/metal/spare_trial.mk
 
 synth-slice: $(SYNTH_SLICE)/netlist.v
 synth-top: $(SYNTH_TOP)/netlist.v
@@ -95,6 +99,8 @@ ci:
 # Sign-off of the unit: every level of both revisions built from the sources to GDS, the sign-off
 # command on each slice and then its top, and the project's own checks on the routed levels, the
 # target checks last. Thread counts are pinned so that a run repeats; the first failing step stops it.
+# make signoff is release 1.2, the metal-only change on the 1.1 levels; make signoff-r11 is release
+# 1.1 as it was signed off.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
 signoff_make = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS)
@@ -107,6 +113,49 @@ signoff_level = $(SIGNOFF_LOCK) signoff run signoff/$(1).toml --record -j $(SIGN
 	test $$status -eq 0 && tail -n 1 $(BUILD)/signoff/$(2).log | grep -Eq "^SIGNOFF ($(3))"
 
 signoff:
+	@mkdir -p $(BUILD)/signoff; echo "make signoff (release 1.2) at $$(git rev-parse --short HEAD), $$(date -u +%FT%TZ)" | tee $(SIGNOFF_LOG)
+	$(call signoff_step,slice layout,$(signoff_make) gds-slice views-slice)
+	$(call signoff_step,top layout,$(signoff_make) gds-top)
+	$(call signoff_step,final slice layout,$(signoff_make) final-layout-slice)
+	$(call signoff_step,final top layout,$(signoff_make) final-layout-top)
+	$(call signoff_step,1.1 levels against the base-layer record,$(signoff_make) r12-base-layers)
+	$(call signoff_step,base-layer check fault,$(signoff_make) check-base-layers-fault)
+	$(call signoff_step,1.2 sources,$(signoff_make) r12-src r12-final-src)
+	$(call signoff_step,1.2 synthesis,$(signoff_make) r12-synth)
+	$(call signoff_step,metal change,$(signoff_make) r12-layout)
+	$(call signoff_step,splice fault,$(signoff_make) r12-splice-fault)
+	$(call signoff_step,mask reports,$(signoff_make) r12-mask-reports)
+	$(call signoff_step,mask report fault,$(signoff_make) mask-report-fault)
+	$(call signoff_step,slice sign-off,$(call signoff_level,vfpu_slice,vfpu_slice.full,PASS))
+	$(call signoff_step,final slice sign-off,$(call signoff_level,vfpu_slice_final,vfpu_slice_final.full,PASS))
+	$(call signoff_step,top power sources,$(signoff_make) check-power-sources-top)
+	$(call signoff_step,1.2 top sign-off,$(call signoff_level,vfpu_r12,vfpu_r12.full,PASS))
+	$(call signoff_step,final top power sources,$(signoff_make) final-check-power-sources)
+	$(call signoff_step,1.2 final top sign-off,$(call signoff_level,vfpu_final_r12,vfpu_final_r12.full,PASS))
+	$(call signoff_step,changed windows DRC,$(signoff_make) r12-drc-windows)
+	$(call signoff_step,final floorplan against the base,$(signoff_make) final-check-floorplan)
+	$(call signoff_step,pins against the release 1.0 record,$(signoff_make) check-pins $(r12_checks) && $(signoff_make) check-pins $(final_vars) $(r12_final_checks))
+	$(call signoff_step,scan shift,$(signoff_make) scan-shift SCAN_STAGE=6_final $(r12_checks) SCAN_DIR=$(BUILD)/checks/r12/scan_shift)
+	$(call signoff_step,four-state,$(signoff_make) r12-src four-state FOUR_STATE_DESIGN=designs/vfpu_r12.json FOUR_STATE_RUN=r12)
+	$(call signoff_step,flat timing func,$(signoff_make) flat-timing $(r12_flat))
+	$(call signoff_step,flat timing shift,$(signoff_make) flat-timing-shift $(r12_flat))
+	$(call signoff_step,drc rail vias,$(signoff_make) drc-macro-rails $(r12_checks) TOP_SIGNOFF_RUN=vfpu_r12.full)
+	$(call signoff_step,final scan shift,$(signoff_make) $(final_vars) scan-shift SCAN_STAGE=6_final $(r12_final_checks) SCAN_DIR=$(BUILD)/checks/r12_final/scan_shift)
+	$(call signoff_step,final four-state,$(signoff_make) r12-final-src four-state FOUR_STATE_DESIGN=designs/vfpu_final_r12.json FOUR_STATE_RUN=r12_final)
+	$(call signoff_step,final flat timing func,$(signoff_make) $(final_vars) flat-timing $(r12_final_flat))
+	$(call signoff_step,final flat timing shift,$(signoff_make) $(final_vars) flat-timing-shift $(r12_final_flat))
+	$(call signoff_step,final drc rail vias,$(signoff_make) $(final_vars) drc-macro-rails $(r12_final_checks) TOP_SIGNOFF_RUN=vfpu_final_r12.full)
+	$(call signoff_step,targets,$(signoff_make) check-targets $(r12_checks) TOP_SIGNOFF_RUN=vfpu_r12.full CHECKS_DIR=$(BUILD)/checks/r12)
+	$(call signoff_step,final targets,$(signoff_make) check-targets $(final_targets) $(r12_final_checks) TOP_SIGNOFF_RUN=vfpu_final_r12.full CHECKS_DIR=$(BUILD)/checks/r12_final)
+	@echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
+
+# The own checks of release 1.2 read the changed tops' folders
+r12_checks = CHECK_TOP_DIR=$(R12_PNR)/vfpu CHECK_FLAT_DIR=$(R12_PNR)/vfpu/flat
+r12_final_checks = CHECK_TOP_DIR=$(R12_PNR)/vfpu_final CHECK_FLAT_DIR=$(R12_PNR)/vfpu_final/flat
+r12_flat = FLAT_TOP_DIR=$(R12_PNR)/vfpu FLAT_DIR=$(R12_PNR)/vfpu/flat
+r12_final_flat = FLAT_TOP_DIR=$(R12_PNR)/vfpu_final FLAT_DIR=$(R12_PNR)/vfpu_final/flat
+
+signoff-r11:
 	@mkdir -p $(BUILD)/signoff; echo "make signoff at $$(git rev-parse --short HEAD), $$(date -u +%FT%TZ)" | tee $(SIGNOFF_LOG)
 	$(call signoff_step,slice layout,$(signoff_make) gds-slice views-slice)
 	$(call signoff_step,slice sign-off,$(call signoff_level,vfpu_slice,vfpu_slice.full,PASS))

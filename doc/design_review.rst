@@ -347,3 +347,72 @@ found:
        read during a core reset.
      - Bench cases that write ``REVISION`` and read it in and out of a core
        reset, in both revisions.
+
+Release 1.2: the first metal-only change
+----------------------------------------
+
+The plan's section on the first metal-only change (``CTRL`` resetting with
+flush-to-zero on, and the metal step of ``REVISION``) was reviewed before the
+change was built, in the same way. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Sources of 1.2 edited in place break one revision or the other. With
+       the stepped code as the default, the final revision's patches (which
+       hold the old ``REVISION_STEP`` line beside their own edit) no longer
+       apply. With 1.1's values as defaults and 1.2's passed only to
+       synthesis, sign-off's ``bench`` and ``rtl`` read ``CTRL`` 0x00 and
+       ``REVISION`` 0x10 and fail. Either way the 1.1 rebuild is
+       synthesized from edited text.
+     - serious
+     - The 1.1 RTL, bench, model, cases and scripts stay as they are. Every
+       1.2 source change is a patch in ``eco/`` that make applies to a copy,
+       after the final's own patches for the final, and the 1.2 design files
+       and sign-off configurations name the copies.
+     - CI runs the benches of the 1.1 and the 1.2 sources of both
+       revisions. The 1.2 release run rebuilds 1.1 and matches its
+       base-layer record.
+   * - 31
+     - The slices' rebuilds were never held to their records. Only the top's
+       was checked, and the top sees a slice only through its abstract, so a
+       slice cell moved by a shared script still passes the slice's runs and
+       a mask report against the same rebuild.
+     - serious
+     - The change starts only when the rebuilds of all four levels match
+       their records (``make r12-base-layers``).
+     - That check as the first step after the layouts in ``make signoff``,
+       and ``make check-base-layers-fault``.
+   * - 32
+     - The changed top overwrote its own reference. Written as the level's
+       routed result, the 1.2 top became the DEF that ``[frozen]`` and the
+       mask report compare it with, so a moved cell would pass; written
+       elsewhere, the own checks and the hand-off would still read the 1.1
+       rebuild.
+     - serious
+     - The 1.2 tops go to ``build/pnr/r12``. The rebuilt 1.1 tops stay the
+       start of the change and the reference of ``[frozen]`` and of the mask
+       report, and the 1.2 sign-off configurations, own checks and hand-off
+       read the new folder.
+     - The mask report's fault (a moved cell found), and the 1.2 release
+       run's flat timing, scan shift and hand-off on ``build/pnr/r12``.
+   * - 33
+     - The scan shift check could not judge a chain lengthened by metal. It
+       took chain lengths from the stitch stage's list and left every
+       ``spare_`` cell out of its count, so a joined spare flop failed as one
+       flop too many, or, run on the unchanged netlist, passed without
+       shifting through the spare.
+     - serious
+     - A change that joins a spare flop writes its own chain list (chain,
+       position, flop, inversion) beside the changed netlist. The scan shift
+       check reads that netlist and list and counts the spares that the list
+       names.
+     - The spare-flop trial (``make metal-spare-trial``): its scan shift
+       passes with its own list and fails with the unchanged one.

@@ -672,3 +672,70 @@ change has. A change routes only the nets it touches, with every other net
 kept as it is, keeps the clock tree frozen, and does not run the flow's hold
 or fill repair. Where a rerouted net needs delay, the cluster's hold-delay
 buffer provides it.
+
+Release 1.2: a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 makes ``CTRL`` reset to ``0x08``, so flush-to-zero is on from a
+core reset and ops issued before the first write of ``CTRL`` flush subnormal
+operands and results instead of replaying them through the assist. The
+rounding mode still resets to round to nearest even, and ``REVISION`` steps
+its metal step from 0 to 1 (``0x11`` base, ``0x91`` final). Nothing else in
+the function changes. Both revisions carry the change. Only their tops change,
+and the slices keep the 1.1 layout, wires included.
+
+The sources are kept as an ECO: the 1.1 RTL, bench, model, cases and scripts
+stay as they are, so make still rebuilds release 1.1, and the 1.2 changes are
+patches in ``eco/`` applied to copies (``eco/README.rst``).
+
+In the layout the change needs no cell. ``XMASK`` bit 3 resets to 1 and
+loads ``req_wdata[3]`` on a write, so the net at its register's D input
+already carries the new data function of the flush-to-zero register, which
+is clocked only in reset and on a write of ``CTRL``. The change therefore
+moves the D pin of ``u_config_regs.ctrl_ftz`` onto that net and leaves the
+AND2 that drove it in place with its inputs on their nets. For ``REVISION``
+bit 0 the kept buffer's input moves from the TIELO of its pair to the TIEHI.
+In the base top these are the following nets; the final top's are found the
+same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - 1.1 net and driver
+     - 1.2 net and driver
+   * - ``u_config_regs.ctrl_ftz`` D
+     - ``_12927_``, AND2 ``_21086_``
+     - ``_10960_``, OR2 ``_19128_`` (also D of ``xmask[3]``, 1.06 um away)
+   * - ``g_revision[0].u_bit.u_keep`` A
+     - ``_10590_``, ``u_tie_low``
+     - ``_12953_``, ``u_tie_high``
+
+The change is the scripted stage ``flow/metal/change.tcl`` (``make
+r12-layout``). It starts only when the rebuilds of all four 1.1 levels match
+the base-layer record. It finds the flush-to-zero register by name and the
+core reset as the output of the reset synchronizer's test bypass, works out
+the register's data function from the Liberty functions of its cone, and
+looks for an existing net within 30 um whose cone has the same leaves and the
+wanted function: the old data outside reset and the other value in reset.
+Only where no net carries it would it use a spare inverter and NAND2 of the
+nearest cluster. The stage prints each candidate and the reason for its
+choice, and steps every ``REVISION`` bit whose tie differs from the metal
+step asked for.
+
+The changed nets lose their wires, and the router routes them alone in a
+scratch session read from DEF, in which every other routed net is a special
+net with its segments and vias as special wires, so nothing else can move.
+``flow/metal/splice.py`` then puts the new wires into the patched DEF and
+fails unless every section but the nets, and every net but the changed ones,
+is the same text as in the 1.1 top. No hold, slew or fill repair runs. The
+changed top goes to ``build/pnr/r12``, with its database, netlist, GDS, SPEF,
+spare report and the timing of every changed endpoint against 1.1's, and the
+rebuilt 1.1 top stays in place as the reference.
+
+Each changed top has its own sign-off configuration (``signoff/vfpu_r12.toml``,
+``signoff/vfpu_final_r12.toml``) with the same limits and a ``[frozen]``
+table that holds base layers, clock tree, outline and pins to the rebuilt 1.1
+top. ``scripts/mask_report.py`` compares each level's GDS with the rebuilt
+1.1 GDS layer by layer, and ``scripts/drc_changed_windows.sh`` runs further
+DRC seeds until every window with a changed wire has been checked.

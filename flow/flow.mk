@@ -222,15 +222,17 @@ check-floorplan-spare-fault: $(SLICE_DIR)/4_stitch.odb
 
 # Flat timing of the top with its slices, each level on its own parasitics: the routed levels
 # extracted at SS and FF, or the placed ones estimated at SS (FLAT_STAGE=4_stitch)
-FLAT_DIR := $(PNR_DIR)/flat
+FLAT_DIR ?= $(PNR_DIR)/flat
 FLAT_STAGE ?= 6_final
+# The routed top that flat timing reads: the level's own, or a metal-only change of it
+FLAT_TOP_DIR ?= $(TOP_DIR)
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/$(FLAT_STAGE).v
 ifeq ($(FLAT_STAGE),4_stitch)
 FLAT_TOP_SPEF := $(TOP_DIR)/4_stitch.spef
 FLAT_SLICE_SPEF := $(SLICE_DIR)/4_stitch.spef
 flat_env = CORNERS=slow CLOCK_TREE_BUILT=0 MACRO_LIBS="$(MACRO_LIBS)"
 else
-FLAT_TOP_SPEF := $(TOP_DIR)/6_final.spef
+FLAT_TOP_SPEF := $(FLAT_TOP_DIR)/6_final.spef
 FLAT_SLICE_SPEF := $(FLAT_DIR)/vfpu_slice.spef
 flat_env = CORNERS="slow fast" CLOCK_TREE_BUILT=1 MACRO_LIBS="$(MACRO_LIBS)"
 endif
@@ -247,7 +249,7 @@ $(FLAT_DIR)/vfpu_slice.spef: $(SLICE_DIR)/6_final.odb $(SLICE_SETTINGS) $(FLOW_D
 flat-timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	mkdir -p $(FLAT_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(flat_env) SDC_FILE=$(TOP_SDC) MODE=func \
-		TOP_NETLIST=$(TOP_DIR)/$(FLAT_STAGE).v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+		TOP_NETLIST=$(FLAT_TOP_DIR)/$(FLAT_STAGE).v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 		TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) REPORTS_DIR=$(FLAT_DIR) \
 		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/flat_timing.log scripts/flat_timing.tcl
 
@@ -255,7 +257,7 @@ flat-timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 flat-timing-shift: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	mkdir -p $(FLAT_DIR)/shift
 	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(flat_env) SDC_FILE=constraints/vfpu.shift.sdc MODE=shift \
-		TOP_NETLIST=$(TOP_DIR)/$(FLAT_STAGE).v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+		TOP_NETLIST=$(FLAT_TOP_DIR)/$(FLAT_STAGE).v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 		TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) REPORTS_DIR=$(FLAT_DIR)/shift \
 		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/shift/flat_timing.log scripts/flat_timing.tcl
 

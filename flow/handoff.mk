@@ -17,7 +17,8 @@ handoff_corner_FF := fast
 # setting looks newer, and a missing layout stops it. An order-only prerequisite would not do,
 # because make still rebuilds such a file when its own prerequisites are newer.
 handoff_layout_vfpu_slice := $(abspath $(SLICE_DIR))
-handoff_layout_vfpu := $(abspath $(TOP_DIR))
+# A metal-only change of the top lies in a folder of its own (HANDOFF_TOP_DIR)
+handoff_layout_vfpu := $(abspath $(or $(HANDOFF_TOP_DIR),$(TOP_DIR)))
 handoff_level_vfpu_slice := slice
 handoff_level_vfpu := top
 handoff_lefs_vfpu_slice := $(MACRO_LEFS)
@@ -111,7 +112,7 @@ HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CO
 define handoff_readme
 Hand-off views of vfpu, revision $(HANDOFF_REVISION)
 
-These views were built by make handoff from the routed layouts in $(PNR_DIR), the top vfpu
+These views were built by make handoff from the routed layouts in $(PNR_DIR)$(if $(HANDOFF_TOP_DIR), and the top in $(HANDOFF_TOP_DIR)), the top vfpu
 with its eight hardened slices vfpu_slice. Times are in ps and capacitances in fF. The corners
 are those of the kit's Liberty (SS, TT and FF, LVT and SLVT cells). The register-file macro
 fakeregfile_64x64 has a typical view only, which serves at every corner, TT included, under

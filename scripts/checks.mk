@@ -6,6 +6,9 @@ THREADS ?= 4
 PNR_DIR ?= $(BUILD)/pnr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_DIR ?= $(BUILD)/checks
+# The routed top that the checks read: the level's own, or a metal-only change of it
+CHECK_TOP_DIR ?= $(PNR_DIR)/vfpu
+CHECK_FLAT_DIR ?= $(PNR_DIR)/flat
 
 include tools/sim.mk
 
@@ -18,7 +21,7 @@ include tools/sim.mk
 # Scan shift through every chain of the stitched netlists, or of a later stage's (SCAN_STAGE)
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
 SCAN_STAGE ?= 4_stitch
-scan_shift = python3 scripts/scan_shift/run.py --slice-dir $(PNR_DIR)/vfpu_slice --top-dir $(PNR_DIR)/vfpu \
+scan_shift = python3 scripts/scan_shift/run.py --slice-dir $(PNR_DIR)/vfpu_slice --top-dir $(CHECK_TOP_DIR) \
 	--stage $(SCAN_STAGE) --platform $(PLATFORM_DIR) --simulate "$(call sim_gate,scan_shift_tb)"
 
 scan-shift: scan-shift-slice scan-shift-top
@@ -55,9 +58,9 @@ four-state-fault:
 SLICE_SIGNOFF_RUN ?= vfpu_slice.full
 TOP_SIGNOFF_RUN ?= vfpu.full
 TARGET_ARGS ?=
-check_targets = python3 scripts/check_targets.py --slice-dir $(PNR_DIR)/vfpu_slice --top-dir $(PNR_DIR)/vfpu \
+check_targets = python3 scripts/check_targets.py --slice-dir $(PNR_DIR)/vfpu_slice --top-dir $(CHECK_TOP_DIR) \
 	--signoff-dir $(BUILD)/signoff --slice-run $(SLICE_SIGNOFF_RUN) --top-run $(TOP_SIGNOFF_RUN) \
-	--flat-dir $(PNR_DIR)/flat --platform $(PLATFORM_DIR) $(TARGET_ARGS)
+	--flat-dir $(CHECK_FLAT_DIR) --platform $(PLATFORM_DIR) $(TARGET_ARGS)
 
 check-targets:
 	mkdir -p $(CHECKS_DIR)
@@ -93,7 +96,7 @@ check-targets-flat-fault:
 
 # The top's M4.W.3 markers must all lie on the slice's vias to its register files' M4 rails
 PYTHON_EXE ?= python3
-macro_rail_vias = $(PYTHON_EXE) scripts/drc_levels/macro_rail_vias.py --top-def $(PNR_DIR)/vfpu/6_final.def \
+macro_rail_vias = $(PYTHON_EXE) scripts/drc_levels/macro_rail_vias.py --top-def $(CHECK_TOP_DIR)/6_final.def \
 	--slice-gds $(PNR_DIR)/vfpu_slice/6_final.gds
 
 drc-macro-rails:
@@ -117,7 +120,7 @@ record_args = --commit $(RECORD_COMMIT) $(if $(RECORD_RELEASE),--release $(RECOR
 # levels are held to the same record; pins are set at the floorplan, so the placed slice can be held too.
 PINS_DIR ?= signoff/pins
 PINS_SLICE_DEF ?= $(PNR_DIR)/vfpu_slice/6_final.def
-PINS_TOP_DEF ?= $(PNR_DIR)/vfpu/6_final.def
+PINS_TOP_DEF ?= $(CHECK_TOP_DIR)/6_final.def
 pin_record = python3 scripts/pin_record.py
 
 pins-record:

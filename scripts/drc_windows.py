@@ -59,10 +59,13 @@ def main():
                         help="window pitch in um, X or X,Y (the deck's windows: the die cut into 10 um or less, as 90.72 / 10 "
                              "for the slice and 416.88 / 42, 207.36 / 21 for the top)")
     parser.add_argument("--def", dest="def_path", help="routed DEF: list the windows that no run checked and what they hold")
+    parser.add_argument("--wanted", help="windows that must have been checked, as 'X,Y X,Y ...' or a file of "
+                        "scripts/changed_windows.py: fails unless every one of them is among the runs' windows")
     args = parser.parse_args()
     steps = [float(value) for value in args.step.split(",")]
     step_x, step_y = steps[0], steps[-1]
     union = set()
+    seen_in = {}
     for folder in args.runs:
         files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not files:
@@ -81,10 +84,28 @@ def main():
                      f"the pitch {args.step} does not match the deck's windows")
         new = len(places - union)
         union |= places
+        for place in places:
+            seen_in.setdefault(place, []).append(folder)
         print(f"{folder}: {len(files)} windows, {len(places)} placed by their vias, {blank} without vias, {new} not seen before")
     print(f"distinct windows in all: {len(union)}")
     if args.def_path:
         unchecked(union, args.def_path, step_x, step_y)
+    if args.wanted:
+        if os.path.isfile(args.wanted):
+            wanted = re.findall(r"^window (\d+),(\d+):", open(args.wanted).read(), re.M)
+        else:
+            wanted = [item.split(",") for item in args.wanted.split()]
+        wanted = [(int(column), int(row)) for column, row in wanted]
+        if not wanted:
+            sys.exit(f"no windows in {args.wanted}")
+        missing = [place for place in wanted if place not in union]
+        for place in wanted:
+            runs = seen_in.get(place, [])
+            print(f"wanted window {place[0]},{place[1]}: " + (f"checked in {' '.join(runs)}" if runs else "not checked"))
+        if missing:
+            print(f"FAIL wanted windows: {len(missing)} of {len(wanted)} not checked")
+            sys.exit(1)
+        print(f"PASS wanted windows: all {len(wanted)} checked")
 
 
 if __name__ == "__main__":
