@@ -761,8 +761,47 @@ both revisions, so the DSP's floorplan and the slice abstract's pins do not
 change. The spares change the placed cells of every level, so 1.1 needs a full
 mask set once.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the first such change. ``CTRL`` resets to ``0x08``, so
+flush-to-zero is on from a core reset: software that wants subnormal operands
+and results must write ``CTRL`` with ``ftz`` clear after every core reset and
+before its first op. ``REVISION`` reads ``0x11`` in the base and ``0x91`` in
+the final, and a part that reads ``0x10`` or ``0x90`` carries the 1.1 metal
+and keeps the old reset value. Nothing else at the ports or registers changes
+(*Interface of kenilworth-vfpu*, section Registers).
+
+The change moves two pins of each top onto other nets and uses no cell
+(``runs/metal_change.rst``). A 1.2 part is made on the 1.1 base layers with
+new masks for these layers of the top only; the slices' masks are the 1.1
+masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layers of the top that differ from 1.1
+   * - base
+     - M2, M3, V1, V2
+   * - final
+     - M2, M3, M4, V1, V2, V3
+
+Every other layer of the top, and every layer of each slice, is the 1.1 mask
+by the mask report of the release run (``scripts/mask_report.py``). The unit's
+LEF and Liberty views are those of 1.1, pin for pin, and the hand-off netlist
+of each revision differs from 1.1's in the two moved pins alone, so the DSP's
+floorplan, timing and pattern set stand. The hand-off views are built by
+``make r12-handoff`` into ``build/handoff/base_r12`` and
+``build/handoff/final_r12``.
+
 What is not signed off
 ----------------------
+
+In release 1.2 (``make signoff`` at ``7252ffa``) the two slices on their 1.1
+layouts and the two changed tops give ``SIGNOFF PASS``, with every figure of
+1.1 unchanged (``doc/release.rst``). The one target missed is still the final
+slice's utilization. The rest of this section describes releases 1.1 and 1.0.
 
 In release 1.1 (``make signoff`` at ``6692692``) all four levels give
 ``SIGNOFF PASS``, and every own check of both revisions passes. The one target

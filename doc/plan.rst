@@ -724,7 +724,7 @@ choice, and steps every ``REVISION`` bit whose tie differs from the metal
 step asked for.
 
 The changed nets lose their wires, and the router routes them alone in a
-scratch session read from DEF, in which every other routed net is a special
+scratch database read from DEF, in which every other routed net is a special
 net with its segments and vias as special wires, so nothing else can move.
 ``flow/metal/splice.py`` then puts the new wires into the patched DEF and
 fails unless every section but the nets, and every net but the changed ones,

@@ -1,9 +1,134 @@
+Release 1.2 of kenilworth-vfpu
+==============================
+
+Release 1.2 is commit ``7252ffa``. It is the first metal-only change on the
+base layers of release 1.1, in both revisions: ``CTRL`` resets to ``0x08``,
+so flush-to-zero is on from a core reset, and ``REVISION`` reads ``0x11`` in
+the base and ``0x91`` in the final. Only the two tops change, in routing
+metal and vias; the slices are the 1.1 layouts.
+
+Delivered
+---------
+
+* The 1.2 sources as an ECO: patches in ``eco/`` that make applies to copies
+  of the frozen sources, the final's after its own (``eco/README.rst``). The
+  1.1 RTL, bench, model, cases and scripts are unchanged, and
+  ``make signoff-r11`` still builds and signs off release 1.1.
+* The specification of the change: ``CTRL``'s reset value and ``REVISION``'s
+  code per release, and what differs between parts with metal steps 0 and 1
+  (*Interface of kenilworth-vfpu*, section Registers). The plan's section
+  Release 1.2 and review findings 30 to 33 (``doc/design_review.rst``).
+* The bench of the change in both revisions: ``CTRL`` after a core reset,
+  ops flushed before the first write of ``CTRL`` and replayed after it, a core
+  reset among replayed ops, and ``REVISION``.
+* The change stage ``flow/metal/change.tcl`` (``make r12-layout``), which
+  starts only from rebuilds that match the base-layer record at all four
+  levels, finds its pins by query, uses no cell, routes the changed nets with
+  every other net held, and writes each changed top to ``build/pnr/r12``.
+* Sign-off configurations of the changed tops (``signoff/vfpu_r12.toml``,
+  ``signoff/vfpu_final_r12.toml``) with ``[frozen]`` base layers, clock tree,
+  outline and pins against the rebuilt 1.1 tops.
+* The mask report (``scripts/mask_report.py``) and the DRC of every window
+  with a changed wire (``scripts/drc_changed_windows.sh``).
+* Hand-off views of both revisions from the changed tops
+  (``make r12-handoff``).
+* A spare-flop trial, not released (``make metal-spare-trial``).
+
+What was run
+------------
+
+The release run: ``make signoff`` on a clean clone of ``7252ffa`` with an
+empty build folder, 8 threads (``runs/make_signoff.rst``). It rebuilt the four
+1.1 levels, matched them to the record, made the change on both tops and
+signed off all four levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup SS, hold FF
+     - Drop, power at TT
+   * - ``vfpu_slice`` (1.1 layout)
+     - ``SIGNOFF PASS``, 28 checks
+     - +102.3 ps, +7.0 ps
+     - 0.333%, 23.59 mW
+   * - ``vfpu`` 1.2 (``vfpu_r12``)
+     - ``SIGNOFF PASS``, 29 checks, ``frozen`` among them
+     - +150.9 ps, +12.7 ps
+     - 1.60%, 195.7 mW
+   * - ``vfpu_slice_final`` (1.1 layout)
+     - ``SIGNOFF PASS``, 29 checks
+     - +102.0 ps, +6.7 ps
+     - 0.332%, 23.71 mW
+   * - ``vfpu_final`` 1.2 (``vfpu_final_r12``)
+     - ``SIGNOFF PASS``, 29 checks, ``frozen`` among them
+     - +162.3 ps, +5.2 ps
+     - 1.61%, 196.4 mW
+
+Before the sign-off runs the release run matched all four rebuilt 1.1 levels
+to the base-layer record, made the change (four nets in each top, no cell),
+showed the splice failing on a moved wire of an untouched net, and ran the
+mask reports: the base top differs from 1.1 in M2, M3, V1 and V2 alone, the
+final top in M2, M3, M4, V1, V2 and V3, and each slice that the tops carry in
+no layer; the report failed on a moved cell, as it must. After them it ran
+seed 4 of each top's DRC, which with the whole runs checked every window that
+holds a changed wire, none failing (``runs/drc_coverage.rst``).
+
+The own checks of both revisions passed on the changed tops: the scan shift of
+every chain, the four-state run of the 1.2 RTL, flat timing in both modes
+(worst +6.9 ps base, +6.3 ps final, both hold at FF), the DRC rail-via
+stand-in and the pins of the 1.0 record. The targets passed on the base (10
+of 10) and on the final but for its slice utilization (9 of 10). Every figure
+equals release 1.1's. The setup and hold of the changed endpoints against 1.1
+are in ``runs/metal_change.rst``: the moved D pin keeps about 1 ns of setup
+and over 100 ps of hold at every corner.
+
+The hand-off views of both revisions were built from the changed tops
+(``make r12-handoff``), and their checks passed. Their LEF is 1.1's pin for
+pin, and their netlists differ from 1.1's in the two moved pins alone.
+
+The local CI run (``.ci/run`` on a clean clone of ``7252ffa``, empty home)
+passed all 27 steps, the benches of the 1.1 and 1.2 sources of both
+revisions among them.
+
+Not run, or run only in part
+----------------------------
+
+* ``lock`` had nothing to judge in the release run, which ran in a clone
+  outside the project's work area with no lock folder beside it. The CI steps
+  run it, and they passed on a clean clone of ``7252ffa``.
+* The whole-die DRC goal of 1.1 (every slice window, three quarters of each
+  top's) is still not reached. The 1.2 run checked the windows of each whole
+  run and of the seeds that the changed windows needed.
+* The spare-flop trial ran the scan shift and shift-mode timing on its copy,
+  but none of sign-off's checks.
+* No capture mode with ``test_mode`` high is timed at speed, and no ATPG was
+  run.
+
+Open
+----
+
+* The final slice places at 51.7% of its core against about 54%
+  (``signoff/pending``); the final targets step of the release run fails on
+  it, as in 1.1.
+* The slice's size target (about 23,100 cells) is missed at every
+  ``OQ_DEPTH``.
+* The mutant of ``REVISION`` bit 3 (its TIELO output stuck at 0) survives
+  both tops' draws. It is equivalent, since bit 3 is 0 in every code.
+* The lane's clock-gate mutant is caught only by ``make slice-bench``.
+* The spare-gate path of the change stage (a spare INV and NAND2 where no
+  net carries the function) was evaluated as a candidate in both tops but
+  never built, since a net was found.
+* The hold room at FF stays small: +6.7 ps in the final slice and +5.2 ps
+  at the final top, as in 1.1, since the change moved no hold figure.
+
 Release 1.1 of kenilworth-vfpu
 ==============================
 
 Release 1.1 is commit ``6692692``. It adds to both levels of both revisions
 what a late fix by metal alone needs, and closes what release 1.0 left open.
-Release 1.2 will be the first metal-only change on these base layers.
+Release 1.2 is the first metal-only change on these base layers.
 
 Delivered
 ---------

@@ -181,3 +181,32 @@ checked by its whole run and seeds 2 to 5 (36 new, then 21, 10, 6 and 3: 76 of
 100), the final slice by its whole run and seed 2 (58 of 100), and each top by
 its whole run (177 of 882). No window failed. Those layouts were replaced by
 the release's.
+
+Release 1.2: the changed windows
+--------------------------------
+
+Release 1.2 changes only the tops, in the wires of four nets each, so only the
+windows that hold a changed wire need the deck again; every other window has
+the 1.1 layout. ``scripts/changed_windows.py`` places each segment and via of
+the changed nets, widened by 0.1 um, on the top's window grid: (15,10) and
+(15,11) in the base, (16,10) and (16,11) in the final. In the release run
+(``make signoff`` at ``7252ffa``) ``make r12-drc-windows`` read the windows of
+each top's whole run and then ran seed 4, the first of its list, and
+``scripts/drc_windows.py --wanted`` found every changed window checked:
+
+.. code-block:: text
+
+   wanted window 15,10: checked in build/signoff/vfpu_r12.drc4/drc
+   wanted window 15,11: checked in build/signoff/vfpu_r12.full/drc
+   PASS wanted windows: all 2 checked
+   wanted window 16,10: checked in build/signoff/vfpu_final_r12.full/drc build/signoff/vfpu_final_r12.drc4/drc
+   wanted window 16,11: checked in build/signoff/vfpu_final_r12.drc4/drc
+   PASS wanted windows: all 2 checked
+
+Both seed runs passed DRC (1,342 s and 1,494 s at 8 threads), and together
+with the whole runs they checked 272 of the base top's 882 windows and 269 of
+the final's, none failing. The whole run alone leaves one changed window of
+each top unchecked, and on the whole run's windows alone
+``scripts/drc_windows.py --wanted`` failed (``runs/metal_change.rst`` has
+the windows of each draw). The slices are the
+1.1 layouts, whose coverage is given above.

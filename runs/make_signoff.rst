@@ -10,6 +10,89 @@ not keep the other revision from being built and signed off. It stops
 at the first failing step and names it; ``build/signoff_steps.txt`` keeps the
 wall time of each step. Threads are pinned at 8.
 
+Release 1.2 run: commit ``7252ffa``
+-----------------------------------
+
+From release 1.2, ``make signoff`` rebuilds the four 1.1 levels, checks them
+against the base-layer record, makes the metal-only change on both tops and
+signs off the slices on their 1.1 layouts and the changed tops
+(``make signoff-r11`` keeps the 1.1 sequence). A clean clone of ``7252ffa``
+with an empty build folder, 8 threads, from 04:34 to 06:59 (UTC) on
+2026-12-24, 2 h 25 min. The hand-off of the changed tops (4 threads) and a
+CI run on another clone shared the machine during its first hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - layouts of the four 1.1 levels
+     - 76, 115, 89, 97 s
+     - done
+   * - 1.1 levels against the base-layer record, and its fault
+     - 19 s, 8 s
+     - all four levels match (cells with fill, wires and vias per layer)
+   * - 1.2 sources, 1.2 synthesis of both tops
+     - 0 s, 14 s
+     - 13,414 cells (base), 13,453 (final), for ``equiv``
+   * - metal change, splice fault
+     - 71 s, 12 s
+     - 4 nets changed in each top, no cell; splice PASS; the fault caught
+   * - mask reports, mask report fault
+     - 106 s, 49 s
+     - base top M2 M3 V1 V2, final top M2 M3 M4 V1 V2 V3, slices none; the
+       moved cell caught
+   * - slice sign-off
+     - 647 s
+     - ``SIGNOFF PASS vfpu_slice``, 28 checks: +102.3 ps setup at SS, +7.0 ps
+       hold at FF, 0.333%, 23.59 mW
+   * - final slice sign-off
+     - 753 s
+     - ``SIGNOFF PASS vfpu_slice_final``, 29 checks: +102.0 ps, +6.7 ps,
+       0.332%, 23.71 mW
+   * - 1.2 top sign-off
+     - 1,788 s
+     - ``SIGNOFF PASS vfpu_r12``, 29 checks: +150.9 ps, +12.7 ps, 1.60%,
+       195.7 mW; ``frozen`` 0 cells added, removed, resized or moved, 4 nets
+       rerouted; mutants 29 of 30 (the equivalent ``REVISION`` bit 3 tie)
+   * - 1.2 final top sign-off
+     - 1,869 s
+     - ``SIGNOFF PASS vfpu_final_r12``, 29 checks: +162.3 ps, +5.2 ps,
+       1.61%, 196.4 mW (worst slew 274.3 ps); ``frozen`` as the base's
+   * - changed windows DRC
+     - 2,916 s
+     - seed 4 of each top (1,342 s and 1,494 s), DRC passing; every window
+       with a changed wire checked
+   * - pins against the 1.0 record, final floorplan against the base
+     - 4 s, 2 s
+     - pass, the changed tops included
+   * - scan shift, four-state, flat timing, DRC rail vias (both revisions)
+     - 1 to 22 s each
+     - pass; 41,490 and 41,970 top flops shifted; flat worst +6.9 ps and
+       +6.3 ps (hold at FF)
+   * - targets, final targets
+     - 4 s, 4 s
+     - 10 of 10; 9 of 10, the final slice's utilization (51.7%) the listed
+       miss, which ends the run
+
+``lock`` had nothing to judge in this run (``not applicable``): the clone
+stood outside the project's work area, with no lock folder beside it. The
+checks count 28 and 29 where 1.1's run counted 29 and 30 for that reason.
+The CI steps, which run ``lock``, passed on a clean clone of ``7252ffa``
+(27 of 27).
+
+Every figure of the four levels equals 1.1's, as a change of four nets
+in the spine far from any critical path should leave it. The hold room at FF
+therefore stands as in 1.1: +7.0 and +6.7 ps in the slices, +12.7 and +5.2 ps
+at the tops, +6.9 and +6.3 ps flat.
+
+The hand-off views of both revisions were built from the changed tops
+(``make r12-handoff``, 4 threads) beside the run. Their pin, layout and SDC
+read-back checks passed. The unit's LEF holds the same 2,353 pins with the
+same shapes as 1.1's hand-off, and the netlist differs from 1.1's, line for
+line once sorted, in the two moved pins alone.
+
 Release 1.1 run: commit ``6692692``
 -----------------------------------
 

@@ -61,3 +61,10 @@ dd3c22d,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 to 5 on the releas
 6692692,vfpu_slice_final,drc-seeds,signoff drc,-,-,-,-,0,-,"whole run and seeds 1 to 17 on a build matching the release record: 89 of 100 windows, none failing; runs/drc_coverage.rst"
 6692692,vfpu,drc-seeds,signoff drc,-,-,-,-,0,-,"whole run and seeds 2 3 4 7 8 9: 532 of 882 windows, none failing; runs/drc_coverage.rst"
 6692692,vfpu_final,drc-seeds,signoff drc,-,-,-,-,0,-,"whole run and seeds 2 3 4 7 8: 481 of 882 windows, none failing; runs/drc_coverage.rst"
+7252ffa,vfpu_slice,release-1.2,signoff,+102.3,0,+7.0,-,0,3624.2,"1.1 layout rebuilt, matching the base-layer record; SIGNOFF PASS; runs/make_signoff.rst"
+7252ffa,vfpu_slice_final,release-1.2,signoff,+102.0,0,+6.7,-,0,3804.4,"1.1 layout rebuilt, matching the record; SIGNOFF PASS"
+7252ffa,vfpu,release-1.2,metal change and signoff,+150.9,0,+12.7,-,0,3514.9,"CTRL reset and REVISION step by metal: 4 nets rerouted, 0 cells changed, masks M2 M3 V1 V2; SIGNOFF PASS; runs/metal_change.rst"
+7252ffa,vfpu_final,release-1.2,metal change and signoff,+162.3,0,+5.2,-,0,3459.7,"4 nets rerouted, 0 cells changed, masks M2 M3 M4 V1 V2 V3; SIGNOFF PASS"
+7252ffa,vfpu,release-1.2,signoff drc seed 4,-,-,-,-,0,-,"changed windows (15,10) and (15,11) checked by the whole run and seed 4; 272 of 882 windows; runs/drc_coverage.rst"
+7252ffa,vfpu_final,release-1.2,signoff drc seed 4,-,-,-,-,0,-,"changed windows (16,10) and (16,11) checked by the whole run and seed 4; 269 of 882 windows"
+7252ffa,vfpu,spare-flop-trial,scan shift and shift timing,-,-,+46.6 (shift FF),-,0 (router),-,"not released: spare_1_25_flop0 joins chain 11 by metal through the cluster's hold cell; chain shifts with its own list; runs/metal_change.rst"

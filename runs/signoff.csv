@@ -37,6 +37,44 @@ vfpu_final,setup_slack_ns,0.1623
 vfpu_final,synth_cells,13427
 vfpu_final,timed_endpoints,24784
 vfpu_final,wire_length_um,532705
+vfpu_final_r12,bench_cycles,1296
+vfpu_final_r12,bench_fma_end_ns,1326.5
+vfpu_final_r12,bench_fma_latency_cycles,10
+vfpu_final_r12,bench_fma_per_cycle,1
+vfpu_final_r12,bench_fma_start_ns,130.5
+vfpu_final_r12,bench_full_stall_cycles,660
+vfpu_final_r12,cell_area_um2,3459.72
+vfpu_final_r12,core_area_um2,83766.2
+vfpu_final_r12,die_area_um2,86444.2
+vfpu_final_r12,excepted_endpoints,1092
+vfpu_final_r12,exceptions,16
+vfpu_final_r12,hold_slack_ns,0.005216
+vfpu_final_r12,max_delays_ns,11.176
+vfpu_final_r12,period_ns,1.176
+vfpu_final_r12,power_mw,196.433
+vfpu_final_r12,setup_slack_ns,0.1623
+vfpu_final_r12,synth_cells,13453
+vfpu_final_r12,timed_endpoints,24784
+vfpu_final_r12,wire_length_um,532707
+vfpu_r12,bench_cycles,1296
+vfpu_r12,bench_fma_end_ns,1326.5
+vfpu_r12,bench_fma_latency_cycles,10
+vfpu_r12,bench_fma_per_cycle,1
+vfpu_r12,bench_fma_start_ns,130.5
+vfpu_r12,bench_full_stall_cycles,660
+vfpu_r12,cell_area_um2,3514.9
+vfpu_r12,core_area_um2,83766.2
+vfpu_r12,die_area_um2,86444.2
+vfpu_r12,excepted_endpoints,1092
+vfpu_r12,exceptions,16
+vfpu_r12,hold_slack_ns,0.012732
+vfpu_r12,max_delays_ns,11.176
+vfpu_r12,period_ns,1.176
+vfpu_r12,power_mw,195.657
+vfpu_r12,setup_slack_ns,0.150906
+vfpu_r12,synth_cells,13414
+vfpu_r12,timed_endpoints,24784
+vfpu_r12,wire_length_um,525520
 vfpu_slice,bench_cycles,1296
 vfpu_slice,bench_fma_end_ns,1326.5
 vfpu_slice,bench_fma_latency_cycles,10

@@ -14,42 +14,46 @@ team that places the unit in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1 is commit `6692692`** (release note in
-[doc/release.rst](doc/release.rst)). It adds spare cells to every level of
-both revisions and the ring register `REVISION` (`0x10` base, `0x90` final),
-so that a later fix can be made in the metal layers alone, and it keeps the
-outline and pins of release 1.0 (`5e37b13`, tag `v1.0`) by the committed
-record in `signoff/pins`. Its release run, `make signoff` from a clean
-checkout with an empty build folder at 8 threads (1 h 9 min), gave
-([runs/make_signoff.rst](runs/make_signoff.rst)):
+**Release 1.2 is commit `7252ffa`** (release note in
+[doc/release.rst](doc/release.rst)). It is the first change made by metal
+alone on the base layers of release 1.1, in both revisions: `CTRL` now resets
+to `0x08`, so flush-to-zero is on from a core reset, and `REVISION` reads
+`0x11` (base) and `0x91` (final). Only the two tops change, in routing metal
+and vias; the slices are the 1.1 layouts. Its release run, `make signoff`
+from a clean checkout with an empty build folder at 8 threads
+([runs/make_signoff.rst](runs/make_signoff.rst)), rebuilt all four 1.1
+levels, matched them to the committed base-layer record, made the change on
+both tops ([runs/metal_change.rst](runs/metal_change.rst)) and gave:
 
-- `SIGNOFF PASS` at all four levels: `vfpu_slice`, `vfpu`,
-  `vfpu_slice_final` and `vfpu_final`.
-- Every own check of both revisions passed (scan shift, four-state, flat
-  timing in both modes, DRC rail vias, pins against the 1.0 record, the
-  base-layer record and its fault), and the base's ten targets. The run's last
-  step, the final's targets, failed on one listed miss: the final slice places
-  at 51.7% of its core against about 54% (the drop adds 3.0% of synthesized
-  area where the requirements estimated 8%; no cells are added to reach a
-  size; [signoff/pending](signoff/pending)).
+- `SIGNOFF PASS` at all four levels: `vfpu_slice` and `vfpu_slice_final` on
+  their 1.1 layouts, and the changed tops `vfpu_r12` and `vfpu_final_r12`,
+  whose `frozen` check holds every cell of the base layers and the clock tree
+  to the rebuilt 1.1 top (0 cells added, removed, resized or moved; 4 nets
+  rerouted) and whose `equiv` proves them equal to the 1.2 RTL.
+- The bench reads `CTRL` `0x08` after a core reset and `REVISION` `0x11` and
+  `0x91`; mutants and coverage pass on the 1.2 sources.
+- The mask report: the base top differs from 1.1 in M2, M3, V1 and V2 only,
+  the final top in M2 to M4 and V1 to V3, and each slice in no layer.
+- Every DRC window that holds a changed wire was checked, none failing.
+- Every own check passed on the changed tops, and every figure equals 1.1's
+  (flat worst +6.9 ps base, +6.3 ps final). The run's last step, the final's
+  targets, failed on the one listed miss: the final slice places at 51.7% of
+  its core against about 54%.
 - The **base revision is signed off**, and the **final revision is signed off
-  but for that utilization target**.
-- The digests of every level's placed cells and wires per layer are committed
-  in `signoff/base_layers`; a second clean build of `6692692` at 4 threads
-  matched all four levels.
-- A trial metal-only change on copies of the base levels (revision bit 0
-  stepped, two spare inverters in series) passed sign-off's `frozen`
-  (base_layers, clock_tree), `equiv` against the stepped RTL and timing
-  ([runs/metal_trial.rst](runs/metal_trial.rst)).
-- Still open: the DRC coverage goal (every slice window, three quarters of
-  each top's; [runs/drc_coverage.rst](runs/drc_coverage.rst)), the slice size
-  estimate, and the weaknesses listed in the release note.
+  but for that utilization target**, as in 1.1.
+- The spare-flop trial (not released) joined a spare flop to a scan chain by
+  metal alone, with its own chain list, and the chain shifts.
+- Still open: the final slice's utilization (51.7% against about 54%,
+  [signoff/pending](signoff/pending)), the DRC coverage goal of 1.1 (every
+  slice window, three quarters of each top's;
+  [runs/drc_coverage.rst](runs/drc_coverage.rst)), the slice size estimate,
+  and the weaknesses listed in the release note.
 
-The first release 1.1 run (`dd3c22d`) failed the final top's electrical check
-on 13 pins of the scan-enable tree: the flow repaired slew with `scan_en` held
-at 0 by case analysis, and the timer gives a held port's tree no slew. Since
-`6692692` every design-rule repair runs with the held test ports released
-(specification, section Clocks, resets and test); all four layouts changed with it.
+Release 1.1 (`6692692`) added the spare cells and `REVISION` to every level
+and recorded the base layers. The repository still builds it: the 1.2 changes
+are patches and stages of their own, the 1.2 release run rebuilt all four 1.1
+levels and matched their record, and `make signoff-r11` keeps 1.1's sequence
+of sign-off steps (not run whole since `6692692`).
 
 The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
 `final`, which adds the `FRECPE` and `FRSQRTE` estimates as a patch in
@@ -58,8 +62,10 @@ The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
 `REVISION`. The final is laid out on the base's floorplan and keeps its
 outline, pins, slice places and register-file places.
 
-Figures below come from the release 1.1 run at `6692692` (rows in
-[runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv)).
+Figures below come from the release 1.2 run at `7252ffa` (rows in
+[runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv)),
+except where a row names release 1.1 (`6692692`): the slices and the size
+figures are the 1.1 layouts', which 1.2 rebuilds unchanged.
 
 | Target | Required | Base | Final | Source |
 | --- | --- | --- | --- | --- |
@@ -68,7 +74,7 @@ Figures below come from the release 1.1 run at `6692692` (rows in
 | Bench, mutants, coverage | all pass | pass on both levels | pass on both levels | whole sign-off runs |
 | Estimate accuracy | stated bound | opcodes reserved (default NaN, NV) | FRECPE 2^-7.48, FRSQRTE 2^-7.31 over every input | `make -C model check-estimates` |
 | Slice size | about 23,100 cells (25,000 final) | 18,228 at OQ_DEPTH 12: **missed**, planned size corrected | 19,233 | synthesis at SS |
-| Top size | about 13,000 cells | 13,430 | 13,427 (the final's RTL on the final's views) | sign-off `synth_cells` |
+| Top size | about 13,000 cells | 13,414 (the 1.2 RTL as synthesized for `equiv`; the layout is the 1.1 top of 13,430) | 13,453 (1.1: 13,427) | sign-off `synth_cells` |
 | Unit, placed cells | about 213,000 | 222,073 (top 29,889 and 8 x 24,023), spares included | 235,114 (top 29,410 and 8 x 25,713) | `make check-targets` |
 | Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% (50.5% with spares) | the base's, 51.7% (52.1% with spares): **missed** | `make check-targets` |
 | Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | `make check-targets`, sign-off `frozen` |
@@ -85,10 +91,14 @@ Figures below come from the release 1.1 run at `6692692` (rows in
 | Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift; spare flops stay out of the chains | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
 | Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
 | Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows checked | every slice window, three quarters of each top's | none failing; slice 91 of 100 (whole run and 26 seeds), top 532 of 882 (whole run and 6 seeds): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | none failing; slice 89 of 100 (17 seeds), top 481 of 882 (5 seeds): **not reached** | `signoff run`, `--seed N` |
-| Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.20%) | slice 240 (0.93%), top 360 in 24 clusters (1.22%) | spare reports, `make check-targets` |
+| DRC windows checked (1.1 layouts) | every slice window, three quarters of each top's | none failing; slice 91 of 100 (whole run and 26 seeds), top 532 of 882 (whole run and 6 seeds): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | none failing; slice 89 of 100 (17 seeds), top 481 of 882 (5 seeds): **not reached** | `signoff run`, `--seed N` |
+| DRC of the windows with a 1.2 wire | every one | 2 of 2 (whole run and seed 4), none failing | 2 of 2 (whole run and seed 4), none failing | `make r12-drc-windows` |
+| Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.20%); none used by 1.2 | slice 240 (0.93%), top 360 in 24 clusters (1.22%); none used by 1.2 | spare reports, `make check-targets` |
 | Pins and outline against release 1.0 | unchanged | as recorded | as recorded | `make check-pins final-check-pins` |
-| Base-layer record | reproduced by a clean build | all four levels match | | `make check-base-layers` |
+| Base-layer record | reproduced by a clean build | all four levels match in the 1.2 release run | | `make r12-base-layers` |
+| `CTRL` after a core reset, `REVISION` | `0x08`; `0x11` base, `0x91` final | `0x08`, `0x11` | `0x08`, `0x91` | bench on the 1.2 sources (`test=ring`, `test=timing`, `test=reset_core`) |
+| Metal-only change | no cell added, removed, resized or moved; clock tree kept | 0 cells changed, 4 nets rerouted | 0 cells changed, 4 nets rerouted | sign-off `frozen` |
+| Masks of 1.2 against 1.1 | tops: routing metal and vias only; slices: none | top M2 M3 V1 V2; slice none | top M2 M3 M4 V1 V2 V3; slice none | `make r12-mask-reports` |
 | Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` in `make signoff` |
 
 The drop's growth per slice against the base, placed cells of the unit and the
@@ -99,12 +109,12 @@ final revision's own checks are in [runs/final_revision.rst](runs/final_revision
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | Verilog of both levels, one module per file |
-| `eco/` | the final revision: patches to the slice's RTL and the testbench, the seed-table generator and their make file |
+| `eco/` | the final revision (patches to the slice's RTL and the testbench, the seed-table generator) and release 1.2 (patches to the top's RTL, the testbench and the case generator), with their make files |
 | `tb/` | self-checking testbench of the top, and simulation models of the kit's clock gate and of the register-file macro |
 | `model/` | reference model of the lane ops (C), its host check, the testbench's case generator, and the Murphi models of the issue protocol (`model/murphi`) |
 | `tests/cases/` | generated testbench programs and expected results; `tests/faults/` holds the deliberate faults that each own check must catch; `tests/unit/lane` the lane's unit test |
 | `constraints/` | SDC of each level in the functional and the scan-shift mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts of each level |
+| `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts of each level; `flow/metal` the metal-only change of release 1.2 and its trials |
 | `scripts/` | scan swap and stitching, and the own checks: floorplan targets, flat timing, scan shift, four-state run, targets that sign-off does not measure |
 | `signoff/` | sign-off configuration of each level, the specification's limits, the list of open items (`signoff/pending`), and the release records of pins (`signoff/pins`) and of placed cells and wires (`signoff/base_layers`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
@@ -118,19 +128,26 @@ CI runs on every landing, is
 
     make ci
 
-It runs the testbench, mutants and coverage of both levels of both revisions
-through `signoff`, the four-state run and its fault, takes the slice through
+It runs the testbench, mutants and coverage of both levels of both revisions,
+and of both tops on the 1.2 sources, through `signoff`, the four-state run and its fault, takes the slice through
 synthesis and global placement, proves the placed netlist equal to the RTL,
 runs `signoff run --early` on both levels and holds the placed slice to its
 floorplan and scan targets. It also shows the flow's reader of the ports that
 the constraints hold by case analysis refusing files it cannot take
 (`make held-ports-fault`).
 
-`make signoff` builds every level of both revisions from the sources to GDS,
-runs `signoff run` on each and then the own checks: the scan shift of every
-chain, the four-state run, flat timing in both modes, `make check-targets` and
+`make signoff` is release 1.2. It builds every level of both revisions from
+the sources to GDS, checks the four levels against the base-layer record of
+1.1, makes the metal-only change on both tops (`make r12-layout`, into
+`build/pnr/r12`), compares the masks (`make r12-mask-reports`), runs
+`signoff run` on each slice and on each changed top, DRC seeds until every
+window with a changed wire is checked (`make r12-drc-windows`), and then the
+own checks on the changed tops: the scan shift of every chain, the four-state
+run, flat timing in both modes, `make check-targets` and
 `make drc-macro-rails`. It stops at the first failing step and logs each step's
-wall time in `build/signoff_steps.txt`. `make handoff` builds the hand-off views
+wall time in `build/signoff_steps.txt`. `make signoff-r11` runs release 1.1's
+sequence on the same sources, since every 1.2 change is a patch or a stage of
+its own, and `make r12-handoff` builds the hand-off views of both changed tops. `make handoff` builds the hand-off views
 of the base (GDS, scan netlists, SPEF and SDC of both levels at SS, TT and FF,
 and the unit's LEF and Liberty) into `build/handoff/base`, and
 `make handoff PNR_DIR=build/pnr/final` those of the final into
@@ -151,4 +168,8 @@ them, naming the cells or wires that differ when only a few do. Both checks
 have a fault target (`make check-pins-fault`, `make check-base-layers-fault`).
 `make metal-trial` makes the trial metal-only change of
 [runs/metal_trial.rst](runs/metal_trial.rst) on copies of the routed base
-levels and runs sign-off's `frozen`, `equiv` and timing on them.
+levels and runs sign-off's `frozen`, `equiv` and timing on them, and
+`make metal-spare-trial` joins a spare flop to a scan chain of the changed top
+by metal ([runs/metal_change.rst](runs/metal_change.rst)). The 1.2 stage has
+its own faults: `make r12-splice-fault`, `make mask-report-fault` and
+`make r12-bench-fault`.
