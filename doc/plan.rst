@@ -636,7 +636,13 @@ by moving its inputs from the cluster's ties to the nets of the fix and
 connecting its output, all in metal. A change that uses a spare flop joins it
 to its nearest scan chain by metal as well (SI from the chain, SE from
 ``scan_en``, its output to the next SI), so that the chain stays whole and the
-flop is tested, and its clock is already in place.
+flop is tested, and its clock is already in place. Such a change writes its
+own chain list (chain, position, flop, inversion) beside its netlist, and the
+scan shift check reads that list and counts the spare flops that it names. A
+trial on the 1.2 top joined a spare flop so with no new cell
+(``runs/metal_change.rst``). Its output link held by only 10.6 ps at FF in
+shift mode, so the cluster's hold cell went in series there, and the chain,
+one flop longer, now inverts.
 
 Revision code
 ~~~~~~~~~~~~~
