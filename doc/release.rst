@@ -101,8 +101,9 @@ Not run, or run only in part
 * The whole-die DRC goal of 1.1 (every slice window, three quarters of each
   top's) is still not reached. The 1.2 run checked the windows of each whole
   run and of the seeds that the changed windows needed.
-* The spare-flop trial ran the scan shift and shift-mode timing on its copy,
-  but none of sign-off's checks.
+* The spare-flop trial ran the scan shift, shift-mode timing and sign-off's
+  ``frozen``, ``equiv``, timing and electrical groups on its copy, all
+  passing, but not DRC or LVS.
 * No capture mode with ``test_mode`` high is timed at speed, and no ATPG was
   run.
 

@@ -222,7 +222,16 @@ check read both: ``PASS chain 11: 2587 flops, inverting``, 41,491 of 41,491
 flops shifted. With the unchanged 1.2 chain list it fails on the same netlist
 (``FAIL chain 11: 2587 flops shifted, 2586 stitched``), as it must.
 
-Not done in the trial: sign-off's checks (DRC, LVS, ``frozen``, ``equiv``)
-on the trial copy, the final revision's top, and the slew on ``net548`` after
-its extra load. The functional worst paths were unchanged by hand (SS 627.0
-ps, FF hold 14.5 ps).
+Sign-off's ``frozen``, ``equiv``, timing and electrical groups then ran on the
+trial copy (``signoff/metal/vfpu_spare.toml``, 4 threads, on the development
+build of ``7252ffa``, whose 1.2 top is the release run's byte for byte):
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed     base_layers 0 changes, clock_tree 0 changes; 5 nets rerouted
+   PASS  equiv        6 of 6 items passed     against the 1.2 RTL, scan_en held at 0
+   PASS  electrical   13 of 13 items passed   worst slew 284.9 ps (at most 320), net548's loads included
+   PASS  slack        36 of 36 items passed   setup +149.9 ps at SS, hold +12.7 ps at FF (1.2 top: +150.9, +12.7)
+
+Not done in the trial: DRC and LVS of the trial copy, and the final
+revision's top.
