@@ -22,6 +22,14 @@ same layouts. The hand-off GDS is the file that the top's sign-off checked
 section Revisions. The unit is not yet signed off, for the reasons in the last
 section.
 
+The views to use for release 1.2 are those of the changed tops, which
+``make r12-handoff`` builds into ``build/handoff/base_r12`` and
+``build/handoff/final_r12`` from the layouts of the 1.2 release run
+(``make signoff`` at ``7252ffa``). Their GDS files are the ones that the 1.2
+sign-off runs checked (sha256 ``4a57a6746a46`` base, ``bb6f4b86d3b1``
+final). Their pins, timing and supply figures are those given here, since the
+change moved none of them (section Release 1.2).
+
 Outline and pins
 ----------------
 
