@@ -27,8 +27,9 @@ The views to use for release 1.2 are those of the changed tops, which
 ``build/handoff/final_r12`` from the layouts of the 1.2 release run
 (``make signoff`` at ``7252ffa``). Their GDS files are the ones that the 1.2
 sign-off runs checked (sha256 ``4a57a6746a46`` base, ``bb6f4b86d3b1``
-final). Their pins, timing and supply figures are those given here, since the
-change moved none of them (section Release 1.2).
+final). Their pins are those of releases 1.0 and 1.1, and their timing and
+supply figures equal release 1.1's (``doc/release.rst``), since the change
+moved none of them (section Release 1.2).
 
 Outline and pins
 ----------------
