@@ -95,6 +95,12 @@ revisions among them.
 Not run, or run only in part
 ----------------------------
 
+* The change's own targets, as goals of the two 1.2 configurations (no cell
+  added, removed, resized or moved, at most the four rerouted nets that the
+  stage lists), were added after ``7252ffa``. They were checked on the
+  release layouts (the development build, whose changed tops are the release
+  run's byte for byte) by ``signoff run --only design,bench,placement,frozen,goals``:
+  8 of 8 goals pass on each top. No whole run has been made with them.
 * ``lock`` had nothing to judge in the release run, which ran in a clone
   outside the project's work area with no lock folder beside it. The CI steps
   run it, and they passed on a clean clone of ``7252ffa``.

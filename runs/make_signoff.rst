@@ -87,6 +87,13 @@ in the spine far from any critical path should leave it. The hold room at FF
 therefore stands as in 1.1: +7.0 and +6.7 ps in the slices, +12.7 and +5.2 ps
 at the tops, +6.9 and +6.3 ps flat.
 
+After the run the two 1.2 configurations gained the change's own targets as
+goals: ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at most 0, and ``nets_rerouted`` at most 4. On the
+development build, whose changed tops are this run's byte for byte,
+``signoff run --only design,bench,placement,frozen,goals`` passed 8 of 8
+goals on each top (0, 0, 0, 0 and 4). No whole run has been made with them.
+
 The hand-off views of both revisions were built from the changed tops
 (``make r12-handoff``, 4 threads) beside the run. Their pin, layout and SDC
 read-back checks passed. The unit's LEF holds the same 2,353 pins with the

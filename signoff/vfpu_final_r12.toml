@@ -18,6 +18,28 @@ start = "build/pnr/final/vfpu/6_final.def"
 keep = ["base_layers", "clock_tree", "outline", "pins", "pin_order"]
 reason = "release 1.2 changes only routing metal and vias, on the base layers of release 1.1"
 
+# The change's own targets: no cell of the base layers added, removed, resized or moved, and no
+# net rerouted beyond the four that the change stage lists (flow/metal/change.tcl)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vfpu.func.sdc"]
