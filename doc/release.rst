@@ -13,7 +13,9 @@ Delivered
 * The 1.2 sources as an ECO: patches in ``eco/`` that make applies to copies
   of the frozen sources, the final's after its own (``eco/README.rst``). The
   1.1 RTL, bench, model, cases and scripts are unchanged, and
-  ``make signoff-r11`` still builds and signs off release 1.1.
+  ``make signoff-r11`` still builds and signs off release 1.1: run on the
+  release build after the 1.2 run, it gave ``SIGNOFF PASS`` at all four 1.1
+  levels (``runs/make_signoff.rst``).
 * The specification of the change: ``CTRL``'s reset value and ``REVISION``'s
   code per release, and what differs between parts with metal steps 0 and 1
   (*Interface of kenilworth-vfpu*, section Registers). The plan's section

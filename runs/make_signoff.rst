@@ -94,6 +94,19 @@ development build, whose changed tops are this run's byte for byte,
 ``signoff run --only design,bench,placement,frozen,goals`` passed 8 of 8
 goals on each top (0, 0, 0, 0 and 4). No whole run has been made with them.
 
+Release 1.1 from the same repository
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-r11`` then ran on the same clone and build, 8 threads, from
+07:01 to 08:18 (UTC). It reused the layouts that the 1.2 run had rebuilt and
+matched to the record, and signed off the four 1.1 levels: ``SIGNOFF PASS``
+for ``vfpu_slice`` (565 s), ``vfpu`` (1,656 s; +150.9 ps, +12.7 ps, 1.60%,
+195.7 mW), ``vfpu_slice_final`` (576 s) and ``vfpu_final`` (1,553 s; +162.3
+ps, +5.2 ps, 1.61%, 196.4 mW), with ``lock`` not applicable as above. Its own
+checks passed, the base-layer records it wrote equal the committed ones at all
+four levels, the base's targets passed 10 of 10, and its last step failed on
+the final slice's utilization, as at ``6692692``.
+
 The hand-off views of both revisions were built from the changed tops
 (``make r12-handoff``, 4 threads) beside the run. Their pin, layout and SDC
 read-back checks passed. The unit's LEF holds the same 2,353 pins with the

@@ -68,3 +68,4 @@ dd3c22d,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 to 5 on the releas
 7252ffa,vfpu,release-1.2,signoff drc seed 4,-,-,-,-,0,-,"changed windows (15,10) and (15,11) checked by the whole run and seed 4; 272 of 882 windows; runs/drc_coverage.rst"
 7252ffa,vfpu_final,release-1.2,signoff drc seed 4,-,-,-,-,0,-,"changed windows (16,10) and (16,11) checked by the whole run and seed 4; 269 of 882 windows"
 7252ffa,vfpu,spare-flop-trial,scan shift and shift timing,-,-,+46.6 (shift FF),-,0 (router),-,"not released: spare_1_25_flop0 joins chain 11 by metal through the cluster's hold cell; chain shifts with its own list; runs/metal_change.rst"
+7252ffa,all,signoff-r11,signoff,-,-,-,-,0,-,"make signoff-r11 on the 1.2 release build: the four 1.1 levels SIGNOFF PASS with 1.1's figures, base-layer records equal to the committed ones; runs/make_signoff.rst"

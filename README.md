@@ -53,7 +53,10 @@ Release 1.1 (`6692692`) added the spare cells and `REVISION` to every level
 and recorded the base layers. The repository still builds it: the 1.2 changes
 are patches and stages of their own, the 1.2 release run rebuilt all four 1.1
 levels and matched their record, and `make signoff-r11` keeps 1.1's sequence
-of sign-off steps (not run whole since `6692692`).
+of sign-off steps. Run whole on the 1.2 release build after the 1.2 run (at
+`7252ffa`), it gave `SIGNOFF PASS` at all four 1.1 levels with 1.1's figures
+and wrote base-layer records equal to the committed ones; its last step failed
+on the same listed utilization miss.
 
 The unit comes in two revisions: `base`, with opcodes 14 and 15 reserved, and
 `final`, which adds the `FRECPE` and `FRSQRTE` estimates as a patch in
