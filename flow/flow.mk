@@ -20,7 +20,9 @@ TOP_NETLIST ?= $(or $(SYNTH_TOP),$(SYNTH_DIR)/vfpu)/netlist.v
 TOP_SDC ?= constraints/vfpu.func.sdc
 TOP_DIR := $(PNR_DIR)/vfpu
 
-FLOW_COMMON := $(addprefix $(FLOW_DIR)/common/,setup.tcl held_ports.tcl save.tcl procs.tcl report.tcl)
+# A speed grade's settings, sourced by every stage after the level's own; none for the base grade
+GRADE_SETTINGS ?=
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/common/,setup.tcl held_ports.tcl save.tcl procs.tcl report.tcl) $(GRADE_SETTINGS)
 SLICE_SETTINGS := $(FLOW_COMMON) $(FLOW_DIR)/slice/setup.tcl
 TOP_SETTINGS := $(FLOW_COMMON) $(FLOW_DIR)/top/setup.tcl
 
@@ -30,7 +32,7 @@ PRE_GLOBAL_PLACE_TCL ?=
 PRE_REPAIR_TCL ?=
 
 flow_env = FLOW_DIR=$(FLOW_DIR) SCRIPTS_DIR=scripts PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	PRE_GLOBAL_PLACE_TCL=$(PRE_GLOBAL_PLACE_TCL) PRE_REPAIR_TCL=$(PRE_REPAIR_TCL)
+	PRE_GLOBAL_PLACE_TCL=$(PRE_GLOBAL_PLACE_TCL) PRE_REPAIR_TCL=$(PRE_REPAIR_TCL) GRADE_SETTINGS=$(GRADE_SETTINGS)
 
 # A revision on the base floorplan: Tcl written by flow/common/base_floorplan.tcl from the base
 # database, with its outline, pins and macro or slice places
@@ -254,9 +256,10 @@ flat-timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/flat_timing.log scripts/flat_timing.tcl
 
 # The same in scan shift mode: hold across the boundary and the overall slack
+TOP_SHIFT_SDC ?= constraints/vfpu.shift.sdc
 flat-timing-shift: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	mkdir -p $(FLAT_DIR)/shift
-	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(flat_env) SDC_FILE=constraints/vfpu.shift.sdc MODE=shift \
+	env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(flat_env) SDC_FILE=$(TOP_SHIFT_SDC) MODE=shift \
 		TOP_NETLIST=$(FLAT_TOP_DIR)/$(FLAT_STAGE).v SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 		TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) REPORTS_DIR=$(FLAT_DIR)/shift \
 		$(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit -log $(FLAT_DIR)/shift/flat_timing.log scripts/flat_timing.tcl

@@ -8,6 +8,10 @@ set_thread_count $::env(NUM_CORES)
 
 # Level settings
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+# A speed grade's own settings, after the level's (none for the base grade)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 # Technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

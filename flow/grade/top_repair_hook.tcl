@@ -1,0 +1,2 @@
+# 1 GHz speed grade: the base hook, then the grade's own settings
+source tools/top_repair_hook.tcl
