@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench slice-bench model ci signoff signoff-r11 clean FORCE
+.PHONY: all synth-slice synth-top eq-slice eq-slice-placed early-slice early-top bench slice-bench model ci signoff signoff-r12 signoff-r11 clean FORCE
 all: synth-slice synth-top
 FORCE:
 
@@ -36,10 +36,14 @@ include scripts/checks.mk
 include scripts/mask.mk
 -include eco/final.mk
 -include eco/r12.mk
+-include eco/r13.mk
 include flow/final.mk
 include flow/metal/trial.mk
 include flow/metal/r12.mk
 include flow/metal/spare_trial.mk
+include flow/grade.mk
+include flow/grade_handoff.mk
+include scripts/speed_grade.mk
 
 synth-slice: $(SYNTH_SLICE)/netlist.v
 synth-top: $(SYNTH_TOP)/netlist.v
@@ -96,11 +100,11 @@ model:
 ci:
 	bash .ci/run
 
-# Sign-off of the unit: every level of both revisions built from the sources to GDS, the sign-off
-# command on each slice and then its top, and the project's own checks on the routed levels, the
-# target checks last. Thread counts are pinned so that a run repeats; the first failing step stops it.
-# make signoff is release 1.2, the metal-only change on the 1.1 levels; make signoff-r11 is release
-# 1.1 as it was signed off.
+# Sign-off of the unit: every level built from the sources to GDS, the sign-off command on each
+# slice and then its top, and the project's own checks on the routed levels, the target checks last.
+# Thread counts are pinned so that a run repeats; the first failing step stops it. make signoff is
+# release 1.3, the 1 GHz speed grade; make signoff-r12 is release 1.2, the metal-only change on the
+# 1.1 levels, and make signoff-r11 is release 1.1 as it was signed off.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
 signoff_make = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) NUM_CORES=$(SIGNOFF_THREADS)
@@ -113,7 +117,34 @@ signoff_level = $(SIGNOFF_LOCK) signoff run signoff/$(1).toml --record -j $(SIGN
 	test $$status -eq 0 && tail -n 1 $(BUILD)/signoff/$(2).log | grep -Eq "^SIGNOFF ($(3))"
 
 signoff:
-	@mkdir -p $(BUILD)/signoff; echo "make signoff (release 1.2) at $$(git rev-parse --short HEAD), $$(date -u +%FT%TZ)" | tee $(SIGNOFF_LOG)
+	@mkdir -p $(BUILD)/signoff; echo "make signoff (release 1.3) at $$(git rev-parse --short HEAD), $$(date -u +%FT%TZ)" | tee $(SIGNOFF_LOG)
+	$(call signoff_step,1.1 slice layout,$(signoff_make) gds-slice views-slice)
+	$(call signoff_step,1.1 top layout,$(signoff_make) gds-top)
+	$(call signoff_step,1.1 final slice layout,$(signoff_make) final-layout-slice)
+	$(call signoff_step,1.1 final top layout,$(signoff_make) final-layout-top)
+	$(call signoff_step,1.1 levels against the base-layer record,$(signoff_make) r12-base-layers)
+	$(call signoff_step,1.2 top,$(signoff_make) r12-src r12-final-src r12-synth r12-layout)
+	$(call signoff_step,1.3 sources,$(signoff_make) r13-src r13-tb-patch-check)
+	$(call signoff_step,bench patch fault,$(signoff_make) r13-tb-patch-fault)
+	$(call signoff_step,1 GHz slice layout,$(signoff_make) ghz-layout-slice)
+	$(call signoff_step,1 GHz top layout,$(signoff_make) ghz-layout-top)
+	$(call signoff_step,1 GHz levels against their base-layer record,$(signoff_make) ghz-check-base-layers)
+	$(call signoff_step,1 GHz top power sources,$(signoff_make) ghz-check-power-sources)
+	$(call signoff_step,1 GHz slice sign-off,$(call signoff_level,vfpu_slice_1ghz,vfpu_slice_1ghz.full,PASS))
+	$(call signoff_step,1 GHz top sign-off,$(call signoff_level,vfpu_1ghz,vfpu_1ghz.full,PASS))
+	$(call signoff_step,1 GHz floorplan against the base,$(signoff_make) ghz-check-floorplan)
+	$(call signoff_step,pins against the release 1.0 record,$(signoff_make) $(ghz_vars) check-pins)
+	$(call signoff_step,scan shift,$(signoff_make) $(ghz_vars) scan-shift SCAN_STAGE=6_final $(ghz_checks))
+	$(call signoff_step,four-state,$(signoff_make) four-state FOUR_STATE_DESIGN=designs/vfpu_1ghz.json FOUR_STATE_RUN=1ghz)
+	$(call signoff_step,flat timing,$(signoff_make) ghz-flat-timing)
+	$(call signoff_step,drc rail vias,$(signoff_make) $(ghz_vars) drc-macro-rails $(ghz_checks))
+	$(call signoff_step,hand-off views,$(signoff_make) ghz-handoff)
+	$(call signoff_step,hand-off clock,$(signoff_make) ghz-handoff-clock-check)
+	$(call signoff_step,targets,$(signoff_make) $(ghz_vars) check-targets $(ghz_checks))
+	@echo "make signoff: every step passed" | tee -a $(SIGNOFF_LOG)
+
+signoff-r12:
+	@mkdir -p $(BUILD)/signoff; echo "make signoff-r12 (release 1.2) at $$(git rev-parse --short HEAD), $$(date -u +%FT%TZ)" | tee $(SIGNOFF_LOG)
 	$(call signoff_step,slice layout,$(signoff_make) gds-slice views-slice)
 	$(call signoff_step,top layout,$(signoff_make) gds-top)
 	$(call signoff_step,final slice layout,$(signoff_make) final-layout-slice)
@@ -191,3 +222,4 @@ final_targets = $(final_vars) SLICE_SIGNOFF_RUN=vfpu_slice_final.full TOP_SIGNOF
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff $(BUILD)/ci
+

@@ -14,7 +14,7 @@ GHZ_SLICE_SDC := constraints/vfpu_slice_1ghz.func.sdc
 GHZ_TOP_SDC := constraints/vfpu_1ghz.func.sdc
 GHZ_TOP_SHIFT_SDC := constraints/vfpu_1ghz.shift.sdc
 # The 1 GHz slice's power at TT from its own sign-off run, for the top's drop analysis
-GHZ_SLICE_POWER_MW := 28.0
+GHZ_SLICE_POWER_MW := 26.8
 GHZ_SLICE_RTL = $(call json_list,designs/vfpu_slice_1ghz.json,files)
 GHZ_TOP_RTL = $(call json_list,designs/vfpu_1ghz.json,files)
 # Hooks of the grade, each sourcing the base's hook first
@@ -33,7 +33,7 @@ ghz_vars = PNR_DIR=$(GHZ_PNR_DIR) SYNTH_SLICE=$(GHZ_SYNTH)/vfpu_slice SYNTH_TOP=
 	GRADE_SETTINGS=$(GHZ_SETTINGS) HANDOFF_SDC_SUFFIX=_1ghz
 ghz_flow = $(MAKE) --no-print-directory $(ghz_vars)
 
-.PHONY: ghz-synth-slice ghz-layout-slice ghz-layout-top ghz-check-floorplan ghz-flat-timing ghz-base-layers-record ghz-check-base-layers
+.PHONY: ghz-synth-slice ghz-layout-slice ghz-layout-top ghz-check-floorplan ghz-flat-timing ghz-base-layers-record ghz-check-base-layers ghz-power-sources ghz-check-power-sources pt-window ghz-pt-window
 
 # The base floorplans, as the final revision takes them; replaced only when their content changes
 ifneq ($(PNR_DIR),$(GHZ_PNR_DIR))
@@ -69,10 +69,28 @@ ghz-check-floorplan: $(GHZ_SLICE_FLOORPLAN) $(GHZ_TOP_FLOORPLAN)
 	$(ghz_flow) check-floorplan
 	$(ghz_flow) check-floorplan-top
 
+# Feed points of the 1 GHz top for sign-off, and their check against the routed top
+ghz-power-sources:
+	$(ghz_flow) power-sources-top
+
+ghz-check-power-sources:
+	$(ghz_flow) check-power-sources-top
+
 # Flat timing of the 1 GHz unit in both modes, each level on its own extracted wires
 ghz-flat-timing:
 	$(ghz_flow) flat-timing
 	$(ghz_flow) flat-timing-shift
+
+# Hold window of each bit of the west pass-through stage on a routed top, at SS and FF
+PT_WINDOW_TOP ?= $(TOP_DIR)
+PT_WINDOW_REPORT ?= $(PT_WINDOW_TOP)/reports/pt_window.txt
+
+pt-window:
+	$(call run_stage,$(top_built_env) SPEF=$(PT_WINDOW_TOP)/6_final.spef WINDOW_REPORT=$(PT_WINDOW_REPORT),$(PT_WINDOW_TOP)/6_final.odb,scripts/pt_window.tcl,$(PT_WINDOW_TOP)/logs/pt_window.log)
+	tail -n 8 $(PT_WINDOW_TOP)/logs/pt_window.log
+
+ghz-pt-window:
+	$(ghz_flow) pt-window
 
 # Base-layer record of the 1 GHz levels, in a folder of its own beside 1.1's
 GHZ_BASE_LAYERS_DIR := signoff/base_layers_1ghz

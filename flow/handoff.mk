@@ -12,6 +12,11 @@ handoff_corner_SS := slow
 handoff_corner_TT := typical
 handoff_corner_FF := fast
 
+# A speed grade's constraints carry its suffix (constraints/vfpu_1ghz.func.sdc), the base's none
+HANDOFF_SDC_SUFFIX ?=
+# $(1) level, $(2) mode
+handoff_sdc = constraints/$(1)$(HANDOFF_SDC_SUFFIX).$(2).sdc
+
 # The layouts are named by their full paths, which no rule of the layout flow matches. The
 # hand-off then takes each layout as it stands and never starts a layout stage, even where a
 # setting looks newer, and a missing layout stops it. An order-only prerequisite would not do,
@@ -59,15 +64,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_DIR)/netlist/$(level).v: $(ha
 # constraints as loaded on those parasitics and then read back on the netlist in a fresh session
 # $(1) level, $(2) corner
 define handoff_corner_rules
-$(HANDOFF_DIR)/spef/$(1).$(2).spef: $(call handoff_inputs,$(1),$(2)) constraints/$(1).func.sdc $(FLOW_DIR)/common/spef.tcl
-	$$(call run_handoff,$$(call handoff_env,$(1),$(2)) SDC_FILE=constraints/$(1).func.sdc,$(handoff_layout_$(1))/6_final.odb,$(FLOW_DIR)/common/spef.tcl,$(HANDOFF_DIR)/logs/$(1).$(2).spef.log)
+$(HANDOFF_DIR)/spef/$(1).$(2).spef: $(call handoff_inputs,$(1),$(2)) $(call handoff_sdc,$(1),func) $(FLOW_DIR)/common/spef.tcl
+	$$(call run_handoff,$$(call handoff_env,$(1),$(2)) SDC_FILE=$(call handoff_sdc,$(1),func),$(handoff_layout_$(1))/6_final.odb,$(FLOW_DIR)/common/spef.tcl,$(HANDOFF_DIR)/logs/$(1).$(2).spef.log)
 endef
 
 # $(1) level, $(2) corner, $(3) mode
 define handoff_mode_rules
-$(HANDOFF_DIR)/sdc/$(1).$(3).$(2).sdc: $(call handoff_inputs,$(1),$(2)) $(HANDOFF_DIR)/spef/$(1).$(2).spef constraints/$(1).$(3).sdc \
+$(HANDOFF_DIR)/sdc/$(1).$(3).$(2).sdc: $(call handoff_inputs,$(1),$(2)) $(HANDOFF_DIR)/spef/$(1).$(2).spef $(call handoff_sdc,$(1),$(3)) \
 		$(FLOW_DIR)/common/handoff_sdc.tcl $(FLOW_DIR)/common/constraint_set.tcl
-	$$(call run_handoff,$$(call handoff_env,$(1),$(2)) SDC_FILE=constraints/$(1).$(3).sdc HANDOFF_MODE=$(3) \
+	$$(call run_handoff,$$(call handoff_env,$(1),$(2)) SDC_FILE=$(call handoff_sdc,$(1),$(3)) HANDOFF_MODE=$(3) \
 		HANDOFF_SDC=$$@ CONSTRAINT_SET=$(HANDOFF_DIR)/work/$(1).$(3).$(2).set,$(handoff_layout_$(1))/6_final.odb,$(FLOW_DIR)/common/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/$(1).$(3).$(2).sdc.log)
 
 $(HANDOFF_DIR)/checks/$(1).$(3).$(2).txt: $(HANDOFF_DIR)/sdc/$(1).$(3).$(2).sdc $(HANDOFF_DIR)/netlist/$(1).v \
@@ -85,9 +90,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 # $(1) corner
 define handoff_unit_rules
 $(HANDOFF_DIR)/lib/vfpu.$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_DIR)/lef/vfpu.lef) &: $(call handoff_inputs,vfpu,$(1)) \
-		$(HANDOFF_DIR)/spef/vfpu.$(1).spef constraints/vfpu.func.sdc $(FLOW_DIR)/top/unit_views.tcl
+		$(HANDOFF_DIR)/spef/vfpu.$(1).spef $(call handoff_sdc,vfpu,func) $(FLOW_DIR)/top/unit_views.tcl
 	mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib
-	$$(call run_handoff,$$(call handoff_env,vfpu,$(1)) SDC_FILE=constraints/vfpu.func.sdc PORT_DRIVERS=0 \
+	$$(call run_handoff,$$(call handoff_env,vfpu,$(1)) SDC_FILE=$(call handoff_sdc,vfpu,func) PORT_DRIVERS=0 \
 		UNIT_LIB=$(HANDOFF_DIR)/lib/vfpu.$(1).lib UNIT_LEF=$(if $(filter SS,$(1)),$(HANDOFF_DIR)/lef/vfpu.lef),$(handoff_layout_vfpu)/6_final.odb,$(FLOW_DIR)/top/unit_views.tcl,$(HANDOFF_DIR)/logs/vfpu.$(1).views.log)
 endef
 

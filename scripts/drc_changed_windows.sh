@@ -30,7 +30,7 @@ fi
 for seed in "" "$@"; do
     if [ -n "$seed" ]; then
         out=$signoff_dir/$config.drc$seed
-        signoff run "signoff/$config.toml" --only drc --seed "$seed" -j "$threads" --out "$out" > "$out.log" 2>&1
+        flock /tmp/signoff.lock signoff run "signoff/$config.toml" --only drc --seed "$seed" -j "$threads" --out "$out" > "$out.log" 2>&1
         tail -n 4 "$out.log"
         drc_passed "$out" || { echo "DRC of seed $seed did not pass"; exit 1; }
         runs+=("$out/drc")
