@@ -75,6 +75,7 @@ bench:
 SLICE_BENCH_DESIGN ?= designs/vfpu_slice.json
 SLICE_BENCH_TB ?= tb/vfpu_slice_tb.sv
 SLICE_BENCH_DIR ?= $(BUILD)/slice_bench
+SLICE_BENCH_PERIOD ?= 1.176
 SLICE_BENCH_RUNS := test=reset,seed=1 test=gating,seed=2
 
 # The bench runs for well under a second, so the model is compiled without optimization.
@@ -87,7 +88,7 @@ slice-bench:
 		tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeregfile_64x64.v $(SLICE_BENCH_TB) > $(SLICE_BENCH_DIR)/build.log 2>&1 \
 		|| { tail -n 20 $(SLICE_BENCH_DIR)/build.log; exit 1; }
 	@status=0; for run in $(SLICE_BENCH_RUNS); do \
-		$(SLICE_BENCH_DIR)/obj/vfpu_slice_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=1.176 > $(SLICE_BENCH_DIR)/$$run.log 2>&1; \
+		$(SLICE_BENCH_DIR)/obj/vfpu_slice_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(SLICE_BENCH_PERIOD) > $(SLICE_BENCH_DIR)/$$run.log 2>&1; \
 		grep -m 3 "^ERROR" $(SLICE_BENCH_DIR)/$$run.log; \
 		echo "$$run: $$(grep -h -m 1 "^BENCH" $(SLICE_BENCH_DIR)/$$run.log || echo no verdict)"; \
 		grep -q "^BENCH PASS" $(SLICE_BENCH_DIR)/$$run.log || status=1; \

@@ -62,6 +62,6 @@ clean::
 # The slice's own bench on the grade's copy
 r13-slice-bench: r13-src
 	$(MAKE) --no-print-directory slice-bench SLICE_BENCH_DESIGN=designs/vfpu_slice_1ghz.json \
-		SLICE_BENCH_TB=$(R13_SRC)/tb/vfpu_slice_tb.sv SLICE_BENCH_DIR=$(R13_DIR)/slice_bench
+		SLICE_BENCH_TB=$(R13_SRC)/tb/vfpu_slice_tb.sv SLICE_BENCH_DIR=$(R13_DIR)/slice_bench SLICE_BENCH_PERIOD=1.000
 
 .PHONY: r13-slice-bench
