@@ -87,7 +87,7 @@ PT_WINDOW_REPORT ?= $(PT_WINDOW_TOP)/reports/pt_window.txt
 
 pt-window:
 	$(call run_stage,$(top_built_env) SPEF=$(PT_WINDOW_TOP)/6_final.spef WINDOW_REPORT=$(PT_WINDOW_REPORT),$(PT_WINDOW_TOP)/6_final.odb,scripts/pt_window.tcl,$(PT_WINDOW_TOP)/logs/pt_window.log)
-	tail -n 8 $(PT_WINDOW_TOP)/logs/pt_window.log
+	tail -n 10 $(PT_WINDOW_TOP)/logs/pt_window.log
 
 ghz-pt-window:
 	$(ghz_flow) pt-window
@@ -110,3 +110,27 @@ ghz_checks = CHECKS_DIR=$(BUILD)/checks/1ghz SLICE_SIGNOFF_RUN=vfpu_slice_1ghz.f
 
 clean::
 	rm -rf $(GHZ_PNR_DIR) $(GHZ_SYNTH)
+
+# DRC coverage of the 1 GHz levels: the whole runs' windows, then seeds until every slice window and
+# three quarters of the top's have been checked. The slice's windows are 9.072 um, the top's
+# 9.926 by 9.874 um.
+GHZ_DRC_SLICE_SEEDS := 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+GHZ_DRC_TOP_SEEDS := 2 3 4 5 6 7 8 9
+
+ghz-drc-coverage-slice:
+	bash scripts/drc_coverage.sh vfpu_slice_1ghz $(GHZ_PNR_DIR)/vfpu_slice/6_final.def $(BUILD)/signoff 9.072 $(THREADS) 1.0 $(GHZ_DRC_SLICE_SEEDS)
+
+ghz-drc-coverage-top:
+	bash scripts/drc_coverage.sh vfpu_1ghz $(GHZ_PNR_DIR)/vfpu/6_final.def $(BUILD)/signoff 9.925714,9.874286 $(THREADS) 0.75 $(GHZ_DRC_TOP_SEEDS)
+
+.PHONY: ghz-drc-coverage-slice ghz-drc-coverage-top
+
+# The coverage check must fail on the slice's whole run alone, which samples 36 of its 100 windows
+ghz-drc-coverage-fault:
+	! bash scripts/drc_coverage.sh vfpu_slice_1ghz $(GHZ_PNR_DIR)/vfpu_slice/6_final.def $(BUILD)/signoff 9.072 $(THREADS) 1.0 \
+		> $(BUILD)/signoff/drc_coverage_fault.txt 2>&1
+	cat $(BUILD)/signoff/drc_coverage_fault.txt
+	grep -q "^FAIL coverage: 36 of 100 windows checked in 1 runs, goal 1.0" $(BUILD)/signoff/drc_coverage_fault.txt
+	@echo "the coverage check failed on one run's windows, as it must"
+
+.PHONY: ghz-drc-coverage-fault

@@ -60,3 +60,20 @@ foreach count [lsort -integer [dict keys $cell_counts]] {
 }
 puts [format "worst hold slack at FF %.1f ps, at SS %.1f ps; worst setup slack at SS %.1f ps" \
   [dict get $worst hold_ff] [dict get $worst hold_ss] [dict get $worst setup_ss]]
+
+# The other port stages: worst setup at SS and hold at SS and FF of the paths from each input group
+# and into each output group
+foreach {group option pattern} {
+  pt_out -to pt_out*  op_in -from {op_valid op_data*}  op_out -to {op_ready cpl_*}
+  ld_in -from {ld_valid ld_data* st_ready}  st_out -to {ld_ready st_valid st_data*}
+} {
+  set figures {}
+  foreach {name delay corner} {setup_ss max slow hold_ss min slow hold_ff min fast} {
+    set path [lindex [find_timing_paths $option [get_ports $pattern] -path_delay $delay -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no $delay path $option $pattern at $corner"
+    }
+    lappend figures [format "%s %.1f" $name [get_property $path slack]]
+  }
+  puts "ports $group: [join $figures {, }] ps"
+}
