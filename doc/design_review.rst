@@ -416,3 +416,74 @@ change was built, in the same way. The faults found:
        names.
      - The spare-flop trial (``make metal-spare-trial``): its scan shift
        passes with its own list and fails with the unchanged one.
+
+Release 1.3: the 1 GHz speed grade
+----------------------------------
+
+Faults found in the plan's section on the 1 GHz speed grade. The last column
+says whether the run that covers a finding has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 26 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 34
+     - The testbench is locked with the design and expects the 1.2 code
+       ``0x11`` from ``REVISION``. The 1 GHz top reads ``0x20``, so the ring
+       run fails at that read. A bench reworked more widely for the grade
+       would no longer be the bench that 1.2 was signed off with.
+     - serious
+     - The grade's bench patch, applied after the 1.2 bench patch, changes
+       only the line of the expected code, to
+       ``{REVISION_FINAL, 3'd2, 4'd0}``.
+     - ``make r13-tb-patch-check`` (the grade's bench differs from 1.2's in
+       that line alone) and ``r13-tb-patch-fault`` (a second changed line
+       fails); ``r13-bench-fault`` (RTL with the release field left at 1
+       fails ``test=ring`` at the read of ``REVISION``); the sign-off run of
+       the 1 GHz top with the lock, design and bench.
+     - open
+   * - 35
+     - Closing 1.3 in the shared flow can leave release 1.2 unbuildable. A
+       setting changed for 1 GHz in a shared script also changes the rebuild
+       of a 1.1 level, which then no longer matches its base-layer record,
+       and the 1.2 change cannot start.
+     - serious
+     - Every 1 GHz setting sits in a file of its own or behind a variable
+       whose default leaves each 1.1 stage as it is. The 1.3 base-layer
+       record has a folder of its own.
+     - ``make signoff-r12`` from a clean checkout of the 1.3 release commit
+       rebuilds the four 1.1 levels, matches them to their record and signs
+       off all four 1.2 levels.
+     - open
+   * - 36
+     - Synthesis at the new period, SLVT, sizing, placement and useful skew
+       cannot close the west pass-through stage. It has no logic to work on,
+       and its setup goes to the hold padding against the 0 ns minimum input
+       delay of ``pt_in``.
+     - serious
+     - Each bit is closed as a hold window, from its hold requirement at FF
+       to its setup limit at SS. It is padded with the least delay that
+       holds at FF, wire before gates, and its capture clock moves early only
+       within the 30 ps of port-register skew. A faster capture flop counts
+       in the SLVT cap.
+     - Routed timing and sign-off of the 1 GHz top: ``u_pt_west.q[*]`` meets
+       setup at SS and hold at SS and FF, the port registers lie within
+       30 ps, and the hold cells per ``pt_in`` bit are compared with 1.2's.
+     - open
+   * - 37
+     - The hand-off rules name each level's constraint files after its
+       module, so the 1 GHz views would be written with the 850 MHz
+       constraints.
+     - serious
+     - The hand-off rules take the grade's constraint files through a
+       variable, ``HANDOFF_SDC_SUFFIX``.
+     - ``make ghz-handoff-clock-check`` (``scripts/check_handoff_clock.py``
+       on the 1 GHz views) and its fault ``ghz-handoff-clock-fault``, which
+       runs the check on the 850 MHz views and must fail.
+     - open

@@ -804,6 +804,93 @@ floorplan, timing and pattern set stand. The hand-off views are built by
 ``make r12-handoff`` into ``build/handoff/base_r12`` and
 ``build/handoff/final_r12``.
 
+Release 1.3: the 1 GHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a 1 GHz speed grade of the base revision. Its function is
+that of the 1.2 base part, ``CTRL`` resetting to ``0x08`` included, and there
+is no final part at 1 GHz. Both levels are laid out anew with ``clk_core`` at
+1.000 ns on a new set of base layers, so ``REVISION`` reads ``0x20`` and the
+part needs a full mask set of its own.
+
+The 1 GHz part is a drop-in for the 850 MHz one. Its outline, LEF pins and pin
+order are those of the 1.0 record (``signoff/pins``), which the ``frozen``
+check of the top's sign-off holds against the rebuilt 1.2 top. The slices
+stand in the same places, and the M8 and M9 straps and the bump plan are
+unchanged (``signoff/vfpu_1ghz.power.toml`` has the feed points of
+``signoff/vfpu.power.toml``), so the DSP's floorplan, bumps and pin
+assignment stand. The port budgets outside the unit keep their values in ps,
+``clk_ring`` and scan shift stay at 100 MHz, and the shift mode's 3 ns at every
+port is unchanged.
+
+What the DSP top sees differently is the following. The 1.2 figures are
+those of the 1.2 release run (*Release 1.2 of kenilworth-vfpu*, section What
+was run), the 1.3 figures those of the 1.3 release run (``make signoff`` at
+``b480742``).
+
+.. list-table:: The 1 GHz part against the 1.2 base part
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 base part
+     - 1.3 part
+   * - ``clk_core``
+     - 850 MHz, 1,176 ps
+     - 1 GHz, 1,000 ps
+   * - One-period bounds of the ring crossing and of ``rst_core_n``
+     - 1,176 ps
+     - 1,000 ps
+   * - Cycle left to the unit behind ``st_ready`` at SS (the period less
+       470 ps and 35 ps of uncertainty)
+     - 671 ps
+     - 495 ps
+   * - Top, setup at SS, hold at FF
+     - +150.9 ps, +12.7 ps
+     - +45.6 ps, +8.6 ps
+   * - Power at TT, slice
+     - 23.59 mW
+     - 26.83 mW
+   * - Power at TT, top
+     - 195.7 mW
+     - 223.5 mW, 14.2% more
+   * - Drop at the top
+     - 1.60%
+     - 1.82% (unit 2.20%)
+   * - ``REVISION``
+     - ``0x11``
+     - ``0x20``
+
+The power rises roughly with the clock rate, since the workload is the same
+per cycle. The Liberty views give the unit's timing at 1 GHz, from the new
+layout on its own parasitics, so every arc differs from the 850 MHz views,
+the clock tree path arcs included. The DSP's timing and clock balance must be
+redone with them, with the reference latencies of the 1 GHz hand-off
+(``build/handoff/1ghz/logs/vfpu.func.*.sdc.log``). The chains are stitched
+anew as well, so scan patterns must be generated from the 1 GHz netlists.
+
+``make ghz-handoff`` builds the views from the 1 GHz layouts in
+``build/pnr/1ghz`` into ``build/handoff/1ghz``. It runs ``make handoff`` with
+the grade's variables, which name the layouts' folder and the grade's
+constraints (``constraints/vfpu_slice_1ghz.*.sdc`` and
+``constraints/vfpu_1ghz.*.sdc``). The views keep the base's file, library and
+cell names, so they replace the 850 MHz views file for file, and the make
+rules check them as they check the base's.
+
+``make ghz-handoff-clock-check`` then compares the clocks of every hand-off
+SDC, both levels in both modes at the three corners, with the grade's
+sign-off configurations. ``clk_core`` must have 1,000 ps in the functional
+mode, and every clock 10 ns in the shift mode. The Liberty views carry no
+clock period, only the ``minimum_period`` arc of each clock pin, and the check
+requires that of ``clk_core`` to lie within 1,000 ps at every corner.
+``make ghz-handoff-clock-fault`` runs the same check on the 850 MHz views of
+``make handoff``, where it must fail on each functional SDC with 1,176 ps
+against 1,000 ps.
+
+The 1.3 release run built these views and the clock check passed on all 12
+SDCs and the three Liberty views. The pin shapes of the unit's LEF are those
+of the 1.2 hand-off LEF, all 4,787 of them, and the SHA-256 of the hand-off
+GDS begins with ``b4ab8c2eaef8``.
+
 What is not signed off
 ----------------------
 

@@ -779,8 +779,8 @@ returns them to their reset values.
      - R
      - see below
      - Which layout the part carries: the revision (0 base, 1 final), the
-       base-layer release (1 for every 1.x layout) and the metal step. The
-       codes of each release are listed below.
+       set of base layers (1 for the 850 MHz parts, 2 for the 1 GHz part)
+       and the metal step. The codes of each release are listed below.
    * - ``0x10 + 2k``
      - ``REPLAYk_LO``
      - ``[7:0]``
@@ -819,32 +819,50 @@ nothing, as a write to an address outside the table. A read during a core
 reset is answered with error status, as every access then is, and the first
 read answered OK after the reset returns the code. A metal-only change of a
 layout steps the metal step by one, so two parts with the same revision and
-release but a different step carry different metal layers. Release 1.0 has no
-``REVISION``, and a read of ``0x03`` there is answered with error status.
+release field but a different step carry different metal layers. A layout on
+new base layers steps the release field, which counts the sets of base layers
+made, and starts again at metal step 0. Release 1.0 has no ``REVISION``, and a
+read of ``0x03`` there is answered with error status.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
+     - ``clk_core``
      - Revision
+     - Base layers
      - Metal step
      - ``REVISION``
    * - 1.1
+     - 850 MHz
      - base
+     - 1
      - 0
      - ``0x10``
    * - 1.1
+     - 850 MHz
      - final
+     - 1
      - 0
      - ``0x90``
    * - 1.2
+     - 850 MHz
      - base
+     - 1
      - 1
      - ``0x11``
    * - 1.2
+     - 850 MHz
      - final
      - 1
+     - 1
      - ``0x91``
+   * - 1.3
+     - 1 GHz
+     - base
+     - 2
+     - 0
+     - ``0x20``
 
 Release 1.2 is a metal-only change of both 1.1 layouts. It changes the reset
 value of ``CTRL``, so that flush-to-zero is on from a core reset, and nothing
@@ -873,6 +891,12 @@ behaves the same, and so does every op after a write of ``CTRL``.
 Software that needs subnormal operands and results writes ``CTRL`` with
 ``ftz`` clear after every core reset, before its first op, and then sees the
 same results and timing on both steps.
+
+Release 1.3 is a 1 GHz speed grade of the base revision. Its function is that
+of the 1.2 base part, ``CTRL`` resetting to ``0x08`` included, and its ports,
+pins and cycle timing are the same, with ``clk_core`` at 1 GHz. Its layout is
+new, on the second set of base layers, so ``REVISION`` reads ``0x20``. There
+is no final part at 1 GHz.
 
 Resets
 ------

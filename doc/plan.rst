@@ -648,8 +648,8 @@ Revision code
 ~~~~~~~~~~~~~
 
 The ring register ``REVISION`` (``0x03``) tells which layout a part carries:
-bit 7 the revision (0 base, 1 final), bits 6 to 4 the base-layer release (1
-for every 1.x layout) and bits 3 to 0 the metal step (0 in release 1.1). The
+bit 7 the revision (0 base, 1 final), bits 6 to 4 the set of base layers (1
+for the 850 MHz layouts) and bits 3 to 0 the metal step (0 in release 1.1). The
 top's RTL takes the three fields as parameters, and the final revision's patch
 sets bit 7. Each bit comes from a wrapper of its own (``vfpu_revision_bit``)
 that holds a TIEHI and a TIELO cell side by side and drives the bit from one of
@@ -745,3 +745,267 @@ table that holds base layers, clock tree, outline and pins to the rebuilt 1.1
 top. ``scripts/mask_report.py`` compares each level's GDS with the rebuilt
 1.1 GDS layer by layer, and ``scripts/drc_changed_windows.sh`` runs further
 DRC seeds until every window with a changed wire has been checked.
+
+Release 1.3: a 1 GHz speed grade
+--------------------------------
+
+Release 1.3 is the base revision at 1 GHz. The function is that of the 1.2
+base part, ``CTRL`` resetting to ``0x08`` included, but both levels are laid
+out anew with ``clk_core`` at 1.000 ns in place of 1.176 ns. The levels are
+``vfpu_slice_1ghz`` and ``vfpu_1ghz``, and their modules keep the names
+``vfpu_slice`` and ``vfpu``. A new layout means new base layers, so the
+release field of ``REVISION`` now counts sets of base layers. The 850 MHz
+parts of releases 1.0 to 1.2 all carry set 1, and the 1 GHz part reads
+``0x20``: set 2, metal step 0.
+
+Every other requirement holds as it stands. Timing is met at SS (0.63 V,
+100 C) with OCV, and hold at FF as well, with 35 ps of setup and 10 ps of hold
+uncertainty. The port delays keep their values in ns, ``clk_ring`` and scan
+shift stay at 100 MHz, and the SLVT cap, the layers and the drop limits are
+unchanged. The pipeline is counted in cycles, so one FMA a cycle, the latency
+of 10 cycles against the limit of 12, dependent issue at I+6 and the replay
+timing all carry over. The part is a drop-in for the 850 MHz one, with the
+outline, pins and pin order of the 1.0 record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 base part
+     - 1.3 part
+   * - Levels
+     - ``vfpu_slice``, ``vfpu``
+     - ``vfpu_slice_1ghz``, ``vfpu_1ghz``
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
+   * - ``REVISION``
+     - ``0x11``
+     - ``0x20``
+   * - Power at TT, slice and top
+     - 23.6 mW, 195.7 mW
+     - about 28 mW and 230 mW (+18%)
+
+The 1.1 sources stay as they are here too. ``make r13-src`` takes a copy of
+the base sources with the 1.2 patches and applies two more:
+``eco/r13.patch`` sets the release field to 2 and the metal step to 0, and
+``eco/r13_tb.patch`` changes the one line of the testbench that gives the
+``REVISION`` code it expects.
+
+Stage budget at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the terms of section Stage budget, a stage at 1.000 ns has
+(1,000 - 35 - 25) / 1.05 - 84 - 10 = 801 ps of logic at SS, 168 ps less than
+at 850 MHz. E1 still gives 218 ps of it to the register file's read. Scaled
+from the 1.2 layouts, three paths are expected to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Level
+     - Expected slack at SS
+   * - E3 carry-propagate add and leading-zero anticipation into
+       ``e4_leading_zeros``
+     - slice
+     - about -80 ps
+   * - completion table into ``table_full``
+     - top
+     - about -30 ps
+   * - west pass-through stage
+     - top
+     - about -7 ps
+
+The first two are logic and are closed with the steps below. The third is
+not, and has a subsection of its own.
+
+Slice port budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 850 MHz the slice's port budgets were estimated from the top's floorplan.
+For 1 GHz they are taken from the routed 1.2 top instead, measured at SS with
+its own parasitics and counted from the slice's mean register clock arrival,
+as the slice's constraints count them.
+
+The op broadcast (``iss_*``) and ``rst_n`` arrive up to 433 ps after that
+clock (``iss_src_c``, with ``iss_opcode`` at 328 ps), so the input budget
+becomes 450 ps. Note that the 1.2 top did not meet the old 350 ps. The pair
+still closed because the 1.2 slice had 367 ps or more of slack on those
+inputs. ``scan_en`` and ``scan_in`` are timed like the op inputs.
+
+``replay`` and ``full`` still leave from registers at the pins. Behind the pin
+the 1.2 top uses 684 ps at SS, which put its required time 457 ps after the
+slice's mean clock at 1.176 ns. The slice keeps the 191 ps that it had (120 ps
+of it used), so the output budget is 1,000 - 35 - 191 = 774 ps, 90 ps more
+than the 1.2 top used. The write reports and store data get 630 ps, because
+the top takes up to 625 ps behind the pin (``rpt_flags``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside the slice (func)
+     - Left to the slice
+     - Outside at 850 MHz
+   * - ``iss_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - 450 ps
+     - 515 ps
+     - 350 ps
+   * - ``replay``, ``full``
+     - 774 ps
+     - 191 ps
+     - 950 ps
+   * - ``rpt_*``, ``sto_*``
+     - 630 ps
+     - 335 ps
+     - 600 ps
+   * - ``scan_out``
+     - 300 ps
+     - the lockup latch, half a cycle later
+     - 300 ps
+
+Shift mode is unchanged, with 3 ns of the 10 ns period at every port. The
+grade's constraints are ``constraints/vfpu_slice_1ghz.func.sdc`` and
+``constraints/vfpu_1ghz.func.sdc``. The top's file is the base top's with
+1,176 replaced by 1,000 in the clock and in the one-period bounds of the ring
+crossing and the reset. The shift files are the base's.
+
+Flag loops
+~~~~~~~~~~
+
+Flat timing of the routed unit at SS counts each loop as the worst of its three
+groups (into the issue register, into the head gate's enable and into the
+rest of the top). At 850 MHz the replay loop kept +337.0 ps and the full loop
++358.5 ps. The routed 1 GHz unit keeps +305.5 and +291.5 ps, so the loops
+lose far less than the 176 ps of the period: the top's tree is balanced to the
+1 GHz slice's shallower insertion (337.7 ps at SS against 403.2), so the loop
+starts earlier in the cycle.
+
+The west pass-through stage as a hold window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west stage has no logic for the usual levers to work on. Each ``pt_in``
+bit goes from its pin through delay cells straight to its flop in
+``u_pt_west``, and the minimum input delay is 0 ns, so the path must be slow
+enough to hold at FF and fast enough to meet the 640 ps input delay at SS.
+We close each bit as a window on its pin-to-flop delay. It opens at the hold
+requirement at FF, the flop's hold time and 10 ps of uncertainty plus the
+capture clock's lead over the launch reference (about 20 to 30 ps), and it
+closes at the setup limit at SS, 1,000 - 35 - 640 ps less the flop's setup
+time and the late derate, about 280 ps. One ``HB4xp67`` delay cell gives
+about 55 ps at SS and 30 ps at FF, so the window holds two of them with
+wire, where the 1.2 layout needed up to three at 1.176 ns. The padding rules:
+
+* pad with the least delay that holds at FF, since each ps of hold added at
+  FF costs about 1.8 ps at SS;
+* take wire before gates, because wire spreads less from SS to FF;
+* move the capture clock early only within the 30 ps of port-register skew;
+* count a faster capture flop in the SLVT cap.
+
+The flow pads at the head of each ``pt_in`` net with the least number of delay
+cells that meets the hold margin at each corner, and hold repair trims what is
+left. The report ``make pt-window`` (and ``ghz-pt-window``) gives every
+bit's window and where its path lies in it, on the routed top at SS and FF.
+
+.. list-table:: ``pt_in`` to ``u_pt_west.q[*]`` on the routed tops
+   :header-rows: 1
+
+   * - Top
+     - Cells a bit
+     - Cells in all
+     - Worst hold at FF
+     - Worst setup at SS
+   * - 1.2 at 1.176 ns
+     - 2 (183 bits), 3 (393 bits)
+     - 1,545
+     - +23.2 ps
+     - +169.6 ps
+   * - 1.2 layout timed at 1.000 ns
+     - as above
+     - 1,545
+     - +23.2 ps
+     - -3.7 ps
+   * - 1 GHz
+     - 2 (576 bits)
+     - 1,152
+     - +20.9 ps
+     - +89.3 ps
+
+We did not need a faster capture flop or an early capture clock, so the stage
+adds no SLVT cells, and the port-register skew stays within its 30 ps.
+
+Vt plan
+~~~~~~~
+
+LVT stays the main flavour. Synthesis may map any cell to SLVT where its
+timing asks for it, and the placed levels are held to 32% of the cells of
+each level and of the unit. At 1 GHz the slice carries 3.8% SLVT cells
+(881 of 23,341), the top 1.9% and the unit 3.6%, against 0.3%, 2.0% and 0.5%
+at 850 MHz.
+
+Closure steps
+~~~~~~~~~~~~~
+
+The 1.2 layouts timed with the 1 GHz constraints on their own extracted wires
+show the gaps that closure had to remove: the slice misses by 80.3 ps at
+``u_lane1.e4_leading_zeros[0]``, on a path from ``e3_sum`` through the
+carry-propagate add and the anticipation logic that holds two SLVT cells,
+and the top by 27.1 ps at ``u_completion.table_full`` and 3.7 ps at
+``u_pt_west.q[560]``.
+
+The first step closed both levels, so the later ones were not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Slice worst setup at SS
+     - Top worst setup at SS
+   * - 1.2 layouts at 1.000 ns
+     - -80.3 ps
+     - -27.1 ps
+   * - Synthesis at 1.000 ns (estimate)
+     - +51.8 ps
+     - +102 ps
+   * - Layout with the unchanged stages, flow's routed timing
+     - +30.4 ps
+     - +41.9 ps
+   * - Sign-off (release run at ``b480742``)
+     - +50.0 ps
+     - +45.6 ps
+
+Synthesis at the new period maps the E3 add and the leading-zero logic with
+SLVT cells on its critical cone (13 of the 29 cells of the worst path into
+``e4_leading_zeros`` are SLVT, which now keeps +41.5 ps in flat timing), and
+the top's completion table with faster cells (``table_full`` +51.0 ps). The
+slice grows by 1.5% in cells at synthesis and by 3.1% after routing. Placement
+changes, useful skew and logic changes were not needed, so no patch in
+``eco/`` changes logic, and ``equiv`` compares against the grade's sources as
+they are.
+
+Make targets
+~~~~~~~~~~~~
+
+``make signoff`` is the sign-off of release 1.3, and ``make signoff-r12``
+keeps the run of release 1.2. The 1 GHz settings live in ``flow/grade.mk``,
+in the hook and settings files of ``flow/grade/`` and in the grade's own
+constraint files, and reach the shared flow on make's command line. Every
+1.1 stage therefore builds as before, and 1.2 still starts from rebuilds that
+match its record. The record of the 1 GHz base layers is kept apart, in
+``signoff/base_layers_1ghz/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``ghz-synth-slice``
+     - Synthesis of the grade's slice at 1.000 ns.
+   * - ``ghz-layout-slice``
+     - The slice's layout and views on the base slice's floorplan.
+   * - ``ghz-layout-top``
+     - The top's synthesis against the 1 GHz slice's views, and its layout
+       on the base top's floorplan.
+   * - ``ghz-check-floorplan``
+     - Outline, pins and places of both levels against the base.

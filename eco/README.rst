@@ -157,3 +157,48 @@ copy with fuzz 0. The 1.2 patches are therefore written with one line of
 context (``diff -U1``), and the hunks of ``vfpu_tb_build.svh`` with none
 (``diff -U0``). They are written against the base files like the final's, and
 each must apply to both copies.
+
+Release 1.3
+-----------
+
+Release 1.3 is the base revision laid out anew at 1 GHz, on base layers of
+its own. Its function is that of the 1.2 base, and only the code of
+``REVISION`` changes, to ``0x20`` (release field 2, metal step 0). ``make
+r13-src`` makes a copy of ``rtl/``, ``tb/``, ``tests/cases/``, ``designs/``
+and ``model/`` in ``build/r13/src/`` and applies the 1.2 patches and then the
+two below, by the rules of ``r12-src``. The design files
+``designs/vfpu_slice_1ghz.json`` and ``designs/vfpu_1ghz.json`` and the
+sign-off configurations ``signoff/vfpu_slice_1ghz.toml`` and
+``signoff/vfpu_1ghz.toml`` point into the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``r13.patch``
+     - ``REVISION_RELEASE`` 2 and ``REVISION_STEP`` 0 in ``rtl/vfpu.v``.
+   * - ``r13_tb.patch``
+     - The one line of ``tb/vfpu_tb_build.svh`` that gives the expected
+       code, ``{REVISION_FINAL, 3'd2, 4'd0}``. The rest of the testbench and
+       the cases are those of 1.2.
+   * - ``r13.mk``
+     - The make targets below, read by the top ``Makefile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``r13-src``
+     - The base sources with the 1.2 and 1.3 patches.
+   * - ``r13-tb-patch-check``
+     - ``scripts/tb_patch_check.py`` on the bench and cases of the 1.3 and
+       1.2 copies, which must differ in that one line alone. With
+       ``r13-tb-patch-fault`` the check runs on a copy with a second changed
+       line and must fail.
+   * - ``r13-bench-fault``
+     - The 1.3 testbench's ring run on the copy's RTL with the release field
+       left at 1. It must fail at its read of ``REVISION``.
+   * - ``r13-slice-bench``
+     - The slice's own testbench on the 1.3 copy.

@@ -134,3 +134,11 @@ ghz-drc-coverage-fault:
 	@echo "the coverage check failed on one run's windows, as it must"
 
 .PHONY: ghz-drc-coverage-fault
+
+# Pictures of the routed 1 GHz levels for the run records, cut to 16 colours
+ghz-pictures:
+	$(ghz_flow) $(GHZ_PNR_DIR)/vfpu/6_final.png $(GHZ_PNR_DIR)/vfpu_slice/6_final.png
+	magick $(GHZ_PNR_DIR)/vfpu/6_final.png -resize 1000x -colors 16 PNG8:runs/top_route_1ghz.png
+	magick $(GHZ_PNR_DIR)/vfpu_slice/6_final.png -colors 16 PNG8:runs/slice_route_1ghz.png
+
+.PHONY: ghz-pictures
