@@ -10,6 +10,79 @@ not keep the other revision from being built and signed off. It stops
 at the first failing step and names it; ``build/signoff_steps.txt`` keeps the
 wall time of each step. Threads are pinned at 8.
 
+Release 1.3 run: commit ``b480742``
+-----------------------------------
+
+From release 1.3, ``make signoff`` builds and signs off the 1 GHz speed grade
+(``vfpu_slice_1ghz``, ``vfpu_1ghz``); ``make signoff-r12`` keeps the 1.2
+sequence below. A clean clone of ``b480742`` in the work area (so ``lock``
+compares the locked files) with an empty build folder, 8 threads, from 15:21
+to 16:44 (UTC) on 2026-12-24, 1 h 22 min. ``make signoff-r12`` ran on another
+clone of the same commit at the same time and the two queued for the sign-off
+lock, so each level's wait is in its wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - layouts of the four 1.1 levels
+     - 92, 145, 132, 143 s
+     - done
+   * - 1.1 levels against the base-layer record
+     - 18 s
+     - all four match
+   * - 1.2 top (sources, synthesis, metal change)
+     - 87 s
+     - the top that ``frozen`` compares with
+   * - 1.3 sources, bench-patch check and its fault
+     - 0 s, 1 s
+     - one changed bench line; the fault caught
+   * - 1 GHz slice and top layouts
+     - 132 s, 101 s
+     - synthesis at 1.000 ns, the base floorplans
+   * - 1 GHz levels against their base-layer record
+     - 9 s
+     - both match ``signoff/base_layers_1ghz`` (written from the development
+       build of the same sources)
+   * - 1 GHz feed points
+     - 1 s
+     - equal to ``signoff/vfpu_1ghz.power.toml``
+   * - 1 GHz slice sign-off
+     - 1,448 s (with the wait)
+     - ``SIGNOFF PASS vfpu_slice_1ghz``, 29 checks: +50.0 ps setup at SS,
+       +6.3 ps hold at FF, 0.38%, 26.83 mW; ``lock`` passed
+   * - 1 GHz top sign-off
+     - 2,485 s (with the wait)
+     - ``SIGNOFF PASS vfpu_1ghz``, 30 checks: +45.6 ps, +8.6 ps, 1.82%,
+       223.5 mW; ``frozen`` outline, pins and pin order as the rebuilt 1.2
+       top; ``lock`` passed; mutants 29 of 30 (the equivalent ``REVISION``
+       bit 3 tie)
+   * - floorplan against the base, pins against the 1.0 record
+     - 3 s, 2 s
+     - pass
+   * - scan shift, four-state
+     - 10 s, 1 s
+     - 17 chains of the top and 8 of the slice shift; pass
+   * - flat timing, both modes
+     - 40 s
+     - worst +6.6 ps (hold, top into a slice's scan input at FF); flag
+       loops +305.5 and +291.5 ps at SS
+   * - DRC rail vias
+     - 2 s
+     - pass
+   * - hand-off views, their clock check
+     - 86 s, 1 s
+     - 12 SDCs at 1,000 ps (func) and 10 ns (shift), three Liberty views
+   * - targets
+     - 4 s
+     - 10 passed: utilization 50.5%, SLVT 3.8% slice, 1.9% top, 3.6% unit,
+       drop 2.20%, port-register skew 26.8 ps SS and 15.7 ps FF
+
+``make signoff: every step passed``. The excerpts are in
+``runs/signoff_excerpts_1ghz.txt`` and ``runs/flat_timing_1ghz.txt``.
+
 Release 1.2 run: commit ``7252ffa``
 -----------------------------------
 

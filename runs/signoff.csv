@@ -18,6 +18,25 @@ vfpu,setup_slack_ns,0.150906
 vfpu,synth_cells,13430
 vfpu,timed_endpoints,24784
 vfpu,wire_length_um,525519
+vfpu_1ghz,bench_cycles,1311
+vfpu_1ghz,bench_fma_end_ns,1143
+vfpu_1ghz,bench_fma_latency_cycles,10
+vfpu_1ghz,bench_fma_per_cycle,1
+vfpu_1ghz,bench_fma_start_ns,126
+vfpu_1ghz,bench_full_stall_cycles,660
+vfpu_1ghz,cell_area_um2,3473.76
+vfpu_1ghz,core_area_um2,83766.2
+vfpu_1ghz,die_area_um2,86444.2
+vfpu_1ghz,excepted_endpoints,1092
+vfpu_1ghz,exceptions,16
+vfpu_1ghz,hold_slack_ns,0.008576
+vfpu_1ghz,max_delays_ns,11
+vfpu_1ghz,period_ns,1
+vfpu_1ghz,power_mw,223.539
+vfpu_1ghz,setup_slack_ns,0.045643
+vfpu_1ghz,synth_cells,13407
+vfpu_1ghz,timed_endpoints,24784
+vfpu_1ghz,wire_length_um,531887
 vfpu_final,bench_cycles,1296
 vfpu_final,bench_fma_end_ns,1326.5
 vfpu_final,bench_fma_latency_cycles,10
@@ -93,6 +112,24 @@ vfpu_slice,setup_slack_ns,0.102318
 vfpu_slice,synth_cells,18225
 vfpu_slice,timed_endpoints,19362
 vfpu_slice,wire_length_um,154789
+vfpu_slice_1ghz,bench_cycles,1311
+vfpu_slice_1ghz,bench_fma_end_ns,1143
+vfpu_slice_1ghz,bench_fma_latency_cycles,10
+vfpu_slice_1ghz,bench_fma_per_cycle,1
+vfpu_slice_1ghz,bench_fma_start_ns,126
+vfpu_slice_1ghz,bench_full_stall_cycles,660
+vfpu_slice_1ghz,cell_area_um2,3673.94
+vfpu_slice_1ghz,core_area_um2,8035.33
+vfpu_slice_1ghz,die_area_um2,8230.12
+vfpu_slice_1ghz,excepted_endpoints,0
+vfpu_slice_1ghz,exceptions,2
+vfpu_slice_1ghz,hold_slack_ns,0.006303
+vfpu_slice_1ghz,period_ns,1
+vfpu_slice_1ghz,power_mw,26.8302
+vfpu_slice_1ghz,setup_slack_ns,0.049981
+vfpu_slice_1ghz,synth_cells,18507
+vfpu_slice_1ghz,timed_endpoints,19362
+vfpu_slice_1ghz,wire_length_um,153905
 vfpu_slice_final,bench_cycles,1296
 vfpu_slice_final,bench_fma_end_ns,1326.5
 vfpu_slice_final,bench_fma_latency_cycles,10
