@@ -421,7 +421,7 @@ Release 1.3: the 1 GHz speed grade
 ----------------------------------
 
 Faults found in the plan's section on the 1 GHz speed grade. The last column
-says whether the run that covers a finding has been made.
+says whether the run that covers a finding has been made, and with what result.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ says whether the run that covers a finding has been made.
        fails); ``r13-bench-fault`` (RTL with the release field left at 1
        fails ``test=ring`` at the read of ``REVISION``); the sign-off run of
        the 1 GHz top with the lock, design and bench.
-     - open
+     - closed: every check passed in the 1.3 release run at ``b480742`` (``lock``, ``design`` and ``bench`` of both levels) and in CI
    * - 35
      - Closing 1.3 in the shared flow can leave release 1.2 unbuildable. A
        setting changed for 1 GHz in a shared script also changes the rebuild
@@ -460,7 +460,7 @@ says whether the run that covers a finding has been made.
      - ``make signoff-r12`` from a clean checkout of the 1.3 release commit
        rebuilds the four 1.1 levels, matches them to their record and signs
        off all four 1.2 levels.
-     - open
+     - RELEASE12_STATUS
    * - 36
      - Synthesis at the new period, SLVT, sizing, placement and useful skew
        cannot close the west pass-through stage. It has no logic to work on,
@@ -475,7 +475,7 @@ says whether the run that covers a finding has been made.
      - Routed timing and sign-off of the 1 GHz top: ``u_pt_west.q[*]`` meets
        setup at SS and hold at SS and FF, the port registers lie within
        30 ps, and the hold cells per ``pt_in`` bit are compared with 1.2's.
-     - open
+     - closed: ``u_pt_west.q[*]`` +89.3 ps setup at SS, +43.3 ps and +20.9 ps hold at SS and FF, 2 cells a bit against 2 or 3 in 1.2, port registers within 26.8 ps (``runs/speed_grade.rst``)
    * - 37
      - The hand-off rules name each level's constraint files after its
        module, so the 1 GHz views would be written with the 850 MHz
@@ -486,4 +486,4 @@ says whether the run that covers a finding has been made.
      - ``make ghz-handoff-clock-check`` (``scripts/check_handoff_clock.py``
        on the 1 GHz views) and its fault ``ghz-handoff-clock-fault``, which
        runs the check on the 850 MHz views and must fail.
-     - open
+     - closed: 12 of 12 SDCs at 1,000 ps (func) in the release run; the fault fails on the 850 MHz views

@@ -69,3 +69,10 @@ dd3c22d,vfpu_slice,drc-seeds,signoff drc,-,-,-,-,0,-,"seeds 2 to 5 on the releas
 7252ffa,vfpu_final,release-1.2,signoff drc seed 4,-,-,-,-,0,-,"changed windows (16,10) and (16,11) checked by the whole run and seed 4; 269 of 882 windows"
 7252ffa,vfpu,spare-flop-trial,scan shift and shift timing,-,-,+46.6 (shift FF),-,0 (router),-,"not released: spare_1_25_flop0 joins chain 11 by metal through the cluster's hold cell; chain shifts with its own list; runs/metal_change.rst"
 7252ffa,all,signoff-r11,signoff,-,-,-,-,0,-,"make signoff-r11 on the 1.2 release build: the four 1.1 levels SIGNOFF PASS with 1.1's figures, base-layer records equal to the committed ones; runs/make_signoff.rst"
+ec71b98,vfpu_slice_1ghz,dev,synthesis,+51.8 (estimate),0,-,-,-,3578.1,"18,510 cells at 1.000 ns, SLVT 6.9% of synthesized cells"
+ec71b98,vfpu_slice,dev,1.2 layout timed at 1.000 ns,-80.3,-,+6.9,-,-,-,"u_lane1.e4_leading_zeros[0] from e3_sum (E3 add and anticipation); the gap that 1.3 closes"
+ec71b98,vfpu,dev,1.2 layout timed at 1.000 ns,-27.1,-,-,-,-,-,"u_completion.table_full; u_pt_west.q[560] -3.7"
+ec71b98,vfpu_slice_1ghz,dev,route (flow),+30.4,0,+6.6,0,-,3715.6,"first 1 GHz layout, 1.1 stages unchanged"
+ec71b98,vfpu_1ghz,dev,route (flow),+41.9,0,+9.5,0,-,3693.5,"first 1 GHz layout; pt_in 2 delay cells a bit"
+b480742,vfpu_slice_1ghz,release-1.3,signoff,+50.0,0,+6.3,-,0,3673.9,"SIGNOFF PASS, 0.38%, 26.83 mW; runs/make_signoff.rst"
+b480742,vfpu_1ghz,release-1.3,signoff,+45.6,0,+8.6,-,0,3473.8,"SIGNOFF PASS, 1.82%, 223.5 mW, frozen outline/pins/pin order; flat worst +6.6, skew 26.8/15.7 ps"
