@@ -460,7 +460,7 @@ says whether the run that covers a finding has been made, and with what result.
      - ``make signoff-r12`` from a clean checkout of the 1.3 release commit
        rebuilds the four 1.1 levels, matches them to their record and signs
        off all four 1.2 levels.
-     - RELEASE12_STATUS
+     - closed: ``make signoff-r12`` on a clean clone of ``b480742`` matched the four 1.1 levels to their record and gave ``SIGNOFF PASS`` at all four 1.2 levels; its last step fails on the listed final slice utilization, as at ``7252ffa``
    * - 36
      - Synthesis at the new period, SLVT, sizing, placement and useful skew
        cannot close the west pass-through stage. It has no logic to work on,

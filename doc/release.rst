@@ -1,3 +1,105 @@
+Release 1.3 of kenilworth-vfpu
+==============================
+
+Release 1.3 is commit ``b480742`` (tag ``v1.3``). It is a 1 GHz speed grade
+of the base revision: the function of the 1.2 base part, ``CTRL`` resetting
+to ``0x08`` included, laid out anew with ``clk_core`` at 1.000 ns on a new set
+of base layers, so ``REVISION`` reads ``0x20``. The levels are
+``vfpu_slice_1ghz`` and ``vfpu_1ghz``, and the part keeps the outline, pins
+and pin order of the 1.0 record. There is no final revision at 1 GHz.
+
+Delivered
+---------
+
+* The 1.3 sources as patches on a copy of the 1.2 base sources
+  (``eco/r13.patch``, ``eco/r13_tb.patch``, ``make r13-src``). The bench patch
+  changes the one line that gives the expected ``REVISION`` code, which
+  ``make r13-tb-patch-check`` proves against the 1.2 bench.
+* Constraints of both levels in both modes, with the slice's port budgets
+  taken again from the routed 1.2 top (plan, section Release 1.3).
+* The 1 GHz flow in files of its own (``flow/grade.mk``, ``flow/grade/``) and
+  two variables whose defaults leave every 1.1 stage as it was, with its own
+  build folders and base-layer record (``signoff/base_layers_1ghz``).
+* Sign-off configurations ``signoff/vfpu_slice_1ghz.toml`` and
+  ``signoff/vfpu_1ghz.toml`` with the locked limits of their names.
+* Hand-off views of the 1 GHz unit (``make ghz-handoff``) written from the
+  grade's constraints, and a check of every hand-off SDC's clock against the
+  sign-off configuration.
+* Reports: the ``pt_in`` hold window (``make pt-window``), DRC coverage by
+  seeds (``scripts/drc_coverage.sh``), and the comparison of the two grades
+  (``runs/speed_grade.rst``).
+* The plan's section Release 1.3, review findings 34 to 37, ``REVISION`` in
+  the interface specification, and the integration notes of the 1 GHz part.
+
+What was run
+------------
+
+``make signoff`` on a clean clone of ``b480742`` with an empty build folder,
+8 threads (``runs/make_signoff.rst``). It rebuilt the four 1.1 levels against
+their record and the 1.2 top, built both 1 GHz levels, matched them to their
+base-layer record and signed them off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup SS, hold FF
+     - Drop, power at TT
+   * - ``vfpu_slice_1ghz``
+     - ``SIGNOFF PASS``, 29 checks
+     - +50.0 ps, +6.3 ps
+     - 0.38%, 26.83 mW
+   * - ``vfpu_1ghz``
+     - ``SIGNOFF PASS``, 30 checks, ``frozen`` and ``lock`` among them
+     - +45.6 ps, +8.6 ps
+     - 1.82%, 223.5 mW
+
+The own checks passed: flat timing in both modes (worst +6.6 ps, the flag
+loops +305.5 and +291.5 ps at SS), port-register skew 26.8 ps at SS and
+15.7 ps at FF, scan shift of every chain, the four-state run, the floorplan
+and pins against the base and the 1.0 record, the rail vias and the targets
+(SLVT 3.8% slice, 1.9% top, 3.6% unit; unit drop 2.20%). The hand-off views
+were built and every SDC gives ``clk_core`` 1,000 ps.
+
+``make signoff-r12`` ran on another clean clone of ``b480742`` at the same
+time, from 15:21 to 18:56, the two runs queueing for the sign-off lock. It
+rebuilt the four 1.1 levels and matched them to their record, made the metal
+change (the mask reports as at ``7252ffa``: base top M2, M3, V1, V2, final top
+six routing layers, slices none) and gave ``SIGNOFF PASS`` at all four 1.2
+levels with the figures of ``7252ffa`` (``vfpu_slice`` +102.3/+7.0 ps,
+``vfpu_slice_final`` +102.0/+6.7 ps, ``vfpu_r12`` +150.9/+12.7 ps,
+``vfpu_final_r12`` +162.3/+5.2 ps), now with ``lock`` passing. The DRC of
+the changed windows and every own check passed. Its last step, the final's
+targets, failed on the listed final slice utilization (51.7% against about
+54%), as at ``7252ffa``. Release 1.2 therefore stays buildable from this
+commit.
+
+CI (``.ci/run``) runs the bench and lock of both 1 GHz levels, the
+bench-patch check and its fault, the ``REVISION`` fault and the slice's own
+bench at 1.000 ns, and rebuilds the 1.1 slice against its base-layer record.
+
+Not run or not reached
+----------------------
+
+* The DRC coverage goal of the new layouts: the slice's whole run and seeds 2
+  to 9 checked 84 of its 100 windows, and the top's whole run 177 of 882,
+  none failing; no top seed was run (``runs/drc_coverage.rst``,
+  ``signoff/pending``).
+
+* The slice's own bench (``make r13-slice-bench``), which sign-off runs as the
+  fault command of the slice's configuration, ran at 1.176 ns at
+  ``b480742``; the period became a variable after the release
+  (``SLICE_BENCH_PERIOD``), and it passes at 1.000 ns.
+* The ``pt_in`` windows are stated in the plan after the first 1 GHz layout,
+  not before it, and the flow's padding rule was not changed for them.
+* The closure steps beyond synthesis at the new period (SLVT on chosen cones,
+  sizing, placement, useful skew, a logic change) were not needed and not
+  tried.
+* What 1.2 left open stays open: the final slice's utilization, the 1.1 DRC
+  coverage goal, the slice size estimate, the equivalent ``REVISION`` bit 3
+  mutant, and the weaknesses of release 1.2 below.
+
 Release 1.2 of kenilworth-vfpu
 ==============================
 

@@ -210,3 +210,34 @@ each top unchecked, and on the whole run's windows alone
 ``scripts/drc_windows.py --wanted`` failed (``runs/metal_change.rst`` has
 the windows of each draw). The slices are the
 1.1 layouts, whose coverage is given above.
+
+Release 1.3, the 1 GHz levels
+-----------------------------
+
+On the layouts of the 1.3 release run (``make signoff`` at ``b480742``) the
+slice's DRC was run with seeds 2 to 9 (``scripts/drc_coverage.sh``, each seed
+with its own ``--out``, queued on the sign-off lock) and the windows were
+counted by ``scripts/drc_windows.py``. Every run's DRC passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Windows checked
+     - Goal
+   * - ``vfpu_slice_1ghz``
+     - whole run and seeds 2 to 9 (new windows per run: 36, 19, 12, 8, 3, 3,
+       0, 2, 1)
+     - 84 of 100
+     - every window: **not reached**
+   * - ``vfpu_1ghz``
+     - whole run
+     - 177 of 882
+     - three quarters: **not reached**
+
+The seeds return fewer new windows each time, as in 1.1 (91 of 100 after 26
+seeds). No top seed was run: a top DRC run takes about 25 minutes at 8
+threads, and three quarters of the windows would need about seven more, more
+than the time left after both release runs. A tenth slice seed was stopped
+unfinished and is not counted.

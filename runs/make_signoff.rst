@@ -83,6 +83,22 @@ lock, so each level's wait is in its wall time.
 ``make signoff: every step passed``. The excerpts are in
 ``runs/signoff_excerpts_1ghz.txt`` and ``runs/flat_timing_1ghz.txt``.
 
+Release 1.2 sequence at ``b480742``
+-----------------------------------
+
+``make signoff-r12`` on another clean clone of ``b480742`` (in the work area,
+empty build folder, 8 threads), from 15:21 to 18:56 on 2026-12-24, alongside
+the 1.3 run; the waits for the sign-off lock are in the sign-off steps' times.
+Every step of the 1.2 sequence below ran with the result it had at
+``7252ffa``: the four 1.1 layouts (93, 148, 132, 140 s) matched the
+base-layer record, the change touched four nets of each top and no cell, the
+mask reports found the same layers, and the four levels gave ``SIGNOFF PASS``
+with the same setup, hold, drop and power (now with ``lock`` passing, since the
+clone lies in the work area). The changed windows were all checked (3,359 s
+with the waits), and every own check passed; the last step, the final's
+targets, failed on the listed final slice utilization (51.7%), as at
+``7252ffa``.
+
 Release 1.2 run: commit ``7252ffa``
 -----------------------------------
 

@@ -76,3 +76,4 @@ ec71b98,vfpu_slice_1ghz,dev,route (flow),+30.4,0,+6.6,0,-,3715.6,"first 1 GHz la
 ec71b98,vfpu_1ghz,dev,route (flow),+41.9,0,+9.5,0,-,3693.5,"first 1 GHz layout; pt_in 2 delay cells a bit"
 b480742,vfpu_slice_1ghz,release-1.3,signoff,+50.0,0,+6.3,-,0,3673.9,"SIGNOFF PASS, 0.38%, 26.83 mW; runs/make_signoff.rst"
 b480742,vfpu_1ghz,release-1.3,signoff,+45.6,0,+8.6,-,0,3473.8,"SIGNOFF PASS, 1.82%, 223.5 mW, frozen outline/pins/pin order; flat worst +6.6, skew 26.8/15.7 ps"
+b480742,all,signoff-r12,signoff,-,-,-,-,0,-,"make signoff-r12 at the 1.3 release commit: four 1.1 levels match their record, four 1.2 levels SIGNOFF PASS with 7252ffa's figures (lock passing); last step fails on the listed final slice utilization; runs/make_signoff.rst"

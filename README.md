@@ -3,7 +3,8 @@
 kenilworth-vfpu is the vector floating-point unit of the radar DSP. It executes
 decoded IEEE 754 binary32 vector ops (FMA, add, multiply, compare, convert) on
 16 lanes, two in each of eight identical slice partitions (`vfpu_slice`, three
-64x64 register-file macros each) under a top (`vfpu`), in ASAP7 at 850 MHz.
+64x64 register-file macros each) under a top (`vfpu`), in ASAP7 at 850 MHz, and
+at 1 GHz as a speed grade of the base revision.
 
 ![Routed unit: eight slices in two mirrored rows about the spine, wires of M4 to M7](runs/top_route.png)
 
@@ -13,6 +14,33 @@ the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for the
 team that places the unit in [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+**Release 1.3 is commit `b480742`** (tag `v1.3`, release note in
+[doc/release.rst](doc/release.rst)). It is a 1 GHz speed grade of the base
+revision: release 1.2's function (`CTRL` resets to `0x08`) laid out anew at
+`clk_core` 1.000 ns on new base layers, so `REVISION` reads `0x20`, with the
+outline, pins and pin order of the 1.0 record. Its release run, `make signoff`
+from a clean checkout with an empty build folder at 8 threads
+([runs/make_signoff.rst](runs/make_signoff.rst)), gave:
+
+- `SIGNOFF PASS vfpu_slice_1ghz` (+50.0 ps setup at SS, +6.3 ps hold at FF,
+  0.38% drop, 26.83 mW) and `SIGNOFF PASS vfpu_1ghz` (+45.6 ps, +8.6 ps,
+  1.82%, 223.5 mW), with `lock` passing on the locked testbench, `frozen`
+  holding outline, pins and pin order to the rebuilt 1.2 top, and `equiv`
+  against the 1.3 sources.
+- Every own check passing on the 1 GHz levels: flat timing in both modes
+  (worst +6.6 ps, flag loops +305.5 and +291.5 ps), port-register skew 26.8 ps
+  SS and 15.7 ps FF, scan shift, four-state, targets (SLVT 3.6% of the unit),
+  rail vias, pins against the 1.0 record, and the base-layer record of both
+  levels.
+- The 1 GHz hand-off views, every SDC at 1,000 ps (functional) as the
+  sign-off configurations give it; the check fails on the 850 MHz views.
+- Synthesis at the new period closed both levels; no logic change was needed
+  ([runs/speed_grade.rst](runs/speed_grade.rst) compares the two grades).
+- `make signoff-r12` on a clean checkout of the same commit: every step of release 1.2 as at `7252ffa`: the four 1.1 levels rebuilt and matched to their record, the metal change, masks (base top 4 layers, final top 6, slices none), `SIGNOFF PASS` at all four 1.2 levels with 1.2's figures (`lock` passing), both changed-window DRCs, and every own check; its last step failed, as at `7252ffa`, on the listed final slice utilization (51.7%).
+
+Still open: the DRC coverage goal at 1 GHz (slice 84 of 100 windows, top 177 of 882), the 1.2 items below, and the weaknesses listed in the
+release note.
 
 **Release 1.2 is commit `7252ffa`** (release note in
 [doc/release.rst](doc/release.rst)). It is the first change made by metal
@@ -68,41 +96,45 @@ outline, pins, slice places and register-file places.
 Figures below come from the release 1.2 run at `7252ffa` (rows in
 [runs/runs.csv](runs/runs.csv) and [runs/signoff.csv](runs/signoff.csv)),
 except where a row names release 1.1 (`6692692`): the slices and the size
-figures are the 1.1 layouts', which 1.2 rebuilds unchanged.
+figures are the 1.1 layouts', which 1.2 rebuilds unchanged. The 1 GHz column
+comes from the release 1.3 run at `b480742`.
 
-| Target | Required | Base | Final | Source |
-| --- | --- | --- | --- | --- |
-| FMA throughput, normal operands | 1 per cycle | 1.000 | 1.000 | bench `test=workload` |
-| FMA latency, acceptance to completion | at most 12 cycles | 10 | 10 | bench `test=workload` |
-| Bench, mutants, coverage | all pass | pass on both levels | pass on both levels | whole sign-off runs |
-| Estimate accuracy | stated bound | opcodes reserved (default NaN, NV) | FRECPE 2^-7.48, FRSQRTE 2^-7.31 over every input | `make -C model check-estimates` |
-| Slice size | about 23,100 cells (25,000 final) | 18,228 at OQ_DEPTH 12: **missed**, planned size corrected | 19,233 | synthesis at SS |
-| Top size | about 13,000 cells | 13,414 (the 1.2 RTL as synthesized for `equiv`; the layout is the 1.1 top of 13,430) | 13,453 (1.1: 13,427) | sign-off `synth_cells` |
-| Unit, placed cells | about 213,000 | 222,073 (top 29,889 and 8 x 24,023), spares included | 235,114 (top 29,410 and 8 x 25,713) | `make check-targets` |
-| Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% (50.5% with spares) | the base's, 51.7% (52.1% with spares): **missed** | `make check-targets` |
-| Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | `make check-targets`, sign-off `frozen` |
-| Channels between slice columns | at most 12 um | 10.8 um | 10.8 um | `make check-targets` |
-| Slice setup at SS / hold at FF | met, 5% OCV | +102.3 ps / +7.0 ps | +102.0 ps / +6.7 ps | slice sign-off |
-| Top setup at SS / hold at FF | met, 5% OCV | +150.9 ps / +12.7 ps | +162.3 ps / +5.2 ps | top sign-off |
-| Flag loops, flat across levels | one cycle | replay +455.1 ps, full +490.0 ps at SS | replay +367.7 ps, full +427.7 ps | `make flat-timing` (worst endpoint of each loop, the issue clock gate's enable) |
-| Flat timing, both modes | met | worst +6.9 ps (hold) | worst +6.3 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
-| Port-register skew across levels | at most 30 ps | 19.7 ps SS, 17.6 ps FF | 24.6 ps SS, 19.1 ps FF | `make flat-timing`, `make check-targets` |
-| SLVT share | at most 32% | 0.5% of the unit's cells | 0.3% | `make check-targets` |
-| Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | as set | `make check-floorplan`, sign-off routing |
-| Static IR drop | slice 0.5%, top 2.5%, unit 3% | 0.333%, 1.60%, 1.93% | 0.332%, 1.61%, 1.94% | sign-off, `make check-targets` |
-| Power at TT | | slice 23.59 mW, top 195.7 mW | slice 23.71 mW, top 196.4 mW | sign-off |
-| Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift; spare flops stay out of the chains | 41,970 and 4,603 flops, all shift | `make scan-shift SCAN_STAGE=6_final` |
-| Four-state run after reset | no unknown control output | pass | pass | `make four-state` |
-| Protocol models | no error, under 5 minutes | no error | the base's | `make model` |
-| DRC windows checked (1.1 layouts) | every slice window, three quarters of each top's | none failing; slice 91 of 100 (whole run and 26 seeds), top 532 of 882 (whole run and 6 seeds): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | none failing; slice 89 of 100 (17 seeds), top 481 of 882 (5 seeds): **not reached** | `signoff run`, `--seed N` |
-| DRC of the windows with a 1.2 wire | every one | 2 of 2 (whole run and seed 4), none failing | 2 of 2 (whole run and seed 4), none failing | `make r12-drc-windows` |
-| Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.20%); none used by 1.2 | slice 240 (0.93%), top 360 in 24 clusters (1.22%); none used by 1.2 | spare reports, `make check-targets` |
-| Pins and outline against release 1.0 | unchanged | as recorded | as recorded | `make check-pins final-check-pins` |
-| Base-layer record | reproduced by a clean build | all four levels match in the 1.2 release run | | `make r12-base-layers` |
-| `CTRL` after a core reset, `REVISION` | `0x08`; `0x11` base, `0x91` final | `0x08`, `0x11` | `0x08`, `0x91` | bench on the 1.2 sources (`test=ring`, `test=timing`, `test=reset_core`) |
-| Metal-only change | no cell added, removed, resized or moved; clock tree kept | 0 cells changed, 4 nets rerouted | 0 cells changed, 4 nets rerouted | sign-off `frozen` |
-| Masks of 1.2 against 1.1 | tops: routing metal and vias only; slices: none | top M2 M3 V1 V2; slice none | top M2 M3 M4 V1 V2 V3; slice none | `make r12-mask-reports` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | `signoff run` in `make signoff` |
+| Target | Required | Base | Final | 1 GHz base (1.3) | Source |
+| --- | --- | --- | --- | --- | --- |
+| FMA throughput, normal operands | 1 per cycle | 1.000 | 1.000 | 1.000 | bench `test=workload` |
+| FMA latency, acceptance to completion | at most 12 cycles | 10 | 10 | 10 | bench `test=workload` |
+| Bench, mutants, coverage | all pass | pass on both levels | pass on both levels | pass on both levels (testbench locked, one patched line) | whole sign-off runs |
+| Estimate accuracy | stated bound | opcodes reserved (default NaN, NV) | FRECPE 2^-7.48, FRSQRTE 2^-7.31 over every input | opcodes reserved (base revision) | `make -C model check-estimates` |
+| Slice size | about 23,100 cells (25,000 final) | 18,228 at OQ_DEPTH 12: **missed**, planned size corrected | 19,233 | 18,507 at 1.000 ns (sign-off `synth_cells`) | synthesis at SS |
+| Top size | about 13,000 cells | 13,414 (the 1.2 RTL as synthesized for `equiv`; the layout is the 1.1 top of 13,430) | 13,453 (1.1: 13,427) | 13,407 | sign-off `synth_cells` |
+| Unit, placed cells | about 213,000 | 222,073 (top 29,889 and 8 x 24,023), spares included | 235,114 (top 29,410 and 8 x 25,713) | 227,493 (top 29,325 and 8 x 24,771), spares included | `make check-targets` |
+| Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% (50.5% with spares) | the base's, 51.7% (52.1% with spares): **missed** | the base's, 50.5% (50.8% with spares) of the scan-inserted netlist; 54.6% routed | `make check-targets` |
+| Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | the base's (`[frozen]` against the rebuilt 1.2 top) | `make check-targets`, sign-off `frozen` |
+| Channels between slice columns | at most 12 um | 10.8 um | 10.8 um | 10.8 um | `make check-targets` |
+| Slice setup at SS / hold at FF | met, 5% OCV | +102.3 ps / +7.0 ps | +102.0 ps / +6.7 ps | +50.0 ps / +6.3 ps at 1.000 ns | slice sign-off |
+| Top setup at SS / hold at FF | met, 5% OCV | +150.9 ps / +12.7 ps | +162.3 ps / +5.2 ps | +45.6 ps / +8.6 ps at 1.000 ns | top sign-off |
+| Flag loops, flat across levels | one cycle | replay +455.1 ps, full +490.0 ps at SS | replay +367.7 ps, full +427.7 ps | replay +305.5 ps, full +291.5 ps at SS (worst of each loop's three groups) | `make flat-timing` (worst endpoint of each loop, the issue clock gate's enable) |
+| Flat timing, both modes | met | worst +6.9 ps (hold) | worst +6.3 ps (hold) | worst +6.6 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
+| Port-register skew across levels | at most 30 ps | 19.7 ps SS, 17.6 ps FF | 24.6 ps SS, 19.1 ps FF | 26.8 ps SS, 15.7 ps FF | `make flat-timing`, `make check-targets` |
+| SLVT share | at most 32% | 0.5% of the unit's cells | 0.3% | 3.8% slice, 1.9% top, 3.6% unit | `make check-targets` |
+| Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | as set | as set | `make check-floorplan`, sign-off routing |
+| Static IR drop | slice 0.5%, top 2.5%, unit 3% | 0.333%, 1.60%, 1.93% | 0.332%, 1.61%, 1.94% | 0.38%, 1.82%, 2.20% | sign-off, `make check-targets` |
+| Power at TT |  | slice 23.59 mW, top 195.7 mW | slice 23.71 mW, top 196.4 mW | slice 26.83 mW, top 223.5 mW | sign-off |
+| Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift; spare flops stay out of the chains | 41,970 and 4,603 flops, all shift | 17 chains at the top, 8 a slice, all shift | `make scan-shift SCAN_STAGE=6_final` |
+| Four-state run after reset | no unknown control output | pass | pass | pass | `make four-state` |
+| Protocol models | no error, under 5 minutes | no error | the base's | the base's | `make model` |
+| DRC windows checked (1.1 layouts) | every slice window, three quarters of each top's | none failing; slice 91 of 100 (whole run and 26 seeds), top 532 of 882 (whole run and 6 seeds): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | none failing; slice 89 of 100 (17 seeds), top 481 of 882 (5 seeds): **not reached** | see below the table | `signoff run`, `--seed N` |
+| DRC of the windows with a 1.2 wire | every one | 2 of 2 (whole run and seed 4), none failing | 2 of 2 (whole run and seed 4), none failing | not applicable (new base layers) | `make r12-drc-windows` |
+| Spare cells | about 1% of placed cells | slice 240 (1.00%), top 360 in 24 clusters (1.20%); none used by 1.2 | slice 240 (0.93%), top 360 in 24 clusters (1.22%); none used by 1.2 | slice 240 (0.97%), top 345 (1.18%) | spare reports, `make check-targets` |
+| Pins and outline against release 1.0 | unchanged | as recorded | as recorded | as recorded; hand-off LEF pins equal 1.2's | `make check-pins final-check-pins` |
+| Base-layer record | reproduced by a clean build | all four levels match in the 1.2 release run |  | both levels match `signoff/base_layers_1ghz` in the 1.3 release run | `make r12-base-layers` |
+| `CTRL` after a core reset, `REVISION` | `0x08`; `0x11` base, `0x91` final | `0x08`, `0x11` | `0x08`, `0x91` | `0x08`, `0x20` | bench on the 1.2 sources (`test=ring`, `test=timing`, `test=reset_core`) |
+| Metal-only change | no cell added, removed, resized or moved; clock tree kept | 0 cells changed, 4 nets rerouted | 0 cells changed, 4 nets rerouted | not applicable | sign-off `frozen` |
+| Masks of 1.2 against 1.1 | tops: routing metal and vias only; slices: none | top M2 M3 V1 V2; slice none | top M2 M3 M4 V1 V2 V3; slice none | not applicable (full mask set) | `make r12-mask-reports` |
+| `pt_in` stage (west pass-through) | setup at SS, hold at SS and FF | 2 or 3 delay cells a bit (1,545), +169.6 ps setup at 1.176 ns | the base's | 2 cells a bit (1,152), +89.3 ps setup SS, +20.9 ps hold FF | `make pt-window` ([runs/speed_grade.rst](runs/speed_grade.rst)) |
+| Hand-off SDC clocks | the sign-off configuration's period | | | 12 of 12 SDCs: 1,000 ps func, 10 ns shift | `make ghz-handoff-clock-check` |
+| DRC windows checked (1 GHz layouts) | every slice window, three quarters of the top's | | | none failing; slice 84 of 100 (whole run and 8 seeds), top 177 of 882 (whole run): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | `signoff run`, `--seed N`, `scripts/drc_coverage.sh` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS at 1.000 ns | `signoff run` in `make signoff` |
 
 The drop's growth per slice against the base, placed cells of the unit and the
 final revision's own checks are in [runs/final_revision.rst](runs/final_revision.rst).
