@@ -253,25 +253,34 @@ order between them is needed.
        after the third edge, the top's logic is reset at the fourth and the
        slices' at the fifth. After the release the top's logic runs from the
        fourth edge that samples the reset high, and the first transfer can
-       take place at the fifth. Ops in flight, load data held and store data
-       not yet taken are discarded without completions. ``CTRL``,
+       take place at the fifth. Until the ports close, ops accepted before
+       the reset can still complete and hand over store data; the front end
+       ignores completions from the fall of ``rst_core_n`` on. Then ops in
+       flight, load data held and store data not yet taken are discarded
+       without completions. ``CTRL``,
        ``XMASK``, ``XFLAGS`` and the counters return to their reset values,
        and ring accesses are answered with error status. The register file
        is not reset. The pass-through bus is not affected.
    * - ``rst_ring_n``
      - Ring frames in flight are dropped and ``ring_out_valid`` is low from
        the third ``clk_ring`` edge that samples the reset low until the reset
-       ends. A frame that straddles the end of the reset is dropped whole.
-       The core registers keep their values and ops go on with them.
+       ends. A write in a dropped frame may or may not have been applied.
+       After the reset the unit takes a frame only from a first byte that
+       enters at the third ``clk_ring`` edge that samples ``rst_ring_n`` high
+       or later, and that follows a cycle with ``ring_in_valid`` low, so a
+       frame that straddles the end of the reset is dropped whole. The core
+       registers keep their values and ops go on with them.
 
 Load transfers are matched to ``LOAD`` ops by count, so a core reset puts two
 duties on the units around this one. The load/store unit must cancel every
 load transfer that belongs to a ``LOAD`` accepted before the reset, before
 ``ld_ready`` rises again. Otherwise the next load takes the stale transfer and
 every later load is off by one (design review, finding 16). The front end must
-take every op accepted before the reset as discarded and expect no completion
-for it. Both rules include the ops and transfers taken in the two or three
-cycles between the fall of ``rst_core_n`` and the closing of the ports. A
+take every op accepted before the reset as discarded. Both rules include the
+ops and transfers taken in the two or three cycles between the fall of
+``rst_core_n`` and the closing of the ports. Until the ports close, ops
+accepted before the reset can still complete and hand over store data; the
+front end ignores completions from the fall of ``rst_core_n`` on. A
 transfer offered while the port's ready is low is not taken, so traffic may go
 on offering through a reset (interface specification, section Integration
 rules for a core reset).

@@ -295,11 +295,13 @@ rounding mode of ``CTRL``.
      - A, B
    * - 10
      - ``FCVTWS``
-     - ``a`` converted to a signed 32-bit integer
+     - ``a`` converted to a signed 32-bit integer, rounded by ``CTRL.rm``,
+       NX when inexact
      - A
    * - 11
      - ``FCVTSW``
-     - ``a`` read as a signed 32-bit integer, converted to binary32
+     - ``a`` read as a signed 32-bit integer, converted to binary32, rounded
+       by ``CTRL.rm``, NX when inexact
      - A
    * - 12
      - ``LOAD``
@@ -584,7 +586,8 @@ its destination register is written at the end of cycle A+8 and ``cpl_valid``
 is high in cycle A+10. An op issues at the earliest in A+1, one cycle after the
 op ahead of it, and a dependent op (one that reads a destination of an earlier
 op) issues at the earliest six cycles after its producer. An op that waits on
-nothing but these rules completes nine cycles after it issues.
+nothing but these rules completes nine cycles after it issues, and a store in
+the cycle after its data is taken, once every older op has completed.
 
 Completions leave in program order, one per cycle at most. A store completes at
 the earliest in the cycle after its data is taken on the store port, and never
@@ -609,9 +612,10 @@ whose operands are neither NaNs nor infinities takes its slice's assist when
 one of the values it sums is subnormal (an operand of ``FADD`` or ``FSUB``, a
 factor of a nonzero product, or the addend), or when its exact result is
 nonzero and below 2^-126 in magnitude. The test is made on exponents alone, so
-a lane whose result lies a little above 2^-126, or whose subtraction cancels,
-may take the assist too. Every lane that takes the assist is timed by the rules
-below, whatever its op.
+a lane may also take it when it has no addend (or a zero one) and its product
+is below 2^-124, or when it subtracts and its larger summand is below 2^-77; no
+other lane takes the assist. Every lane that takes the assist is timed by the
+rules below, whatever its op.
 
 We count from cycle W, the cycle at whose end the op would be written on the
 fixed schedule (A+8 for an op that issues in A+1, and in general its issue
@@ -631,6 +635,10 @@ these rules on its own:
    the cycle that follows the slice's last write off the fixed schedule. For
    one run of replayed ops, ``REPLAYk`` therefore grows by the last late
    write's cycle less W of the first assisted op, plus three.
+
+While any replay flag is high, an op that reads a register with a write not yet
+reported by every slice issues at the earliest two cycles after the last slice
+has written it.
 
 Ops accepted in consecutive cycles, each reading no result of another, give
 the figures below. A_0 is the cycle in which the first op of the run is
@@ -674,7 +682,8 @@ Loads and stores
 
 The n-th load transfer after reset belongs to the n-th ``LOAD`` op after
 reset, in program order. A transfer may arrive before or after its op. The load
-buffer holds two transfers, and ``ld_ready`` is high while it has a free entry.
+buffer holds two transfers. ``ld_ready`` is high while both entries are free
+and, while one transfer is held, in every second cycle.
 A ``LOAD`` op waits at issue until its data is present.
 
 The n-th store transfer belongs to the n-th ``STORE`` op. ``st_data`` carries
@@ -718,21 +727,24 @@ unchanged.
 
 The status is error, and the register is not accessed, when the core is in
 reset (every access whose first byte enters six or more ``clk_ring`` cycles
-after ``rst_core_n`` falls and before the core ports open again), when the
+after ``rst_core_n`` falls and more than two before the core ports open again),
+when the
 previous access to this unit has not finished its crossing into the core
 (accesses closer than 16 ``clk_ring`` cycles may meet this), when the address
 is not in the register table, or when a write addresses the read-only
-``REVISION``. An access whose first byte enters within five ``clk_ring``
-cycles after the core ports open may be answered either way, and every later
-one is served. An error response carries zero as data. A write answered OK
+``REVISION``. An access whose first byte enters within two ``clk_ring`` cycles
+before or five after the core ports open may be answered either way, and every
+later one is served. An error response carries zero as data. A write answered OK
 has been applied in the core; a write answered with an error has not, and
 never will be.
 
 A ring reset alone idles ``ring_out_valid`` from the third ``clk_ring`` edge
 that samples it low, drops the frames in flight and leaves the core registers
-and the computation as they are. After the reset the unit takes a frame only
-from a first byte that follows a cycle with ``ring_in_valid`` low, so a frame
-that straddles the end of the reset is dropped whole.
+and the computation as they are. A write in a dropped frame may or may not have
+been applied. After the reset the unit takes a frame only from a first byte
+that enters at the third ``clk_ring`` edge that samples ``rst_ring_n`` high or
+later, and that follows a cycle with ``ring_in_valid`` low, so a frame that
+straddles the end of the reset is dropped whole.
 
 Registers
 ~~~~~~~~~
@@ -800,8 +812,9 @@ returns them to their reset values.
      - ``[7:0]``
      - R, W clears
      - ``0x00``
-     - Low byte of the count of issue cycles lost to full flags,
-       saturating at ``0xFFFF``. Reading it copies the high byte into a
+     - Low byte of the count of cycles in which the op at the head of the
+       queue is held by a full flag and by no other issue rule, saturating
+       at ``0xFFFF``. Reading it copies the high byte into a
        holding register.
    * - ``0x21``
      - ``FULLSTALL_HI``
@@ -916,15 +929,18 @@ Each reset input is synchronized in its own domain by three flip-flops. With
        at the fourth and the slices' at the fifth. After the release, the
        top's logic runs from the fourth edge that samples the reset high,
        and the ports open after it, so the first transfer can take place
-       at the fifth. Ops in flight, load data held and store data not yet
-       taken are discarded without completions. ``CTRL``, ``XMASK``,
-       ``XFLAGS`` and the counters return to their reset values. Ring
-       accesses are answered with error status. The pass-through bus is
-       not affected.
+       at the fifth. Until the ports close, ops accepted before the reset can
+       still complete and hand over store data; the front end ignores
+       completions from the fall of ``rst_core_n`` on. Then ops in flight,
+       load data held and store data not yet taken are discarded without
+       completions. ``CTRL``, ``XMASK``, ``XFLAGS`` and the counters return
+       to their reset values. Ring accesses are answered with error status.
+       The pass-through bus is not affected.
    * - ``rst_ring_n`` alone
      - Ring frames in flight are dropped and ``ring_out_valid`` is low until
-       the reset has ended. The core registers keep their values, and ops
-       go on with them.
+       the reset has ended. A write in a dropped frame may or may not have
+       been applied. The core registers keep their values, and ops go on
+       with them.
 
 Integration rules for a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -932,11 +948,13 @@ Integration rules for a core reset
 Because load transfers are matched to load ops by count, the load/store unit
 must cancel every load transfer that belongs to an op accepted before the core
 reset, before ``ld_ready`` rises again after it. In the same way, the front end
-must treat every op accepted before the reset as discarded, and expect no
-completion for it. This includes the ops and load transfers taken in the two
-or three cycles between the assertion of ``rst_core_n`` and the closing of
-the ports. The register file is not reset, so its contents after a core reset
-are unknown until written. A transfer offered in any cycle in which the port's ready is
+must treat every op accepted before the reset as discarded. This includes the
+ops and load transfers taken in the two or three cycles between the assertion
+of ``rst_core_n`` and the closing of the ports. Until the ports close, ops
+accepted before the reset can still complete and hand over store data; the
+front end ignores completions from the fall of ``rst_core_n`` on. The register
+file is not reset, so its contents after a core reset are unknown until
+written. A transfer offered in any cycle in which the port's ready is
 low is not taken, so offering traffic through a reset is harmless.
 
 Where requests meet
@@ -975,7 +993,8 @@ Where requests meet
    * - Ring access during a core reset
      - Answered with error status, and not applied.
    * - Ring access during a ring reset
-     - The frame is dropped.
+     - The frame is dropped. A write in a dropped frame may or may not have
+       been applied.
    * - ``st_ready`` low
      - ``st_valid`` and ``st_data`` hold. Store ops keep issuing while the
        store buffer has a free entry, and the completion table fills.

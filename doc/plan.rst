@@ -171,9 +171,9 @@ E4 leaves a bubble at W.
 The top sees the full flag one cycle after it rises and stops issuing. The two
 ops that were already in the issue register and on the broadcast wires land in
 a two-entry skid buffer at the slice input, and S0 takes from the skid buffer
-first when the hold ends. This is the only case in which a replay stalls
-issue. The completion table has ``OQ_DEPTH`` + 6 entries, so it does not stop
-issue before a queue is full.
+first when the hold ends. Apart from rule 2, this is the only case in which a
+replay stalls issue. The completion table has ``OQ_DEPTH`` + 6 entries, so it
+does not stop issue before a queue is full.
 
 With flush-to-zero on, subnormal inputs read as zero and tiny results are
 flushed in the lane itself, and nothing is replayed. Compare and convert never
@@ -218,8 +218,9 @@ at the ends of t+2, t+3 and t+4, and a compare clocks none of them.
 Loads, stores and completions
 -----------------------------
 
-The top's load buffer holds two 512-bit transfers, and ``ld_ready`` is
-registered high while an entry is free. Transfers are matched to ``LOAD`` ops
+The top's load buffer holds two 512-bit transfers. ``ld_ready`` is registered:
+it is high while both entries are free and, while one transfer is held, in
+every second cycle. Transfers are matched to ``LOAD`` ops
 by count. A ``LOAD`` issues only with its data present. The data travels with
 the broadcast, each slice taking its 64 bits, and follows a delay path through
 S0 to E4, held with the pipeline, to W. Loads therefore share the write schedule
@@ -238,7 +239,8 @@ Completions leave in program order from the completion table, which also
 serves as the pending-write table of rule 2. An entry holds the op's tag, its
 destination, a bit for each slice's report and the OR of the reported flags.
 An arithmetic op, a load or a reserved op completes when all eight slices have
-reported. A store completes when its data is taken. Completions of younger ops
+reported. A store completes in the cycle after its data is taken, once every
+older op has completed. Completions of younger ops
 wait behind a store whose data is not yet taken, and with ``st_ready`` held low
 the completion table fills and rule 4 stops issue.
 
@@ -268,7 +270,8 @@ The issue stage attaches ``CTRL.rm`` and ``CTRL.ftz`` to each op as it issues,
 so a configuration change needs no drain. The exception masks only decide
 ``cpl_trap``. ``XFLAGS`` collects the flags of every completion. The replay
 counters count, for each slice, the cycles in which its replay flag was high,
-and ``FULLSTALL`` counts the issue cycles lost to full flags.
+and ``FULLSTALL`` counts the cycles in which the op at the head of the queue is
+held by a full flag and by no other issue rule.
 
 Pass-through bus
 ----------------
@@ -299,11 +302,15 @@ reset one cycle after the top, well before the first op can reach them.
 
 A core reset alone closes the core ports, discards the ops in flight without
 completions, drops load data held and store data not taken, and returns the
-configuration to its defaults. Ring accesses are answered with an error until
-it ends. The load/store unit must cancel the load transfers that belong to
-ops accepted before the reset, before ``ld_ready`` rises again, because
+configuration to its defaults. Until the ports close, ops accepted before the
+reset can still complete and hand over store data; the front end ignores
+completions from the fall of ``rst_core_n`` on. Ring accesses are answered with
+an error until two ``clk_ring`` cycles before the ports open again. The
+load/store unit must cancel the load transfers that belong to ops accepted
+before the reset, before ``ld_ready`` rises again, because
 transfers are matched to ops by count. A ring reset alone idles the ring output
-and drops frames in flight. Computation goes on with the current
+and drops frames in flight; a write in a dropped frame may or may not have been
+applied. Computation goes on with the current
 configuration.
 
 Full scan uses the kit's scan flops. Their output is inverted, so chains
