@@ -12,7 +12,7 @@ CHECK_FLAT_DIR ?= $(PNR_DIR)/flat
 
 include tools/sim.mk
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault four-state four-state-fault \
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-fault four-state four-state-fault four-state-replay-fault \
 	check-targets check-targets-fault check-targets-clock-fault check-targets-flat-fault \
 	drc-macro-rails drc-macro-rails-fault \
 	pins-record check-pins check-pins-placed check-pins-fault final-check-pins \
@@ -42,7 +42,8 @@ scan-shift-fault:
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 FOUR_STATE_DESIGN ?= designs/vfpu.json
 FOUR_STATE_RUN ?= rtl
-four_state = python3 scripts/four_state/run.py --design $(FOUR_STATE_DESIGN) --simulate "$(call sim_four_state,four_state_tb)"
+four_state_run = python3 scripts/four_state/run.py --simulate "$(call sim_four_state,four_state_tb)"
+four_state = $(four_state_run) --design $(FOUR_STATE_DESIGN)
 
 four-state:
 	$(four_state) --out $(FOUR_STATE_DIR)/$(FOUR_STATE_RUN)
@@ -53,6 +54,17 @@ four-state-fault:
 		> $(FOUR_STATE_DIR)/fault.txt; status=$$?; cat $(FOUR_STATE_DIR)/fault.txt; test $$status -ne 0
 	grep -q "st_valid is x" $(FOUR_STATE_DIR)/fault.txt
 	@echo "the four-state run failed on the store buffer without reset, as it must"
+
+# The run must fail unless a slice replays: on the 1.2 and 1 GHz sources, whose CTRL resets with
+# ftz set, leaving out the ring write of CTRL flushes the burst's subnormal product
+four-state-replay-fault: r12-src r13-src
+	for design in vfpu_r12 vfpu_1ghz; do \
+		$(four_state_run) --design designs/$$design.json --out $(FOUR_STATE_DIR)/replay_fault_$$design \
+			--plusarg four_state_no_ctrl_write > $(FOUR_STATE_DIR)/replay_fault_$$design.txt; status=$$?; \
+		cat $(FOUR_STATE_DIR)/replay_fault_$$design.txt; test $$status -ne 0 || exit 1; \
+		grep -q "no slice's replay flag was high" $(FOUR_STATE_DIR)/replay_fault_$$design.txt || exit 1; \
+	done
+	@echo "the four-state run failed without the write of CTRL on the 1.2 and 1 GHz sources, as it must"
 
 # Targets of the placed or routed levels and of the sign-off reports
 SLICE_SIGNOFF_RUN ?= vfpu_slice.full

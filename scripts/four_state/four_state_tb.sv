@@ -99,15 +99,49 @@ module four_state_tb;
         end
     end
 
-    // Completions and store transfers
+    // Completions and store transfers, and the cycles in which any slice's replay or full flag
+    // is high: the run must see a replay, or the assist, the ordering queue's hold, the full flag
+    // and the skid buffer have not left their reset state
     int completed = 0;
     int stored = 0;
+    int replay_cycles = 0;
+    int full_cycles = 0;
     always @(posedge clk_core) begin
         if (cpl_valid === 1'b1)
             completed++;
         if (st_valid === 1'b1 && st_ready)
             stored++;
+        if ((|dut.replay) === 1'b1)
+            replay_cycles++;
+        if ((|dut.full) === 1'b1)
+            full_cycles++;
     end
+
+    // A ring write of CTRL, driven between falling ring edges, and its response checked: kind OK,
+    // hop count zero, the address and the write data, eight ring cycles later
+    task automatic write_ctrl(logic [7:0] value);
+        logic [7:0] request[3] = '{8'h40, 8'h00, value};
+        logic [7:0] response[3];
+        int got = 0;
+        foreach (request[index]) begin
+            @(negedge clk_ring);
+            ring_in_valid = 1'b1;
+            ring_in_data = request[index];
+        end
+        @(negedge clk_ring);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        for (int cycle = 0; cycle < 40 && got < 3; cycle++) begin
+            @(negedge clk_ring);
+            if (ring_out_valid === 1'b1)
+                response[got++] = ring_out_data;
+        end
+        if (got < 3)
+            $fatal(1, "four-state: %0d of 3 response bytes to the write of CTRL", got);
+        if (response[0] !== 8'h80 || response[1] !== 8'h00 || response[2] !== value)
+            $fatal(1, "four-state: the write of CTRL was answered %02h %02h %02h, expected 80 00 %02h",
+                   response[0], response[1], response[2], value);
+    endtask
 
     // Decoded op: tag, opcode, destination, sources A, B and C, all lanes enabled
     localparam logic [3:0] FMADD = 4'd0;
@@ -164,9 +198,15 @@ module four_state_tb;
         rst_core_n = 1'b1;
         rst_ring_n = 1'b1;
 
-        // Idle after reset
+        // Idle after reset, then CTRL written with ftz clear (round to nearest even), since CTRL
+        // resets with ftz set from release 1.2 and would flush the subnormal product of the burst.
+        // The plusarg +four_state_no_ctrl_write leaves the write out, so that the run must fail.
         phase = "idle";
         repeat (100) @(negedge clk_core);
+        if (!$test$plusargs("four_state_no_ctrl_write")) begin
+            phase = "ring";
+            write_ctrl(8'h00);
+        end
 
         // A short burst: six loads, arithmetic on them, a subnormal product that takes the
         // assist and replays, and two stores. Every register that an op reads is loaded first,
@@ -207,7 +247,10 @@ module four_state_tb;
             $fatal(1, "four-state: %0d unknown control outputs in %0d cycles", unknowns, cycles_checked);
         if (completed != sent || stored != 2)
             $fatal(1, "four-state: the burst did not finish");
-        $display("four-state: PASS, %0d cycles checked, %0d ops and %0d stores completed", cycles_checked, completed, stored);
+        if (replay_cycles == 0)
+            $fatal(1, "four-state: no slice's replay flag was high, so the burst did not reach the assist");
+        $display("four-state: PASS, %0d cycles checked, %0d ops and %0d stores completed, replay flags high in %0d cycles, full flags in %0d",
+                 cycles_checked, completed, stored, replay_cycles, full_cycles);
         $finish;
     end
 

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--patch", help="patch applied to a copy of the RTL under --out")
     parser.add_argument("--simulate", required=True, help="simulator command line, to which '-f FILES' is added")
+    parser.add_argument("--plusarg", action="append", default=[], help="plusarg given to the simulator, without its '+'")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
@@ -59,7 +60,7 @@ def main():
         handle.write(BENCH + "\n")
 
     log_path = os.path.join(args.out, "sim.log")
-    command = shlex.split(args.simulate) + ["-f", files_list]
+    command = shlex.split(args.simulate) + [f"+{word}" for word in args.plusarg] + ["-f", files_list]
     start = time.time()
     with open(log_path, "w") as log:
         try:
