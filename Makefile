@@ -44,6 +44,7 @@ include flow/metal/spare_trial.mk
 include flow/grade.mk
 include flow/grade_handoff.mk
 include scripts/speed_grade.mk
+include scripts/macro_paths.mk
 
 synth-slice: $(SYNTH_SLICE)/netlist.v
 synth-top: $(SYNTH_TOP)/netlist.v
@@ -139,6 +140,7 @@ signoff:
 	$(call signoff_step,four-state,$(signoff_make) four-state FOUR_STATE_DESIGN=designs/vfpu_1ghz.json FOUR_STATE_RUN=1ghz)
 	$(call signoff_step,four-state replay fault,$(signoff_make) four-state-replay-fault)
 	$(call signoff_step,flat timing,$(signoff_make) ghz-flat-timing)
+	$(call signoff_step,register-file paths,$(signoff_make) ghz-macro-paths MACRO_PARASITICS=$(BUILD)/signoff/vfpu_slice_1ghz.full/parasitics)
 	$(call signoff_step,drc rail vias,$(signoff_make) $(ghz_vars) drc-macro-rails $(ghz_checks))
 	$(call signoff_step,hand-off views,$(signoff_make) ghz-handoff)
 	$(call signoff_step,hand-off clock,$(signoff_make) ghz-handoff-clock-check)
@@ -172,6 +174,7 @@ signoff-r12:
 	$(call signoff_step,four-state,$(signoff_make) r12-src four-state FOUR_STATE_DESIGN=designs/vfpu_r12.json FOUR_STATE_RUN=r12)
 	$(call signoff_step,flat timing func,$(signoff_make) flat-timing $(r12_flat))
 	$(call signoff_step,flat timing shift,$(signoff_make) flat-timing-shift $(r12_flat))
+	$(call signoff_step,register-file paths,$(signoff_make) macro-paths MACRO_PARASITICS=$(BUILD)/signoff/vfpu_slice.full/parasitics && $(signoff_make) final-macro-paths MACRO_PARASITICS=$(BUILD)/signoff/vfpu_slice_final.full/parasitics)
 	$(call signoff_step,drc rail vias,$(signoff_make) drc-macro-rails $(r12_checks) TOP_SIGNOFF_RUN=vfpu_r12.full)
 	$(call signoff_step,final scan shift,$(signoff_make) $(final_vars) scan-shift SCAN_STAGE=6_final $(r12_final_checks) SCAN_DIR=$(BUILD)/checks/r12_final/scan_shift)
 	$(call signoff_step,final four-state,$(signoff_make) r12-final-src four-state FOUR_STATE_DESIGN=designs/vfpu_final_r12.json FOUR_STATE_RUN=r12_final)
