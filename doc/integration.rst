@@ -668,7 +668,7 @@ What differs is the following.
    * - Figure
      - Base
      - Final
-   * - Slice, setup at SS, hold at FF
+   * - Slice, setup at SS, hold at FF (estimates through the register files)
      - +94.8 ps, +7.8 ps
      - +92.1 ps, +4.2 ps
    * - Top, functional mode, setup at SS, hold at SS and FF
@@ -677,7 +677,8 @@ What differs is the following.
    * - Top, shift mode, setup at SS, hold at FF
      - +1,747 ps, +8.4 ps
      - +1,761 ps, +10.4 ps
-   * - Both levels flat, functional mode, setup, hold
+   * - Both levels flat, functional mode, setup, hold (estimates through the
+       register files)
      - +76.7 ps, +6.3 ps
      - +88.4 ps, +6.0 ps
    * - Port registers of both levels, spread at SS, FF
@@ -853,6 +854,13 @@ was run), the 1.3 figures those of the 1.3 release run (``make signoff`` at
        470 ps and 35 ps of uncertainty)
      - 671 ps
      - 495 ps
+   * - Slice, setup at SS, hold at FF (estimates through the register files)
+     - +102.3 ps, +7.0 ps
+     - +50.0 ps, +6.3 ps
+   * - Slice read path from the register files, setup at SS, with the macro's
+       delays scaled by the kit's spread between corners (estimate)
+     - +3.6 ps
+     - -48.6 ps, a miss
    * - Top, setup at SS, hold at FF
      - +150.9 ps, +12.7 ps
      - +45.6 ps, +8.6 ps
@@ -868,6 +876,15 @@ was run), the 1.3 figures those of the 1.3 release run (``make signoff`` at
    * - ``REVISION``
      - ``0x11``
      - ``0x20``
+
+The register file has a typical view only, so every slack through it is an
+estimate at both grades. Scaled by the spread of the kit's own flop between TT
+and SS (x1.515 at its widest), the 218 ps read takes 347 ps at SS, and the read
+path into E1 misses setup at 1 GHz by 48.6 ps (by 24.0 ps at the spread of the
+flop's first table entry, x1.407); the 850 MHz final slice's misses by 0.1 ps
+and the base slice's keeps +3.6 ps (*Register-file paths of the slices:
+estimates*). A register file whose SS view is slower than 240 ps, the figure
+that the constraints time, takes that time from E1.
 
 The power rises roughly with the clock rate, since the workload is the same
 per cycle. The Liberty views give the unit's timing at 1 GHz, from the new

@@ -52,8 +52,8 @@ With no stall an op moves like this (cycle A is its acceptance):
        the end of the cycle
    * - A+4 (E1)
      - slice
-     - read data arrives 218 ps after the clock; unpack, classify, Booth
-       encoding, exponent difference
+     - read data arrives 218 ps (typical) after the clock; unpack, classify,
+       Booth encoding, exponent difference
    * - A+5 (E2)
      - slice
      - partial-product tree, addend alignment
@@ -475,7 +475,12 @@ At SS, 0.63 V and 100 C, a stage has about 970 ps of logic: the period less
 the late derate, less 84 ps of scan-flop clock-to-output and 10 ps for the
 derate on the clock tree ((1,176 - 35 - 25) / 1.05 - 84 - 10 = 969 ps). The FMA
 gets four stages, E1 to E4. E1 starts 218 ps late, because its operands come
-from the macros.
+from the macros: 218 ps is the register file's typical read time, the only
+view it has, which the constraints derate to 240 ps at SS. Every slack through
+the macros is therefore an estimate. With the read time scaled by the kit's
+own spread between TT and SS (up to 347 ps), the read path keeps +3.6 ps in the
+base slice and misses by 0.1 ps in the final slice (*Register-file paths of
+the slices: estimates*).
 
 Flag loops
 ~~~~~~~~~~
@@ -804,8 +809,9 @@ Stage budget at 1.000 ns
 
 With the terms of section Stage budget, a stage at 1.000 ns has
 (1,000 - 35 - 25) / 1.05 - 84 - 10 = 801 ps of logic at SS, 168 ps less than
-at 850 MHz. E1 still gives 218 ps of it to the register file's read. Scaled
-from the 1.2 layouts, three paths are expected to fail:
+at 850 MHz. E1 still gives 218 ps of it to the register file's typical read,
+240 ps as constrained at SS. Scaled from the 1.2 layouts, three paths are
+expected to fail:
 
 .. list-table::
    :header-rows: 1
@@ -979,8 +985,14 @@ The first step closed both levels, so the later ones were not taken.
      - +30.4 ps
      - +41.9 ps
    * - Sign-off (release run at ``b480742``)
-     - +50.0 ps
+     - +50.0 ps, estimate through the register files
      - +45.6 ps
+
+The slice's figures include the paths from the register files, whose typical
+view makes them estimates. With the macro's read time scaled by the kit's
+spread between TT and SS, the read path into ``e2_assist`` misses by 48.6 ps
+(24.0 ps at the spread of the flop's first table entry), listed in
+``signoff/pending`` (*Register-file paths of the slices: estimates*).
 
 Synthesis at the new period maps the E3 add and the leading-zero logic with
 SLVT cells on its critical cone (13 of the 29 cells of the worst path into

@@ -77,3 +77,7 @@ ec71b98,vfpu_1ghz,dev,route (flow),+41.9,0,+9.5,0,-,3693.5,"first 1 GHz layout; 
 b480742,vfpu_slice_1ghz,release-1.3,signoff,+50.0,0,+6.3,-,0,3673.9,"SIGNOFF PASS, 0.38%, 26.83 mW; runs/make_signoff.rst"
 b480742,vfpu_1ghz,release-1.3,signoff,+45.6,0,+8.6,-,0,3473.8,"SIGNOFF PASS, 1.82%, 223.5 mW, frozen outline/pins/pin order; flat worst +6.6, skew 26.8/15.7 ps"
 b480742,all,signoff-r12,signoff,-,-,-,-,0,-,"make signoff-r12 at the 1.3 release commit: four 1.1 levels match their record, four 1.2 levels SIGNOFF PASS with 7252ffa's figures (lock passing); last step fails on the listed final slice utilization; runs/make_signoff.rst"
+7506d77,vfpu_slice,macro-paths,signoff slack,+102.3,0,+7.0,-,-,-,"release layout rebuilt (matches its base-layer record); signoff --only slack as in release 1.2; register-file read path +110.6 ps as constrained, +3.6 scaled by the kit's corner spread (+28.2 at the point); runs/macro_paths.rst"
+7506d77,vfpu_slice_final,macro-paths,signoff slack,+102.0,0,+6.7,-,-,-,"release layout rebuilt (matches its base-layer record); register-file read path +106.9 ps as constrained, -0.1 scaled (missed, estimate), +24.5 at the point; runs/macro_paths.rst"
+7506d77,vfpu_slice_1ghz,macro-paths,signoff slack,+50.0,0,+6.3,-,-,-,"release layout rebuilt (matches its base-layer record); register-file read path +58.4 ps as constrained, -48.6 scaled (missed, estimate), -24.0 at the point; runs/macro_paths.rst"
+7506d77,vfpu,four-state,rtl,-,-,-,-,-,-,"four-state with CTRL written ftz clear: pass on the 1.1, 1.2 base, 1.2 final and 1.3 sources, replay flags high in 32 cycles; without the write fails on the 1.2 and 1.3 sources"

@@ -24,13 +24,14 @@ from a clean checkout with an empty build folder at 8 threads
 ([runs/make_signoff.rst](runs/make_signoff.rst)), gave:
 
 - `SIGNOFF PASS vfpu_slice_1ghz` (+50.0 ps setup at SS, +6.3 ps hold at FF,
-  0.38% drop, 26.83 mW) and `SIGNOFF PASS vfpu_1ghz` (+45.6 ps, +8.6 ps,
+  estimates through the register files; 0.38% drop, 26.83 mW) and `SIGNOFF PASS vfpu_1ghz` (+45.6 ps, +8.6 ps,
   1.82%, 223.5 mW), with `lock` passing on the locked testbench, `frozen`
   holding outline, pins and pin order to the rebuilt 1.2 top, and `equiv`
   against the 1.3 sources.
 - Every own check passing on the 1 GHz levels: flat timing in both modes
   (worst +6.6 ps, flag loops +305.5 and +291.5 ps), port-register skew 26.8 ps
-  SS and 15.7 ps FF, scan shift, four-state, targets (SLVT 3.6% of the unit),
+  SS and 15.7 ps FF, scan shift, four-state (as it was then, reaching the
+  reset path alone; mended since), targets (SLVT 3.6% of the unit),
   rail vias, pins against the 1.0 record, and the base-layer record of both
   levels.
 - The 1 GHz hand-off views, every SDC at 1,000 ps (functional) as the
@@ -39,8 +40,28 @@ from a clean checkout with an empty build folder at 8 threads
   ([runs/speed_grade.rst](runs/speed_grade.rst) compares the two grades).
 - `make signoff-r12` on a clean checkout of the same commit: every step of release 1.2 as at `7252ffa`: the four 1.1 levels rebuilt and matched to their record, the metal change, masks (base top 4 layers, final top 6, slices none), `SIGNOFF PASS` at all four 1.2 levels with 1.2's figures (`lock` passing), both changed-window DRCs, and every own check; its last step failed, as at `7252ffa`, on the listed final slice utilization (51.7%).
 
-Still open: the DRC coverage goal at 1 GHz (slice 84 of 100 windows, top 177 of 882), the 1.2 items below, and the weaknesses listed in the
-release note.
+After the release, two checks were mended, on commits after `b480742` that
+change no RTL, constraint or layout:
+
+- The four-state run now writes `CTRL` with `ftz` clear before its burst and
+  fails unless a slice replays. The release runs of 1.2 and 1.3 ran it with the
+  ring idle, so on their sources it reached the reset path alone. Run again at
+  `7506d77` on the 1.1, 1.2 base, 1.2 final and 1 GHz sources, it passes on
+  each with the replay flags high in 32 cycles, and fails without the write on
+  the 1.2 and 1 GHz sources. It runs in CI on every release's sources.
+- The slices' figures through the register files are estimates, since the
+  macro has a typical view only. With the macro's delays scaled by the kit's
+  spread between corners, on the release layouts and sign-off's parasitics
+  ([runs/macro_paths.rst](runs/macro_paths.rst), `make macro-paths-all` at
+  `7506d77`), the read path keeps +3.6 ps of setup at SS in the 850 MHz base
+  slice and misses by 0.1 ps in the final slice and by 48.6 ps at 1 GHz
+  (24.0 ps at the spread's point of 5 ps and 1.44 fF); hold holds. The misses
+  are listed in [signoff/pending](signoff/pending).
+
+Still open: the register-file read path with scaled delays in the final slice
+(-0.1 ps) and at 1 GHz (-48.6 ps), both estimates; the DRC coverage goal at
+1 GHz (slice 84 of 100 windows, top 177 of 882); the 1.2 items below; and the
+weaknesses listed in the release note.
 
 **Release 1.2 is commit `7252ffa`** (release note in
 [doc/release.rst](doc/release.rst)). It is the first change made by metal
@@ -111,17 +132,18 @@ comes from the release 1.3 run at `b480742`.
 | Slice outline | square, 50% (base), near 54% (final) | 90.72 um square, 50.1% (50.5% with spares) | the base's, 51.7% (52.1% with spares): **missed** | the base's, 50.5% (50.8% with spares) of the scan-inserted netlist; 54.6% routed | `make check-targets` |
 | Top outline | about 2:1 | 416.88 x 207.36 um, 2.01:1 | the base's (`[frozen]`) | the base's (`[frozen]` against the rebuilt 1.2 top) | `make check-targets`, sign-off `frozen` |
 | Channels between slice columns | at most 12 um | 10.8 um | 10.8 um | 10.8 um | `make check-targets` |
-| Slice setup at SS / hold at FF | met, 5% OCV | +102.3 ps / +7.0 ps | +102.0 ps / +6.7 ps | +50.0 ps / +6.3 ps at 1.000 ns | slice sign-off |
+| Slice setup at SS / hold at FF | met, 5% OCV | +102.3 ps / +7.0 ps, estimate (a) | +102.0 ps / +6.7 ps, estimate (a) | +50.0 ps / +6.3 ps at 1.000 ns, estimate (a) | slice sign-off |
+| Register-file paths with the macro's delays scaled by the kit's corner spread (a) | met | from the macros +3.6 ps setup SS (+28.2 at the point), +98.8 ps hold FF; to them +227.2 / +27.0 ps | from the macros -0.1 ps setup SS: **missed** (+24.5 at the point); hold and paths to them met | from the macros -48.6 ps setup SS (-24.0 at the point): **missed**; hold and paths to them met | `make macro-paths-all` at `7506d77` on the release layouts ([runs/macro_paths.rst](runs/macro_paths.rst)) |
 | Top setup at SS / hold at FF | met, 5% OCV | +150.9 ps / +12.7 ps | +162.3 ps / +5.2 ps | +45.6 ps / +8.6 ps at 1.000 ns | top sign-off |
 | Flag loops, flat across levels | one cycle | replay +455.1 ps, full +490.0 ps at SS | replay +367.7 ps, full +427.7 ps | replay +305.5 ps, full +291.5 ps at SS (worst of each loop's three groups) | `make flat-timing` (worst endpoint of each loop, the issue clock gate's enable) |
-| Flat timing, both modes | met | worst +6.9 ps (hold) | worst +6.3 ps (hold) | worst +6.6 ps (hold) | `make flat-timing flat-timing-shift`, `make check-targets` |
+| Flat timing, both modes | met | worst +6.9 ps (hold), estimate (a) | worst +6.3 ps (hold), estimate (a) | worst +6.6 ps (hold), estimate (a) | `make flat-timing flat-timing-shift`, `make check-targets` |
 | Port-register skew across levels | at most 30 ps | 19.7 ps SS, 17.6 ps FF | 24.6 ps SS, 19.1 ps FF | 26.8 ps SS, 15.7 ps FF | `make flat-timing`, `make check-targets` |
 | SLVT share | at most 32% | 0.5% of the unit's cells | 0.3% | 3.8% slice, 1.9% top, 3.6% unit | `make check-targets` |
 | Layers | slice M1-M5, top M1-M7, M8-M9 supply | as set | as set | as set | `make check-floorplan`, sign-off routing |
 | Static IR drop | slice 0.5%, top 2.5%, unit 3% | 0.333%, 1.60%, 1.93% | 0.332%, 1.61%, 1.94% | 0.38%, 1.82%, 2.20% | sign-off, `make check-targets` |
 | Power at TT |  | slice 23.59 mW, top 195.7 mW | slice 23.71 mW, top 196.4 mW | slice 26.83 mW, top 223.5 mW | sign-off |
 | Scan | full scan | 17 chains at the top (41,490 flops), 8 a slice (4,543), all shift; spare flops stay out of the chains | 41,970 and 4,603 flops, all shift | 17 chains at the top, 8 a slice, all shift | `make scan-shift SCAN_STAGE=6_final` |
-| Four-state run after reset | no unknown control output | pass | pass | pass | `make four-state` |
+| Four-state run after reset | no unknown control output | pass on the 1.2 base sources, replay flags high in 32 cycles (b) | pass on the 1.2 final sources, 32 cycles (b) | pass on the 1.3 sources, 32 cycles (b) | `make four-state` with `FOUR_STATE_DESIGN`, `make four-state-replay-fault` (runs at `7506d77`) |
 | Protocol models | no error, under 5 minutes | no error | the base's | the base's | `make model` |
 | DRC windows checked (1.1 layouts) | every slice window, three quarters of each top's | none failing; slice 91 of 100 (whole run and 26 seeds), top 532 of 882 (whole run and 6 seeds): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | none failing; slice 89 of 100 (17 seeds), top 481 of 882 (5 seeds): **not reached** | see below the table | `signoff run`, `--seed N` |
 | DRC of the windows with a 1.2 wire | every one | 2 of 2 (whole run and seed 4), none failing | 2 of 2 (whole run and seed 4), none failing | not applicable (new base layers) | `make r12-drc-windows` |
@@ -135,6 +157,22 @@ comes from the release 1.3 run at `b480742`.
 | Hand-off SDC clocks | the sign-off configuration's period | | | 12 of 12 SDCs: 1,000 ps func, 10 ns shift | `make ghz-handoff-clock-check` |
 | DRC windows checked (1 GHz layouts) | every slice window, three quarters of the top's | | | none failing; slice 84 of 100 (whole run and 8 seeds), top 177 of 882 (whole run): **not reached** ([runs/drc_coverage.rst](runs/drc_coverage.rst)) | `signoff run`, `--seed N`, `scripts/drc_coverage.sh` |
 | Sign-off | SIGNOFF PASS at every level | slice PASS, top PASS | slice PASS, top PASS | slice PASS, top PASS at 1.000 ns | `signoff run` in `make signoff` |
+
+(a) The register file has a typical view only, so every slack of a path that
+starts or ends at it is an estimate, and so is each figure above that includes
+such paths. Scaled by the spread of the kit's own flop between TT and SS or FF
+(widest over its tables, x1.515 and x0.703; "at the point" x1.407 and x0.754,
+at 5 ps and 1.44 fF), the read path misses setup at SS in the final slice and
+at 1 GHz. Both misses are listed in [signoff/pending](signoff/pending); no
+constraint was changed.
+
+(b) The run writes `CTRL` with `ftz` clear over the ring before its burst, so
+that the burst's subnormal product takes the assist on every release's
+sources, and fails unless a slice's replay flag was high; without the write it
+fails on the 1.2 and 1 GHz sources, whose `CTRL` resets with `ftz` set. It
+passes on the 1.1 sources too. The full flags stay low in the run. The release
+runs of 1.2 and 1.3 ran the earlier run, which held the ring idle and reached
+the assist only on the 1.1 sources.
 
 The drop's growth per slice against the base, placed cells of the unit and the
 final revision's own checks are in [runs/final_revision.rst](runs/final_revision.rst).
@@ -164,22 +202,26 @@ CI runs on every landing, is
     make ci
 
 It runs the testbench, mutants and coverage of both levels of both revisions,
-and of both tops on the 1.2 sources, through `signoff`, the four-state run and its fault, takes the slice through
+and of both tops on the 1.2 sources, through `signoff`, the four-state run on the sources of every release and its faults, takes the slice through
 synthesis and global placement, proves the placed netlist equal to the RTL,
 runs `signoff run --early` on both levels and holds the placed slice to its
 floorplan and scan targets. It also shows the flow's reader of the ports that
 the constraints hold by case analysis refusing files it cannot take
 (`make held-ports-fault`).
 
-`make signoff` is release 1.2. It builds every level of both revisions from
+`make signoff` is release 1.3: it builds the 1.1 and 1.2 levels it starts
+from, lays out both 1 GHz levels, runs `signoff run` on them and then the own
+checks on the 1 GHz levels (among them the four-state run and its replay fault
+and the register-file paths), and the hand-off views. `make signoff-r12` is
+release 1.2. It builds every level of both revisions from
 the sources to GDS, checks the four levels against the base-layer record of
 1.1, makes the metal-only change on both tops (`make r12-layout`, into
 `build/pnr/r12`), compares the masks (`make r12-mask-reports`), runs
 `signoff run` on each slice and on each changed top, DRC seeds until every
 window with a changed wire is checked (`make r12-drc-windows`), and then the
 own checks on the changed tops: the scan shift of every chain, the four-state
-run, flat timing in both modes, `make check-targets` and
-`make drc-macro-rails`. It stops at the first failing step and logs each step's
+run, flat timing in both modes, the register-file paths
+(`make macro-paths`), `make check-targets` and `make drc-macro-rails`. It stops at the first failing step and logs each step's
 wall time in `build/signoff_steps.txt`. `make signoff-r11` runs release 1.1's
 sequence on the same sources, since every 1.2 change is a patch or a stage of
 its own, and `make r12-handoff` builds the hand-off views of both changed tops. `make handoff` builds the hand-off views
