@@ -99,6 +99,15 @@ Not run or not reached
 * What 1.2 left open stays open: the final slice's utilization, the 1.1 DRC
   coverage goal, the slice size estimate, the equivalent ``REVISION`` bit 3
   mutant, and the weaknesses of release 1.2 below.
+* Found after the release: the four-state run of this release, and of 1.2,
+  held the ring idle, so with ``CTRL`` resetting with ``ftz`` set its burst
+  never reached the assist and it checked the reset path alone; the run was
+  mended after ``b480742`` and passes on the 1.3 sources with the replay flags
+  high. The slice's timing through the register files is an estimate, since
+  the macro has a typical view only; with its delays scaled by the kit's
+  spread between corners, the read path misses setup at SS by 48.6 ps on this
+  release's slice (*Register-file paths of the slices: estimates*,
+  ``signoff/pending``).
 
 Release 1.2 of kenilworth-vfpu
 ==============================
@@ -233,6 +242,14 @@ Open
   never built, since a net was found.
 * The hold room at FF stays small: +6.7 ps in the final slice and +5.2 ps
   at the final top, as in 1.1, since the change moved no hold figure.
+* Found after release 1.3: the four-state run of this release reached the
+  assist on neither revision's sources, since ``CTRL`` resets with ``ftz`` set
+  and the run held the ring idle; mended after ``b480742``, it passes on both
+  with the replay flags high. The slices' timing through the register files is
+  an estimate; with the macro's delays scaled by the kit's spread between
+  corners, the read path keeps +3.6 ps in the base slice and misses by 0.1 ps
+  in the final slice (*Register-file paths of the slices: estimates*,
+  ``signoff/pending``).
 
 Release 1.1 of kenilworth-vfpu
 ==============================
