@@ -728,14 +728,13 @@ unchanged.
 The status is error, and the register is not accessed, when the core is in
 reset (every access whose first byte enters six or more ``clk_ring`` cycles
 after ``rst_core_n`` falls and more than two before the core ports open again),
-when the
-previous access to this unit has not finished its crossing into the core
-(accesses closer than 16 ``clk_ring`` cycles may meet this), when the address
-is not in the register table, or when a write addresses the read-only
+when the previous access to this unit has not finished its crossing into the
+core (accesses closer than 16 ``clk_ring`` cycles may meet this), when the
+address is not in the register table, or when a write addresses the read-only
 ``REVISION``. An access whose first byte enters within two ``clk_ring`` cycles
 before or five after the core ports open may be answered either way, and every
-later one is served. An error response carries zero as data. A write answered OK
-has been applied in the core; a write answered with an error has not, and
+later one is served. An error response carries zero as data. A write answered
+OK has been applied in the core; a write answered with an error has not, and
 never will be.
 
 A ring reset alone idles ``ring_out_valid`` from the third ``clk_ring`` edge
