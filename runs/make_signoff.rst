@@ -3,12 +3,56 @@ make signoff
 
 ``make signoff`` builds both levels from the sources to GDS, runs the sign-off
 command on the slice and then on the top, and then the project's own checks:
-the scan shift of every chain, the four-state run, flat timing at SS and FF in
-both modes, ``make check-targets`` and ``make drc-macro-rails``. The final revision's levels follow the base's, and
+the scan shift of every chain, the four-state run and its replay fault, flat
+timing at SS and FF in both modes, the register-file paths of the slices,
+``make check-targets`` and ``make drc-macro-rails``. The final revision's levels follow the base's, and
 the target checks of both revisions come last, so that a missed target does
 not keep the other revision from being built and signed off. It stops
 at the first failing step and names it; ``build/signoff_steps.txt`` keeps the
 wall time of each step. Threads are pinned at 8.
+
+Run at ``1b5d17b``: the mended four-state run and the register-file paths
+-------------------------------------------------------------------------
+
+After release 1.3 the four-state run gained its ring write of ``CTRL`` and its
+replay fault, and both sequences a step that reports the register-file paths
+of their slices (*Register-file paths of the slices: estimates*). No RTL,
+constraint or layout changed. ``make signoff`` ran on a clean clone of
+``1b5d17b`` in the work area with an empty build folder, 8 threads, from 06:24
+to 08:28 (UTC) on 2026-12-25, 2 h 4 min; ``make signoff-r12`` ran on another
+clone at the same time and the two queued for the sign-off lock (the 1 GHz
+slice's sign-off took 1,960 s and the top's 4,183 s with the waits). Every
+step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - four 1.1 levels, the 1.2 top, 1.3 sources, both 1 GHz layouts
+     - built; the 1.1 levels and both 1 GHz levels match their base-layer
+       records
+   * - 1 GHz slice and top sign-off
+     - ``SIGNOFF PASS vfpu_slice_1ghz`` (29 checks, +50.0 ps setup at SS,
+       +6.3 ps hold at FF) and ``SIGNOFF PASS vfpu_1ghz`` (30 checks, +45.6 ps,
+       +8.6 ps, 223.5 mW; ``lock`` and ``frozen`` passed), the figures of
+       ``b480742``
+   * - four-state (1 GHz sources)
+     - pass, 314 cycles checked, 18 ops and 2 stores, replay flags high in
+       32 cycles, full flags in none
+   * - four-state replay fault
+     - fails without the ``CTRL`` write on the 1.2 base and 1 GHz sources
+       ("no slice's replay flag was high"), as it must
+   * - flat timing
+     - worst +6.6 ps in both modes; port-register skew 26.8 ps SS, 15.7 ps FF
+   * - register-file paths (``ghz-macro-paths`` on the slice run's
+       parasitics)
+     - from the macros +58.4 ps setup at SS as constrained, -48.6 ps scaled
+       (-24.0 ps at the point); hold +157.9 ps and into the macros +16.6 ps;
+       the figures of ``make macro-paths-all``
+   * - scan shift, pins, floorplan, rail vias, hand-off views and clocks,
+       targets
+     - pass, as at ``b480742`` (targets 10 of 10)
 
 Release 1.3 run: commit ``b480742``
 -----------------------------------

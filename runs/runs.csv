@@ -81,3 +81,4 @@ b480742,all,signoff-r12,signoff,-,-,-,-,0,-,"make signoff-r12 at the 1.3 release
 7506d77,vfpu_slice_final,macro-paths,signoff slack,+102.0,0,+6.7,-,-,-,"release layout rebuilt (matches its base-layer record); register-file read path +106.9 ps as constrained, -0.1 scaled (missed, estimate), +24.5 at the point; runs/macro_paths.rst"
 7506d77,vfpu_slice_1ghz,macro-paths,signoff slack,+50.0,0,+6.3,-,-,-,"release layout rebuilt (matches its base-layer record); register-file read path +58.4 ps as constrained, -48.6 scaled (missed, estimate), -24.0 at the point; runs/macro_paths.rst"
 7506d77,vfpu,four-state,rtl,-,-,-,-,-,-,"four-state with CTRL written ftz clear: pass on the 1.1, 1.2 base, 1.2 final and 1.3 sources, replay flags high in 32 cycles; without the write fails on the 1.2 and 1.3 sources"
+1b5d17b,all,signoff,signoff,-,-,-,-,0,-,"make signoff (1.3 sequence) after the four-state and register-file path steps: every step passed; vfpu_slice_1ghz +50.0/+6.3 and vfpu_1ghz +45.6/+8.6 SIGNOFF PASS as at b480742; four-state replay 32 cycles; register-file read -48.6 ps scaled (estimate); runs/make_signoff.rst"
