@@ -57,6 +57,9 @@ change no RTL, constraint or layout:
   slice and misses by 0.1 ps in the final slice and by 48.6 ps at 1 GHz
   (24.0 ps at the spread's point of 5 ps and 1.44 fF); hold holds. The misses
   are listed in [signoff/pending](signoff/pending).
+- `make signoff` on a clean clone of `1b5d17b`, with both new steps, passed
+  every step, and both 1 GHz levels gave `SIGNOFF PASS` with the figures above
+  ([runs/make_signoff.rst](runs/make_signoff.rst)).
 
 Still open: the register-file read path with scaled delays in the final slice
 (-0.1 ps) and at 1 GHz (-48.6 ps), both estimates; the DRC coverage goal at
