@@ -54,6 +54,18 @@ step passed.
        targets
      - pass, as at ``b480742`` (targets 10 of 10)
 
+``make signoff-r12`` on the other clone of ``1b5d17b`` (06:24 to 11:18) ran
+every step of release 1.2 as at ``b480742``: the four 1.1 levels matched their
+record, the metal change and mask reports as before, ``SIGNOFF PASS`` at
+``vfpu_slice``, ``vfpu_slice_final``, ``vfpu_r12`` and ``vfpu_final_r12``
+(``lock`` passing), both changed windows' DRC (4,649 s with seed 4 on both
+tops), and every own check. The four-state run passed on the 1.2 base and
+final sources with the replay flags high in 32 cycles, its replay fault failed
+as it must, and the register-file paths gave the figures of
+``make macro-paths-all`` (base slice +3.6 ps scaled, final slice -0.1 ps).
+Its last step, the final's targets, failed on the listed final slice
+utilization (51.7%), as at ``7252ffa`` and ``b480742``.
+
 Release 1.3 run: commit ``b480742``
 -----------------------------------
 

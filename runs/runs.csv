@@ -82,3 +82,4 @@ b480742,all,signoff-r12,signoff,-,-,-,-,0,-,"make signoff-r12 at the 1.3 release
 7506d77,vfpu_slice_1ghz,macro-paths,signoff slack,+50.0,0,+6.3,-,-,-,"release layout rebuilt (matches its base-layer record); register-file read path +58.4 ps as constrained, -48.6 scaled (missed, estimate), -24.0 at the point; runs/macro_paths.rst"
 7506d77,vfpu,four-state,rtl,-,-,-,-,-,-,"four-state with CTRL written ftz clear: pass on the 1.1, 1.2 base, 1.2 final and 1.3 sources, replay flags high in 32 cycles; without the write fails on the 1.2 and 1.3 sources"
 1b5d17b,all,signoff,signoff,-,-,-,-,0,-,"make signoff (1.3 sequence) after the four-state and register-file path steps: every step passed; vfpu_slice_1ghz +50.0/+6.3 and vfpu_1ghz +45.6/+8.6 SIGNOFF PASS as at b480742; four-state replay 32 cycles; register-file read -48.6 ps scaled (estimate); runs/make_signoff.rst"
+1b5d17b,all,signoff-r12,signoff,-,-,-,-,0,-,"make signoff-r12 after the new steps: four 1.2 levels SIGNOFF PASS as before, four-state on the 1.2 base and final sources with replay 32 cycles, replay fault caught, register-file paths as macro-paths-all; last step fails on the listed final slice utilization; runs/make_signoff.rst"

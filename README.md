@@ -59,7 +59,10 @@ change no RTL, constraint or layout:
   are listed in [signoff/pending](signoff/pending).
 - `make signoff` on a clean clone of `1b5d17b`, with both new steps, passed
   every step, and both 1 GHz levels gave `SIGNOFF PASS` with the figures above
-  ([runs/make_signoff.rst](runs/make_signoff.rst)).
+  ([runs/make_signoff.rst](runs/make_signoff.rst)). `make signoff-r12` on
+  another clone gave `SIGNOFF PASS` at all four 1.2 levels, passed every own
+  check with the new steps, and failed only its last step on the listed final
+  slice utilization, as before.
 
 Still open: the register-file read path with scaled delays in the final slice
 (-0.1 ps) and at 1 GHz (-48.6 ps), both estimates; the DRC coverage goal at
