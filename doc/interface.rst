@@ -613,8 +613,9 @@ one of the values it sums is subnormal (an operand of ``FADD`` or ``FSUB``, a
 factor of a nonzero product, or the addend), or when its exact result is
 nonzero and below 2^-126 in magnitude. The test is made on exponents alone, so
 a lane may also take it when it has no addend (or a zero one) and its product
-is below 2^-124, or when it subtracts and its larger summand is below 2^-77; no
-other lane takes the assist. Every lane that takes the assist is timed by the
+is below 2^-124 (``FADD`` and ``FSUB`` count a as the product and b as the
+addend), or when it subtracts and its larger summand is below 2^-77; no other
+lane takes the assist. Every lane that takes the assist is timed by the
 rules below, whatever its op.
 
 We count from cycle W, the cycle at whose end the op would be written on the
